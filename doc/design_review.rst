@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second review of the plan followed. Each finding
+below was worked through a concrete case. The fix is in the design, and the
+last column names the bench run, unit test or flow run that shows it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The far-end pilot sequence starts at an arbitrary phase and only a
+       strobe marks the pilots, so a sequence restarted from a register seed
+       correlates with noise, and one missing strobe shifts it for good.
+     - high
+     - Each partition generates both pilot sequences itself, steps them on the
+       64-symbol grid and locks them to the decided signs of its own equalized
+       pilots. The LS path runs only while locked, and lock is acquired again
+       after a reset, a grid fault or lock loss.
+     - bench ``pilot_faults``, ``converge_bpsk``; unit test pilot tracking
+   * - DR-2
+     - Over the 64-pilot window a carrier offset of 259 kHz turns the pilot
+       phase once, so the cross-correlations cancel and the LS taps go to zero.
+     - high
+     - A phase tracker per polarization gives the LS reference
+       d e^(j phi), stored with each regressor. The tolerated residual offset
+       and linewidth are stated in the pilot section.
+     - bench ``converge_bpsk``, ``converge_qpsk`` (offset and phase noise);
+       unit test pilot tracking
+   * - DR-3
+     - At ``TAPS`` = 4 the solve takes 250 to 280 cycles on one MAC lane,
+       beyond the 256-cycle snapshot period.
+     - high
+     - Two MAC lanes at ``TAPS`` = 4. The cycle count for each ``TAPS`` is
+       fixed and stated in the solver section.
+     - unit test LS solver (cycle count); trial synthesis record
+   * - DR-4
+     - Exact sliding sums never forget: random power-up content, a reset in
+       mid-sweep or a doubled strobe leaves the correlation sums wrong for ever.
+     - high
+     - After any reset, BIST run, grid fault or lock loss the correlation SRAM
+       is cleared and the window marked empty. Nothing is subtracted until 64
+       regressors are in. A pilot is accepted only when no sweep is running,
+       and the top forwards only strobes on the grid.
+     - bench ``resets``, ``pilot_faults``; unit test correlation engine
+   * - DR-5
+     - A register access in flight at a reset of one domain makes the
+       handshake run an access twice or acknowledge the wrong one.
+     - high
+     - Each half of the handshake is reset by both resets, synchronized into
+       its own domain. The rules for an access in flight at a reset are in the
+       interface specification (register port).
+     - bench ``resets``; unit test register port
+   * - DR-6
+     - A register write to a tap word is overwritten by a blind
+       read-modify-write already in flight, the solver's writes are not
+       ranked, and a revert held as a level starves the register port.
+     - medium
+     - Tap SRAM priority is revert, LS load, tap sequences, register access,
+       blind update. Every write above the blind update cancels blind
+       read-modify-writes in flight to the same word. A revert fires on the
+       threshold crossing, waits for the solver's writes, and is followed by a
+       hold-off.
+     - bench ``taps``; unit test tap control
+   * - DR-7
+     - For BPSK the running mean is about z^2, so the blind update settles at
+       |z|^2 = 2R. With R at the LS output level the output climbs 3 dB after
+       every LS load.
+     - medium
+     - The modulus register is set to A^2/2 for BPSK and A^2 for QPSK, and
+       the running mean is sized for 2R.
+     - bench ``taps`` (output power across an LS load)
+   * - DR-8
+     - At the default typical corner the IR shares in percent allow 21 mV
+       against the 19 mV limit.
+     - medium
+     - Power and IR are taken at SS, 0.63 V. The per-placement IR script
+       compares the combined drop at 1.25 times the power-virus power with
+       19 mV.
+     - sign-off power configuration; per-placement IR report
+   * - DR-9
+     - At ``TAPS`` = 4 a full-width solver snapshot adds 3,300 flip-flops and
+       breaks the 54% starting utilization on the planned outline.
+     - medium
+     - The snapshot is 24 bits per part, which holds the exact sums. The
+       partition outline is derived from the first synthesis at the chosen
+       ``TAPS``.
+     - trial synthesis record; floorplan record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The power-virus run drives uncorrelated samples, so pilot tracking
+       never locks, the LS path stays idle, and the blind and LS updates move
+       the full-scale taps. The IR check then signs off on too little power.
+     - high
+     - ``CTRL.force_ls`` runs the sweeps and re-solves without lock, and
+       ``CTRL.hold_fir`` holds the FIR copies while both updates keep writing
+       the tap SRAM. The workload run fails unless the sweep count, solve count
+       and held taps are as specified.
+     - bench ``workload``
+   * - R2-2
+     - A core-only reset during a register access leaves the host holding
+       ``reg_req`` for an acknowledge that never comes.
+     - high
+     - A request still held and unacknowledged after a core-only reset is
+       executed once both domains are out of reset and acknowledged normally.
+       The core half waits for ``reg_req`` low only if the acknowledge had
+       already been raised.
+     - bench ``resets``; unit test register port
+   * - R2-3
+     - The blind equalizer can converge with X and Y exchanged, or with both
+       outputs on one signal, and then never locks.
+     - medium
+     - Acquisition compares each output with both pilot sequences. An
+       exchange swaps the X and Y tap rows. Both outputs on one sequence
+       restarts the other row orthogonal to the first.
+     - unit test pilot tracking; unit test tap control
+   * - R2-4
+     - After memory BIST the tap SRAM holds zeros, the outputs are zero, and
+       the equalizer cannot leave that state.
+     - high
+     - After every reset, restart and BIST run, start taps are written to
+       both tap areas and the FIR copies before the blind update runs, and no
+       revert fires until then.
+     - bench ``bist``; unit test tap control
+   * - R2-5
+     - Before lock the carrier phase turns the decided pilot signs, and the
+       phase tracker needs lock first, so lock is never acquired.
+     - high
+     - Acquisition uses differential decisions on consecutive pilots, which
+       the carrier phase does not change. They obey the same recurrence as the
+       pilot sequence.
+     - bench ``converge_bpsk``; unit test pilot tracking
+   * - R2-6
+     - After a slip of the sample stream every real strobe is off the grid,
+       and the pilots are lost until reset.
+     - medium
+     - The grid moves after three consecutive strobes 64 symbols apart at one
+       new position. The partitions see one irregular marker interval, treat
+       it as a grid fault and acquire lock again.
+     - bench ``pilot_faults``; unit test pilot timing
