@@ -1,0 +1,29 @@
+// Simulation model of the 32x46 register file macro with one read and one write port.
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0]  raddr_in,
+  input  logic        ren_in,
+  input  logic        rclk,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in,
+  input  logic        wen_in,
+  input  logic        wclk
+);
+
+  logic [45:0] memory [32];
+
+  // WRITE
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+  end
+
+  // READ
+  // A read and a write of one word on the same edge return the old word.
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule

@@ -1,0 +1,873 @@
+// LS solver: LDL^H of the correlation snapshot and both tap rows.
+module sc_ls_solver #(
+  parameter int TAPS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+  input  logic        snap_valid,
+  input  logic [5:0]  snap_index,
+  input  logic [47:0] snap_data,
+  input  logic        snap_last,
+  input  logic [23:0] pivot_level,
+  input  logic        abort,
+  output logic        sol_valid,
+  output logic [4:0]  sol_word,
+  output logic [45:0] sol_data,
+  output logic        sol_last,
+  output logic        accept,
+  output logic        discard,
+  output logic        busy
+);
+
+  localparam int N = 2 * TAPS;
+  localparam int LANES = (TAPS >= 4) ? 2 : 1;
+  localparam int TRIANGLE = N * (N + 1) / 2;
+  localparam int ENTRIES = TRIANGLE + 2 * N;
+  localparam int NT = 4 * TAPS;
+
+  // BANK LAYOUT
+  // Row j holds R[j][j..N-1], padded to whole words, then P_X[j] and P_Y[j].
+  // A word is one entry per lane. Columns N and N + 1 stand for P_X and P_Y.
+
+  function automatic int data_words(input int row);
+    return (N - row + LANES - 1) / LANES;
+  endfunction
+
+  function automatic int row_base(input int row);
+    int base;
+    base = 0;
+    for (int j = 0; j < row; j++) begin
+      base += data_words(j) + 2 / LANES;
+    end
+    return base;
+  endfunction
+
+  function automatic int rhs_word(input int row);
+    return row_base(row) + data_words(row);
+  endfunction
+
+  // snapshot index of a slot, -1 for padding
+  function automatic int slot_index(input int word, input int lane);
+    int index;
+    index = -1;
+    for (int j = 0; j < N; j++) begin
+      for (int c = j; c < N + 2; c++) begin
+        int offset;
+        int at_word;
+        int at_lane;
+        if (c < N) begin
+          offset = c - j;
+          at_word = row_base(j) + offset / LANES;
+          at_lane = offset % LANES;
+        end else begin
+          offset = c - N;
+          at_word = rhs_word(j) + offset / LANES;
+          at_lane = offset % LANES;
+        end
+        if (at_word == word && at_lane == lane) begin
+          if (c < N) begin
+            index = j * N - j * (j - 1) / 2 + (c - j);
+          end else begin
+            index = TRIANGLE + (c - N) * N + j;
+          end
+        end
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic bit slot_diagonal(input int word, input int lane);
+    bit diagonal;
+    diagonal = 1'b0;
+    for (int j = 0; j < N; j++) begin
+      if (word == row_base(j) && lane == 0) begin
+        diagonal = 1'b1;
+      end
+    end
+    return diagonal;
+  endfunction
+
+  localparam int WORDS = row_base(N);
+  localparam int WORD_BITS = $clog2(WORDS);
+
+  function automatic logic [5:0] base_of(input logic [2:0] row);
+    base_of = '0;
+    for (int j = 0; j < N; j++) begin
+      if (row == 3'(j)) begin
+        base_of = 6'(row_base(j));
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] rhs_of(input logic [2:0] row);
+    rhs_of = '0;
+    for (int j = 0; j < N; j++) begin
+      if (row == 3'(j)) begin
+        rhs_of = 6'(rhs_word(j));
+      end
+    end
+  endfunction
+
+  typedef enum logic [1:0] {
+    IDLE,
+    INTAKE,
+    SOLVE,
+    OUTPUT
+  } state_t;
+
+  localparam logic [1:0] SCALE = 2'd0;
+  localparam logic [1:0] UPDATE = 2'd1;
+  localparam logic [1:0] START = 2'd2;
+  localparam logic [1:0] TERM = 2'd3;
+
+  state_t state;
+  logic   flush;
+
+  // SNAPSHOT PORT
+
+  logic               skip;
+  logic               accepting;
+  logic               take;
+  logic               take_first;
+  logic signed [23:0] snap_i;
+  logic signed [23:0] snap_q;
+  logic               snap_right;
+  logic signed [21:0] converted_i;
+  logic signed [21:0] converted_q;
+
+  assign accepting = (state == INTAKE) || ((state == IDLE) && !skip);
+  assign take = snap_valid && accepting && !abort;
+  assign take_first = take && (state == IDLE);
+  assign snap_i = snap_data[23:0];
+  assign snap_q = snap_data[47:24];
+  assign snap_right = (snap_index >= 6'(TRIANGLE));
+
+  // R to Q18.4 and P / 8 to Q18.4
+  function automatic logic signed [21:0] convert(input logic signed [23:0] value, input logic right);
+    logic signed [27:0] scaled;
+    scaled = right ? (28'(value) <<< 1) : (28'(value) <<< 4);
+    if (scaled > 28'sd2097151) begin
+      convert = 22'sd2097151;
+    end else if (scaled < -28'sd2097152) begin
+      convert = -22'sd2097152;
+    end else begin
+      convert = scaled[21:0];
+    end
+  endfunction
+
+  assign converted_i = convert(snap_i, snap_right);
+  assign converted_q = convert(snap_q, snap_right);
+
+  // A snapshot that begins while a solve runs is dropped up to its last entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip <= 1'b0;
+    end else if (snap_valid && !accepting) begin
+      skip <= !snap_last;
+    end
+  end
+
+  logic               entry_valid;
+  logic [5:0]         entry_index;
+  logic signed [21:0] entry_i;
+  logic signed [21:0] entry_q;
+  logic               entry_last;
+  logic [5:0]         entry_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      entry_valid <= 1'b0;
+      entry_last <= 1'b0;
+    end else begin
+      entry_valid <= take;
+      entry_last <= take && snap_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      entry_index <= snap_index;
+      entry_i <= converted_i;
+      entry_q <= converted_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || take_first) begin
+      entry_count <= '0;
+    end else if (entry_valid) begin
+      entry_count <= entry_count + 6'd1;
+    end
+  end
+
+  // The stream must bring every entry once before its last one.
+  always_ff @(posedge clk) begin
+    if (rst_n && entry_valid && entry_last) begin
+      assert (entry_count == 6'(ENTRIES - 1));
+    end
+  end
+
+  // SEQUENCER
+  // The next group of ops, one per lane, waits here until its sources are
+  // written. The group order and the waits depend on TAPS alone.
+
+  logic       seq_on;
+  logic [1:0] kind;
+  logic [2:0] step;
+  logic [2:0] row;
+  logic [3:0] column;
+  logic       right;
+  logic [5:0] word;
+  logic       half;
+  logic [2:0] other;
+  logic       side;
+  logic       final_op;
+
+  logic [LANES-1:0] lane_on;
+  logic             pivot_op;
+  logic             issue;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (kind == START || kind == TERM || right) begin
+        lane_on[l] = 1'b1;
+      end else begin
+        lane_on[l] = (32'(column) + l < N) && ((kind != SCALE) || (32'(column) + l > 32'(step)));
+      end
+    end
+  end
+
+  assign pivot_op = (kind == UPDATE) && !right && (column == 4'(row)) && (row == step + 3'd1);
+
+  logic last_data;
+  logic last_right;
+
+  assign last_data = (32'(column) + LANES >= N);
+  assign last_right = right && ((LANES == 2) || (column == 4'(N + 1)));
+
+  logic start_solve;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      seq_on <= 1'b0;
+    end else if (start_solve) begin
+      seq_on <= 1'b1;
+      kind <= SCALE;
+      step <= '0;
+      row <= '0;
+      right <= 1'b0;
+      side <= 1'b0;
+      final_op <= 1'b0;
+      if (LANES == 1) begin
+        word <= 6'd1;
+        column <= 4'd1;
+      end else begin
+        word <= 6'd0;
+        column <= 4'd0;
+      end
+    end else if (issue) begin
+      case (kind)
+        SCALE,
+        UPDATE: begin
+          if (!right && !last_data) begin
+            column <= column + 4'(LANES);
+            word <= word + 6'd1;
+          end else if (!right) begin
+            right <= 1'b1;
+            column <= 4'(N);
+            word <= word + 6'd1;
+          end else if (!last_right) begin
+            column <= 4'(N + 1);
+            word <= word + 6'd1;
+          end else if (kind == SCALE && step == 3'(N - 1)) begin
+            kind <= START;
+            row <= 3'(N - 1);
+            side <= 1'b0;
+            word <= rhs_of(3'(N - 1));
+            final_op <= 1'b1;
+          end else if (kind == SCALE || row != 3'(N - 1)) begin
+            kind <= UPDATE;
+            row <= row + 3'd1;
+            column <= 4'(row) + 4'd1;
+            right <= 1'b0;
+            word <= word + 6'd1;
+          end else if (step + 3'd1 == 3'(N - 1)) begin
+            kind <= SCALE;
+            step <= step + 3'd1;
+            row <= step + 3'd1;
+            right <= 1'b1;
+            column <= 4'(N);
+            word <= rhs_of(step + 3'd1);
+          end else begin
+            kind <= SCALE;
+            step <= step + 3'd1;
+            row <= step + 3'd1;
+            right <= 1'b0;
+            if (LANES == 1) begin
+              word <= base_of(step + 3'd1) + 6'd1;
+              column <= 4'(step) + 4'd2;
+            end else begin
+              word <= base_of(step + 3'd1);
+              column <= 4'(step) + 4'd1;
+            end
+          end
+        end
+
+        START,
+        TERM: begin
+          if (kind == START && row != 3'(N - 1)) begin
+            kind <= TERM;
+            other <= 3'(N - 1);
+            word <= rhs_of(row) - 6'd1;
+            half <= (LANES == 2) ? ~row[0] : 1'b0;
+            final_op <= (row == 3'(N - 2));
+          end else if (kind == TERM && other > row + 3'd1) begin
+            other <= other - 3'd1;
+            final_op <= (other == row + 3'd2);
+            if (LANES == 1 || !half) begin
+              word <= word - 6'd1;
+            end
+            half <= (LANES == 2) ? ~half : 1'b0;
+          end else if (LANES == 1 && !side) begin
+            kind <= START;
+            side <= 1'b1;
+            word <= rhs_of(row) + 6'd1;
+            final_op <= (row == 3'(N - 1));
+          end else if (row != 3'd0) begin
+            kind <= START;
+            side <= 1'b0;
+            row <= row - 3'd1;
+            word <= rhs_of(row - 3'd1);
+            final_op <= 1'b0;
+          end else begin
+            seq_on <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // IN-FLIGHT OPS
+  // Stage s holds the group in the lane's pipeline register s. Results are
+  // written at the end of stage 3, so a reader waits while its source is in
+  // stages 1 to 3.
+
+  logic             stage_valid [1:3];
+  logic [1:0]       stage_kind [1:3];
+  logic [5:0]       stage_word [1:3];
+  logic [3:0]       stage_column [1:3];
+  logic [LANES-1:0] stage_lanes [1:3];
+  logic [2:0]       stage_row [1:3];
+  logic             stage_side [1:3];
+  logic             stage_final [1:3];
+  logic             stage_pivot [1:3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      for (int s = 1; s <= 3; s++) begin
+        stage_valid[s] <= 1'b0;
+      end
+    end else begin
+      stage_valid[1] <= issue;
+      stage_valid[2] <= stage_valid[1];
+      stage_valid[3] <= stage_valid[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      stage_kind[1] <= kind;
+      stage_word[1] <= word;
+      stage_column[1] <= column;
+      stage_lanes[1] <= lane_on;
+      stage_row[1] <= row;
+      stage_side[1] <= side;
+      stage_final[1] <= final_op;
+      stage_pivot[1] <= pivot_op;
+    end
+    for (int s = 2; s <= 3; s++) begin
+      if (stage_valid[s - 1]) begin
+        stage_kind[s] <= stage_kind[s - 1];
+        stage_word[s] <= stage_word[s - 1];
+        stage_column[s] <= stage_column[s - 1];
+        stage_lanes[s] <= stage_lanes[s - 1];
+        stage_row[s] <= stage_row[s - 1];
+        stage_side[s] <= stage_side[s - 1];
+        stage_final[s] <= stage_final[s - 1];
+        stage_pivot[s] <= stage_pivot[s - 1];
+      end
+    end
+  end
+
+  logic        word_busy;
+  logic        factor_busy;
+  logic        solved_busy;
+  logic        recip_ready;
+  logic        recip_valid;
+  logic [20:0] recip_mantissa;
+  logic [4:0]  recip_shift;
+  logic        failed;
+  logic        stall;
+
+  always_comb begin
+    word_busy = 1'b0;
+    factor_busy = 1'b0;
+    solved_busy = 1'b0;
+    for (int s = 1; s <= 3; s++) begin
+      if (stage_valid[s] && (stage_kind[s] == SCALE || stage_kind[s] == UPDATE) && stage_word[s] == word) begin
+        word_busy = 1'b1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (stage_valid[s] && stage_kind[s] == SCALE && stage_lanes[s][l]
+            && 32'(stage_column[s]) + l == 32'(row)) begin
+          factor_busy = 1'b1;
+        end
+      end
+      if (stage_valid[s] && (stage_kind[s] == START || stage_kind[s] == TERM) && stage_final[s]
+          && stage_row[s] == other && (LANES == 2 || stage_side[s] == side)) begin
+        solved_busy = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (kind)
+      SCALE: stall = word_busy || !(recip_ready || recip_valid);
+      UPDATE: stall = word_busy || factor_busy;
+      START: stall = word_busy;
+      default: stall = word_busy || solved_busy;
+    endcase
+  end
+
+  assign issue = seq_on && (state == SOLVE) && !stall && !failed;
+
+  // BANK
+
+  logic signed [21:0] bank_i [WORDS][LANES];
+  logic signed [21:0] bank_q [WORDS][LANES];
+  logic signed [21:0] write_i [LANES];
+  logic signed [21:0] write_q [LANES];
+  logic signed [21:0] lane_out_i [LANES];
+  logic signed [21:0] lane_out_q [LANES];
+  logic               write_back;
+
+  assign write_back = stage_valid[3] && (stage_kind[3] == SCALE || stage_kind[3] == UPDATE);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      write_i[l] = (state == INTAKE) ? entry_i : lane_out_i[l];
+      write_q[l] = (state == INTAKE) ? entry_q : lane_out_q[l];
+    end
+  end
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_word
+    for (genvar l = 0; l < LANES; l++) begin : g_slot
+      localparam int INDEX = slot_index(w, l);
+      localparam bit DIAGONAL = slot_diagonal(w, l);
+
+      if (INDEX < 0) begin : g_padding
+        assign bank_i[w][l] = '0;
+        assign bank_q[w][l] = '0;
+      end else begin : g_entry
+        logic               enable;
+        logic               gated_clk;
+        logic signed [21:0] value_i;
+        logic signed [21:0] value_q;
+
+        assign enable = (entry_valid && entry_index == 6'(INDEX))
+                        || (write_back && stage_word[3] == 6'(w) && stage_lanes[3][l]);
+
+        clock_gate u_gate (
+          .clk     (clk),
+          .enable  (enable),
+          .test_en (test_en),
+          .gclk    (gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          value_i <= write_i[l];
+        end
+
+        assign bank_i[w][l] = value_i;
+
+        // Diagonal entries are real and keep no imaginary part.
+        if (DIAGONAL) begin : g_real
+          assign value_q = '0;
+        end else begin : g_complex
+          always_ff @(posedge gated_clk) begin
+            value_q <= write_q[l];
+          end
+        end
+
+        assign bank_q[w][l] = value_q;
+      end
+    end
+  end
+
+  logic signed [21:0] read_i [LANES];
+  logic signed [21:0] read_q [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      read_i[l] = bank_i[word[WORD_BITS-1:0]][l];
+      read_q[l] = bank_q[word[WORD_BITS-1:0]][l];
+    end
+  end
+
+  // FACTOR REGISTERS
+  // column holds the unscaled pivot row B[k][c] while the factorization runs
+  // and the solved taps of P_X after it; factor holds U[k][j] and then the
+  // solved taps of P_Y.
+
+  logic signed [21:0] column_i [N + 2];
+  logic signed [21:0] column_q [N + 2];
+  logic signed [21:0] factor_i [N];
+  logic signed [21:0] factor_q [N];
+  logic               solved_write;
+  logic [4:0]         out_count;
+
+  assign solved_write = stage_valid[3] && (stage_kind[3] == START || stage_kind[3] == TERM) && stage_final[3];
+
+  for (genvar e = 0; e < N + 2; e++) begin : g_column
+    logic               enable;
+    logic               gated_clk;
+    logic signed [21:0] data_i;
+    logic signed [21:0] data_q;
+
+    always_comb begin
+      enable = 1'b0;
+      data_i = read_i[0];
+      data_q = read_q[0];
+      if (solved_write && stage_row[3] == 3'(e) && (LANES == 2 || !stage_side[3])) begin
+        enable = 1'b1;
+        data_i = lane_out_i[0];
+        data_q = lane_out_q[0];
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (issue && kind == SCALE && lane_on[l] && 32'(column) + l == e) begin
+          enable = 1'b1;
+          data_i = read_i[l];
+          data_q = read_q[l];
+        end
+      end
+    end
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (enable),
+      .test_en (test_en),
+      .gclk    (gated_clk)
+    );
+
+    logic signed [21:0] value_i;
+    logic signed [21:0] value_q;
+
+    always_ff @(posedge gated_clk) begin
+      value_i <= data_i;
+      value_q <= data_q;
+    end
+
+    assign column_i[e] = value_i;
+    assign column_q[e] = value_q;
+  end
+
+  for (genvar e = 0; e < N; e++) begin : g_factor
+    logic               enable;
+    logic               gated_clk;
+    logic signed [21:0] data_i;
+    logic signed [21:0] data_q;
+
+    always_comb begin
+      enable = 1'b0;
+      data_i = lane_out_i[0];
+      data_q = lane_out_q[0];
+      if (solved_write && stage_row[3] == 3'(e) && (LANES == 2 || stage_side[3])) begin
+        enable = 1'b1;
+        data_i = lane_out_i[LANES - 1];
+        data_q = lane_out_q[LANES - 1];
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (stage_valid[3] && stage_kind[3] == SCALE && stage_lanes[3][l] && 32'(stage_column[3]) + l == e) begin
+          enable = 1'b1;
+          data_i = lane_out_i[l];
+          data_q = lane_out_q[l];
+        end
+      end
+    end
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (enable),
+      .test_en (test_en),
+      .gclk    (gated_clk)
+    );
+
+    logic signed [21:0] value_i;
+    logic signed [21:0] value_q;
+
+    always_ff @(posedge gated_clk) begin
+      value_i <= data_i;
+      value_q <= data_q;
+    end
+
+    assign factor_i[e] = value_i;
+    assign factor_q[e] = value_q;
+  end
+
+  // Read ports: the pivot row or solved taps per lane, one factor port.
+  logic [3:0]         column_index [LANES];
+  logic [3:0]         factor_index;
+  logic signed [21:0] column_read_i [LANES];
+  logic signed [21:0] column_read_q [LANES];
+  logic signed [21:0] factor_read_i;
+  logic signed [21:0] factor_read_q;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (state == OUTPUT) begin
+        column_index[l] = out_count[3:0];
+      end else if (kind == TERM) begin
+        column_index[l] = 4'(other);
+      end else begin
+        column_index[l] = column + 4'(l);
+      end
+      column_read_i[l] = '0;
+      column_read_q[l] = '0;
+      for (int e = 0; e < N + 2; e++) begin
+        if (column_index[l] == 4'(e)) begin
+          column_read_i[l] = column_i[e];
+          column_read_q[l] = column_q[e];
+        end
+      end
+    end
+    if (state == OUTPUT) begin
+      factor_index = 4'(out_count - 5'(N));
+    end else if (kind == TERM) begin
+      factor_index = 4'(other);
+    end else begin
+      factor_index = 4'(row);
+    end
+    factor_read_i = '0;
+    factor_read_q = '0;
+    for (int e = 0; e < N; e++) begin
+      if (factor_index == 4'(e)) begin
+        factor_read_i = factor_i[e];
+        factor_read_q = factor_q[e];
+      end
+    end
+  end
+
+  // RECIPROCAL AND PIVOT CHECK
+
+  logic               pivot_load;
+  logic signed [21:0] pivot;
+  logic               pivot_fails;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pivot_load <= 1'b0;
+    end else begin
+      pivot_load <= (entry_valid && entry_index == 6'd0) || (stage_valid[3] && stage_pivot[3]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid && entry_index == 6'd0) begin
+      pivot <= entry_i;
+    end else if (stage_valid[3] && stage_pivot[3]) begin
+      pivot <= lane_out_i[0];
+    end
+  end
+
+  // A pivot passes when it is above zero and at least PIVOT_LEVEL.
+  assign pivot_fails = pivot[21] || (pivot == '0) || ({7'd0, pivot[20:0]} < {pivot_level, 4'd0});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || take_first) begin
+      failed <= 1'b0;
+    end else if (pivot_load && pivot_fails) begin
+      failed <= 1'b1;
+    end
+  end
+
+  sc_ls_reciprocal u_reciprocal (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .flush        (flush),
+    .in_valid     (pivot_load),
+    .in_pivot     (pivot[20:0]),
+    .out_valid    (recip_valid),
+    .out_mantissa (recip_mantissa),
+    .out_shift    (recip_shift)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || take_first) begin
+      recip_ready <= 1'b0;
+    end else if (issue && pivot_op) begin
+      recip_ready <= 1'b0;
+    end else if (recip_valid) begin
+      recip_ready <= 1'b1;
+    end
+  end
+
+  // LANES
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic signed [21:0] x_i;
+    logic signed [21:0] x_q;
+    logic signed [21:0] y_i;
+    logic signed [21:0] y_q;
+    logic signed [21:0] add_i;
+    logic signed [21:0] add_q;
+
+    always_comb begin
+      x_i = '0;
+      x_q = '0;
+      y_i = '0;
+      y_q = '0;
+      add_i = '0;
+      add_q = '0;
+      case (kind)
+        SCALE: begin
+          x_i = read_i[l];
+          x_q = read_q[l];
+          y_i = $signed({1'b0, recip_mantissa});
+        end
+        UPDATE: begin
+          x_i = factor_read_i;
+          x_q = factor_read_q;
+          y_i = column_read_i[l];
+          y_q = column_read_q[l];
+          add_i = read_i[l];
+          add_q = read_q[l];
+        end
+        START: begin
+          add_i = read_i[l];
+          add_q = read_q[l];
+        end
+        default: begin
+          x_i = read_i[(LANES == 2) ? half : 1'b0];
+          x_q = read_q[(LANES == 2) ? half : 1'b0];
+          if ((LANES == 2) ? (l == 1) : side) begin
+            y_i = factor_read_i;
+            y_q = factor_read_q;
+          end else begin
+            y_i = column_read_i[0];
+            y_q = column_read_q[0];
+          end
+        end
+      endcase
+    end
+
+    sc_ls_lane u_lane (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .flush     (flush),
+      .in_valid  (issue && lane_on[l]),
+      .in_mode   (kind),
+      .in_x_i    (x_i),
+      .in_x_q    (x_q),
+      .in_y_i    (y_i),
+      .in_y_q    (y_q),
+      .in_add_i  (add_i),
+      .in_add_q  (add_q),
+      .in_shift  (recip_shift),
+      .out_i     (lane_out_i[l]),
+      .out_q     (lane_out_q[l])
+    );
+  end
+
+  // CONTROL
+
+  logic discard_now;
+  logic drained;
+
+  assign discard_now = (state == SOLVE) && failed;
+  assign flush = abort || discard_now;
+  assign drained = !seq_on && !stage_valid[1] && !stage_valid[2];
+  assign start_solve = (state == INTAKE) && entry_valid && entry_last && !abort;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (take) begin
+            state <= INTAKE;
+          end
+        end
+        INTAKE: begin
+          if (start_solve) begin
+            state <= SOLVE;
+          end
+        end
+        SOLVE: begin
+          if (discard_now) begin
+            state <= IDLE;
+          end else if (drained) begin
+            state <= OUTPUT;
+          end
+        end
+        default: begin
+          if (out_count == 5'(NT - 1)) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != OUTPUT) begin
+      out_count <= '0;
+    end else begin
+      out_count <= out_count + 5'd1;
+    end
+  end
+
+  // OUTPUTS
+  // Taps leave as w * 2^18, eight times the Q4.18 value of w / 8, saturated.
+
+  function automatic logic [22:0] tap_part(input logic signed [21:0] value);
+    if (value > 22'sd524287) begin
+      tap_part = 23'h3F_FFFF;
+    end else if (value < -22'sd524288) begin
+      tap_part = 23'h40_0000;
+    end else begin
+      tap_part = {value[19:0], 3'd0};
+    end
+  endfunction
+
+  logic signed [21:0] tap_i;
+  logic signed [21:0] tap_q;
+
+  assign tap_i = (out_count < 5'(N)) ? column_read_i[0] : factor_read_i;
+  assign tap_q = (out_count < 5'(N)) ? column_read_q[0] : factor_read_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      sol_valid <= 1'b0;
+      sol_last <= 1'b0;
+      accept <= 1'b0;
+      discard <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      sol_valid <= (state == OUTPUT);
+      sol_last <= (state == OUTPUT) && (out_count == 5'(NT - 1));
+      accept <= (state == OUTPUT) && (out_count == 5'(NT - 1));
+      discard <= discard_now;
+      busy <= take_first || (state != IDLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == OUTPUT) begin
+      sol_word <= out_count;
+      sol_data <= {tap_part(tap_q), tap_part(tap_i)};
+    end
+  end
+
+endmodule
