@@ -1,0 +1,2 @@
+../../../rtl/sc_cma_error.sv
+tb_cma_error.sv

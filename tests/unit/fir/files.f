@@ -1,0 +1,2 @@
+../../../rtl/sc_fir.sv
+tb_fir.sv

@@ -1,0 +1,2 @@
+../../../rtl/sc_input_stage.sv
+tb_input_stage.sv

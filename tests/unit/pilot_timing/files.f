@@ -1,0 +1,2 @@
+../../../rtl/grp_pilot_timing.sv
+tb_pilot_timing.sv

@@ -1,0 +1,2 @@
+../../../rtl/sc_pilot_track.sv
+tb_pilot_track.sv
