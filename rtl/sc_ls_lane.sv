@@ -21,14 +21,29 @@ module sc_ls_lane (
   localparam logic [1:0] TERM = 2'd3;
 
   // OPERANDS
+  // x y = (a + jb)(c + jd) from three products: k1 = c (a + b), k2 = a (d - c),
+  // k3 = b (c + d), re = k1 - k3, im = k1 + k2. Update takes conj(x) y, which
+  // is the same with -b in k1 and +k3 in re.
+
+  logic               conjugate;
+  logic signed [22:0] sum_ab;
+  logic signed [22:0] sum_dc;
+  logic signed [22:0] sum_cd;
+
+  assign conjugate = (in_mode == UPDATE);
+  assign sum_ab = conjugate ? 23'(in_x_i) - 23'(in_x_q) : 23'(in_x_i) + 23'(in_x_q);
+  assign sum_dc = 23'(in_y_q) - 23'(in_y_i);
+  assign sum_cd = 23'(in_y_i) + 23'(in_y_q);
 
   logic               valid1;
   logic [1:0]         mode1;
   logic [4:0]         shift1;
-  logic signed [21:0] x_i1;
-  logic signed [21:0] x_q1;
-  logic signed [21:0] y_i1;
-  logic signed [21:0] y_q1;
+  logic signed [21:0] a1;
+  logic signed [21:0] b1;
+  logic signed [21:0] c1;
+  logic signed [22:0] ab1;
+  logic signed [22:0] dc1;
+  logic signed [22:0] cd1;
   logic signed [21:0] add_i1;
   logic signed [21:0] add_q1;
 
@@ -44,93 +59,42 @@ module sc_ls_lane (
     if (in_valid) begin
       mode1 <= in_mode;
       shift1 <= in_shift;
-      x_i1 <= in_x_i;
-      x_q1 <= in_x_q;
-      y_i1 <= in_y_i;
-      y_q1 <= in_y_q;
+      a1 <= in_x_i;
+      b1 <= in_x_q;
+      c1 <= in_y_i;
+      ab1 <= sum_ab;
+      dc1 <= sum_dc;
+      cd1 <= sum_cd;
       add_i1 <= in_add_i;
       add_q1 <= in_add_q;
     end
   end
 
   // HALF PRODUCTS
-  // The y operand is split into a signed high half and an unsigned low half of
-  // 11 bits, so each stage holds a 22 x 11 product.
+  // Each 22 x 23 product is split at bit 12 of its second operand, so this
+  // stage holds 22 x 12 and 22 x 11 products.
 
-  logic signed [10:0] y_i_high;
-  logic signed [10:0] y_q_high;
-  logic signed [11:0] y_i_low;
-  logic signed [11:0] y_q_low;
+  function automatic logic signed [33:0] low_product(input logic signed [21:0] left,
+                                                     input logic signed [22:0] right);
+    low_product = 34'(left) * 34'($signed({1'b0, right[11:0]}));
+  endfunction
 
-  assign y_i_high = y_i1[21:11];
-  assign y_q_high = y_q1[21:11];
-  assign y_i_low = $signed({1'b0, y_i1[10:0]});
-  assign y_q_low = $signed({1'b0, y_q1[10:0]});
-
-  logic signed [35:0] ii_low;
-  logic signed [35:0] qq_low;
-  logic signed [35:0] iq_low;
-  logic signed [35:0] qi_low;
-  logic signed [34:0] ii_high;
-  logic signed [34:0] qq_high;
-  logic signed [34:0] iq_high;
-  logic signed [34:0] qi_high;
-
-  assign ii_low = x_i1 * y_i_low;
-  assign qq_low = x_q1 * y_q_low;
-  assign iq_low = x_i1 * y_q_low;
-  assign qi_low = x_q1 * y_i_low;
-  assign ii_high = x_i1 * y_i_high;
-  assign qq_high = x_q1 * y_q_high;
-  assign iq_high = x_i1 * y_q_high;
-  assign qi_high = x_q1 * y_i_high;
-
-  // Update takes conj(x) y, the other modes x y.
-  logic               conjugate;
-  logic               subtract;
-  logic signed [35:0] re_low;
-  logic signed [35:0] im_low;
-  logic signed [34:0] re_high;
-  logic signed [34:0] im_high;
-
-  assign conjugate = (mode1 == UPDATE);
-  assign subtract = (mode1 == UPDATE) || (mode1 == TERM);
-  assign re_low = conjugate ? ii_low + qq_low : ii_low - qq_low;
-  assign im_low = conjugate ? iq_low - qi_low : iq_low + qi_low;
-  assign re_high = conjugate ? ii_high + qq_high : ii_high - qq_high;
-  assign im_high = conjugate ? iq_high - qi_high : iq_high + qi_high;
-
-  // Rounding constant and start value go in with the low half.
-  logic signed [41:0] base_i;
-  logic signed [41:0] base_q;
-  logic signed [41:0] round_scale;
-
-  assign round_scale = 42'sd1 <<< (shift1 - 5'd1);
-
-  always_comb begin
-    case (mode1)
-      SCALE: begin
-        base_i = round_scale;
-        base_q = round_scale;
-      end
-      TERM: begin
-        base_i = '0;
-        base_q = '0;
-      end
-      default: begin
-        base_i = (42'(add_i1) <<< 18) + 42'sd131072;
-        base_q = (42'(add_q1) <<< 18) + 42'sd131072;
-      end
-    endcase
-  end
+  function automatic logic signed [32:0] high_product(input logic signed [21:0] left,
+                                                      input logic signed [22:0] right);
+    high_product = 33'(left) * 33'($signed(right[22:12]));
+  endfunction
 
   logic               valid2;
   logic [1:0]         mode2;
   logic [4:0]         shift2;
-  logic signed [41:0] low_i2;
-  logic signed [41:0] low_q2;
-  logic signed [34:0] high_i2;
-  logic signed [34:0] high_q2;
+  logic signed [33:0] k1_low;
+  logic signed [32:0] k1_high;
+  logic signed [33:0] k2_low;
+  logic signed [32:0] k2_high;
+  logic signed [33:0] k3_low;
+  logic signed [32:0] k3_high;
+  logic signed [21:0] add_i2;
+  logic signed [21:0] add_q2;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -144,23 +108,53 @@ module sc_ls_lane (
     if (valid1) begin
       mode2 <= mode1;
       shift2 <= shift1;
-      low_i2 <= subtract ? base_i - 42'(re_low) : base_i + 42'(re_low);
-      low_q2 <= subtract ? base_q - 42'(im_low) : base_q + 42'(im_low);
-      high_i2 <= subtract ? -re_high : re_high;
-      high_q2 <= subtract ? -im_high : im_high;
+      k1_low <= low_product(c1, ab1);
+      k1_high <= high_product(c1, ab1);
+      k2_low <= low_product(a1, dc1);
+      k2_high <= high_product(a1, dc1);
+      k3_low <= low_product(b1, cd1);
+      k3_high <= high_product(b1, cd1);
+      add_i2 <= add_i1;
+      add_q2 <= add_q1;
     end
   end
 
   // SUM
-  // acc_i and acc_q are the accumulator of a term sequence.
+  // acc_i and acc_q are the accumulator of a term sequence. The rounding
+  // constant and the start value of update and start ops enter here.
 
+  logic signed [47:0] k1;
+  logic signed [47:0] k2;
+  logic signed [47:0] k3;
+  logic signed [47:0] product_i;
+  logic signed [47:0] product_q;
+  logic signed [47:0] base_i;
+  logic signed [47:0] base_q;
   logic signed [47:0] acc_i;
   logic signed [47:0] acc_q;
-  logic signed [47:0] carry_i;
-  logic signed [47:0] carry_q;
 
-  assign carry_i = (mode2 == TERM) ? acc_i : '0;
-  assign carry_q = (mode2 == TERM) ? acc_q : '0;
+  assign k1 = (48'(k1_high) <<< 12) + 48'(k1_low);
+  assign k2 = (48'(k2_high) <<< 12) + 48'(k2_low);
+  assign k3 = (48'(k3_high) <<< 12) + 48'(k3_low);
+  assign product_i = (mode2 == UPDATE) ? k1 + k3 : k1 - k3;
+  assign product_q = k1 + k2;
+
+  always_comb begin
+    case (mode2)
+      SCALE: begin
+        base_i = 48'sd1 <<< (shift2 - 5'd1);
+        base_q = 48'sd1 <<< (shift2 - 5'd1);
+      end
+      TERM: begin
+        base_i = acc_i;
+        base_q = acc_q;
+      end
+      default: begin
+        base_i = (48'(add_i2) <<< 18) + 48'sd131072;
+        base_q = (48'(add_q2) <<< 18) + 48'sd131072;
+      end
+    endcase
+  end
 
   logic [1:0] mode3;
   logic [4:0] shift3;
@@ -169,8 +163,13 @@ module sc_ls_lane (
     if (valid2) begin
       mode3 <= mode2;
       shift3 <= shift2;
-      acc_i <= carry_i + (48'(high_i2) <<< 11) + 48'(low_i2);
-      acc_q <= carry_q + (48'(high_q2) <<< 11) + 48'(low_q2);
+      if (mode2 == UPDATE || mode2 == TERM) begin
+        acc_i <= base_i - product_i;
+        acc_q <= base_q - product_q;
+      end else begin
+        acc_i <= base_i + product_i;
+        acc_q <= base_q + product_q;
+      end
     end
   end
 

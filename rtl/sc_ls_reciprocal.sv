@@ -119,12 +119,20 @@ module sc_ls_reciprocal (
   end
 
   // FIRST NEWTON STEP
+  // error0 is 2^21 plus a deviation of 17 bits, so seed * error0 >> 15 is
+  // seed * 2^6 plus the deviation term.
 
-  logic [31:0] first_product;
-  logic [15:0] first;
+  logic signed [22:0] deviation_full;
+  logic signed [16:0] deviation;
+  logic signed [27:0] deviation_product;
+  logic signed [27:0] deviation_term;
+  logic [15:0]        first;
 
-  assign first_product = seed1 * error1_first;
-  assign first = first_product[30:15];
+  assign deviation_full = $signed({1'b0, error1_first}) - 23'sd2097152;
+  assign deviation = deviation_full[16:0];
+  assign deviation_product = $signed({1'b0, seed1}) * deviation;
+  assign deviation_term = deviation_product >>> 15;
+  assign first = {seed1, 6'd0} + deviation_term[15:0];
 
   logic        valid2;
   logic [15:0] first2;
@@ -179,12 +187,14 @@ module sc_ls_reciprocal (
   end
 
   // SECOND NEWTON STEP
+  // The correction is below 2^-11 of the result, so its first factor is cut
+  // to 10 bits.
 
-  logic signed [41:0] correction;
-  logic signed [41:0] mantissa_full;
+  logic signed [24:0] correction;
+  logic signed [35:0] mantissa_full;
 
-  assign correction = $signed({1'b0, first3}) * second_error3;
-  assign mantissa_full = $signed({2'b0, first3, 24'd0}) + correction + 42'sd524288;
+  assign correction = $signed({1'b0, first3[15:6]}) * second_error3;
+  assign mantissa_full = $signed({2'b0, first3, 18'd0}) + 36'(correction) + 36'sd8192;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -196,7 +206,7 @@ module sc_ls_reciprocal (
 
   always_ff @(posedge clk) begin
     if (valid3) begin
-      out_mantissa <= mantissa_full[40:20];
+      out_mantissa <= mantissa_full[34:14];
       out_shift <= 5'(5'd22 - zeros3);
     end
   end

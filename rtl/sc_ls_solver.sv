@@ -43,7 +43,7 @@ module sc_ls_solver #(
     return base;
   endfunction
 
-  function automatic int rhs_word(input int row);
+  function automatic int right_word(input int row);
     return row_base(row) + data_words(row);
   endfunction
 
@@ -62,7 +62,7 @@ module sc_ls_solver #(
           at_lane = offset % LANES;
         end else begin
           offset = c - N;
-          at_word = rhs_word(j) + offset / LANES;
+          at_word = right_word(j) + offset / LANES;
           at_lane = offset % LANES;
         end
         if (at_word == word && at_lane == lane) begin
@@ -100,11 +100,11 @@ module sc_ls_solver #(
     end
   endfunction
 
-  function automatic logic [5:0] rhs_of(input logic [2:0] row);
-    rhs_of = '0;
+  function automatic logic [5:0] right_of(input logic [2:0] row);
+    right_of = '0;
     for (int j = 0; j < N; j++) begin
       if (row == 3'(j)) begin
-        rhs_of = 6'(rhs_word(j));
+        right_of = 6'(right_word(j));
       end
     end
   endfunction
@@ -212,7 +212,7 @@ module sc_ls_solver #(
   // The next group of ops, one per lane, waits here until its sources are
   // written. The group order and the waits depend on TAPS alone.
 
-  logic       seq_on;
+  logic       pending;
   logic [1:0] kind;
   logic [2:0] step;
   logic [2:0] row;
@@ -250,9 +250,9 @@ module sc_ls_solver #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      seq_on <= 1'b0;
+      pending <= 1'b0;
     end else if (start_solve) begin
-      seq_on <= 1'b1;
+      pending <= 1'b1;
       kind <= SCALE;
       step <= '0;
       row <= '0;
@@ -284,7 +284,7 @@ module sc_ls_solver #(
             kind <= START;
             row <= 3'(N - 1);
             side <= 1'b0;
-            word <= rhs_of(3'(N - 1));
+            word <= right_of(3'(N - 1));
             final_op <= 1'b1;
           end else if (kind == SCALE || row != 3'(N - 1)) begin
             kind <= UPDATE;
@@ -298,7 +298,7 @@ module sc_ls_solver #(
             row <= step + 3'd1;
             right <= 1'b1;
             column <= 4'(N);
-            word <= rhs_of(step + 3'd1);
+            word <= right_of(step + 3'd1);
           end else begin
             kind <= SCALE;
             step <= step + 3'd1;
@@ -319,7 +319,7 @@ module sc_ls_solver #(
           if (kind == START && row != 3'(N - 1)) begin
             kind <= TERM;
             other <= 3'(N - 1);
-            word <= rhs_of(row) - 6'd1;
+            word <= right_of(row) - 6'd1;
             half <= (LANES == 2) ? ~row[0] : 1'b0;
             final_op <= (row == 3'(N - 2));
           end else if (kind == TERM && other > row + 3'd1) begin
@@ -332,16 +332,16 @@ module sc_ls_solver #(
           end else if (LANES == 1 && !side) begin
             kind <= START;
             side <= 1'b1;
-            word <= rhs_of(row) + 6'd1;
+            word <= right_of(row) + 6'd1;
             final_op <= (row == 3'(N - 1));
           end else if (row != 3'd0) begin
             kind <= START;
             side <= 1'b0;
             row <= row - 3'd1;
-            word <= rhs_of(row - 3'd1);
+            word <= right_of(row - 3'd1);
             final_op <= 1'b0;
           end else begin
-            seq_on <= 1'b0;
+            pending <= 1'b0;
           end
         end
       endcase
@@ -403,10 +403,10 @@ module sc_ls_solver #(
   logic        word_busy;
   logic        factor_busy;
   logic        solved_busy;
-  logic        recip_ready;
-  logic        recip_valid;
-  logic [20:0] recip_mantissa;
-  logic [4:0]  recip_shift;
+  logic        reciprocal_ready;
+  logic        reciprocal_valid;
+  logic [20:0] reciprocal_mantissa;
+  logic [4:0]  reciprocal_shift;
   logic        failed;
   logic        stall;
 
@@ -433,14 +433,14 @@ module sc_ls_solver #(
 
   always_comb begin
     case (kind)
-      SCALE: stall = word_busy || !(recip_ready || recip_valid);
+      SCALE: stall = word_busy || !(reciprocal_ready || reciprocal_valid);
       UPDATE: stall = word_busy || factor_busy;
       START: stall = word_busy;
       default: stall = word_busy || solved_busy;
     endcase
   end
 
-  assign issue = seq_on && (state == SOLVE) && !stall && !failed;
+  assign issue = pending && (state == SOLVE) && !stall && !failed;
 
   // BANK
 
@@ -529,29 +529,42 @@ module sc_ls_solver #(
 
   assign solved_write = stage_valid[3] && (stage_kind[3] == START || stage_kind[3] == TERM) && stage_final[3];
 
+  // One write bus per lane. Entry e takes lane e - column of a group; with
+  // two lanes that is the lane of the other parity when column is odd.
+  logic signed [21:0] column_bus_i [LANES];
+  logic signed [21:0] column_bus_q [LANES];
+  logic signed [21:0] factor_bus_i [LANES];
+  logic signed [21:0] factor_bus_q [LANES];
+  logic               factor_scale;
+
+  assign factor_scale = stage_valid[3] && (stage_kind[3] == SCALE);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      column_bus_i[l] = solved_write ? lane_out_i[0] : read_i[l];
+      column_bus_q[l] = solved_write ? lane_out_q[0] : read_q[l];
+      factor_bus_i[l] = factor_scale ? lane_out_i[l] : lane_out_i[LANES - 1];
+      factor_bus_q[l] = factor_scale ? lane_out_q[l] : lane_out_q[LANES - 1];
+    end
+  end
+
   for (genvar e = 0; e < N + 2; e++) begin : g_column
     logic               enable;
     logic               gated_clk;
-    logic signed [21:0] data_i;
-    logic signed [21:0] data_q;
+    logic               lane;
+    logic signed [21:0] value_i;
+    logic signed [21:0] value_q;
 
     always_comb begin
-      enable = 1'b0;
-      data_i = read_i[0];
-      data_q = read_q[0];
-      if (solved_write && stage_row[3] == 3'(e) && (LANES == 2 || !stage_side[3])) begin
-        enable = 1'b1;
-        data_i = lane_out_i[0];
-        data_q = lane_out_q[0];
-      end
+      enable = solved_write && stage_row[3] == 3'(e) && (LANES == 2 || !stage_side[3]);
       for (int l = 0; l < LANES; l++) begin
         if (issue && kind == SCALE && lane_on[l] && 32'(column) + l == e) begin
           enable = 1'b1;
-          data_i = read_i[l];
-          data_q = read_q[l];
         end
       end
     end
+
+    assign lane = (LANES == 2) && (column[0] != 1'(e));
 
     clock_gate u_gate (
       .clk     (clk),
@@ -560,12 +573,9 @@ module sc_ls_solver #(
       .gclk    (gated_clk)
     );
 
-    logic signed [21:0] value_i;
-    logic signed [21:0] value_q;
-
     always_ff @(posedge gated_clk) begin
-      value_i <= data_i;
-      value_q <= data_q;
+      value_i <= column_bus_i[lane];
+      value_q <= column_bus_q[lane];
     end
 
     assign column_i[e] = value_i;
@@ -575,26 +585,20 @@ module sc_ls_solver #(
   for (genvar e = 0; e < N; e++) begin : g_factor
     logic               enable;
     logic               gated_clk;
-    logic signed [21:0] data_i;
-    logic signed [21:0] data_q;
+    logic               lane;
+    logic signed [21:0] value_i;
+    logic signed [21:0] value_q;
 
     always_comb begin
-      enable = 1'b0;
-      data_i = lane_out_i[0];
-      data_q = lane_out_q[0];
-      if (solved_write && stage_row[3] == 3'(e) && (LANES == 2 || stage_side[3])) begin
-        enable = 1'b1;
-        data_i = lane_out_i[LANES - 1];
-        data_q = lane_out_q[LANES - 1];
-      end
+      enable = solved_write && stage_row[3] == 3'(e) && (LANES == 2 || stage_side[3]);
       for (int l = 0; l < LANES; l++) begin
-        if (stage_valid[3] && stage_kind[3] == SCALE && stage_lanes[3][l] && 32'(stage_column[3]) + l == e) begin
+        if (factor_scale && stage_lanes[3][l] && 32'(stage_column[3]) + l == e) begin
           enable = 1'b1;
-          data_i = lane_out_i[l];
-          data_q = lane_out_q[l];
         end
       end
     end
+
+    assign lane = (LANES == 2) && (stage_column[3][0] != 1'(e));
 
     clock_gate u_gate (
       .clk     (clk),
@@ -603,12 +607,9 @@ module sc_ls_solver #(
       .gclk    (gated_clk)
     );
 
-    logic signed [21:0] value_i;
-    logic signed [21:0] value_q;
-
     always_ff @(posedge gated_clk) begin
-      value_i <= data_i;
-      value_q <= data_q;
+      value_i <= factor_bus_i[lane];
+      value_q <= factor_bus_q[lane];
     end
 
     assign factor_i[e] = value_i;
@@ -697,18 +698,18 @@ module sc_ls_solver #(
     .flush        (flush),
     .in_valid     (pivot_load),
     .in_pivot     (pivot[20:0]),
-    .out_valid    (recip_valid),
-    .out_mantissa (recip_mantissa),
-    .out_shift    (recip_shift)
+    .out_valid    (reciprocal_valid),
+    .out_mantissa (reciprocal_mantissa),
+    .out_shift    (reciprocal_shift)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || take_first) begin
-      recip_ready <= 1'b0;
+      reciprocal_ready <= 1'b0;
     end else if (issue && pivot_op) begin
-      recip_ready <= 1'b0;
-    end else if (recip_valid) begin
-      recip_ready <= 1'b1;
+      reciprocal_ready <= 1'b0;
+    end else if (reciprocal_valid) begin
+      reciprocal_ready <= 1'b1;
     end
   end
 
@@ -733,7 +734,7 @@ module sc_ls_solver #(
         SCALE: begin
           x_i = read_i[l];
           x_q = read_q[l];
-          y_i = $signed({1'b0, recip_mantissa});
+          y_i = $signed({1'b0, reciprocal_mantissa});
         end
         UPDATE: begin
           x_i = factor_read_i;
@@ -773,7 +774,7 @@ module sc_ls_solver #(
       .in_y_q    (y_q),
       .in_add_i  (add_i),
       .in_add_q  (add_q),
-      .in_shift  (recip_shift),
+      .in_shift  (reciprocal_shift),
       .out_i     (lane_out_i[l]),
       .out_q     (lane_out_q[l])
     );
@@ -786,7 +787,7 @@ module sc_ls_solver #(
 
   assign discard_now = (state == SOLVE) && failed;
   assign flush = abort || discard_now;
-  assign drained = !seq_on && !stage_valid[1] && !stage_valid[2];
+  assign drained = !pending && !stage_valid[1] && !stage_valid[2];
   assign start_solve = (state == INTAKE) && entry_valid && entry_last && !abort;
 
   always_ff @(posedge clk) begin

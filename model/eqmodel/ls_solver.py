@@ -1,18 +1,17 @@
 import numpy as np
 
-PART_BITS = 22          # bank, RF and operand parts
-DATA_FRACTION = 4       # R, B, P / 8 and z / 8 in Q18.4
-FACTOR_FRACTION = 18    # U, y / 8 and w / 8 in Q4.18
+PART_BITS = 22              # every stored part
+DATA_FRACTION = 4           # R, B, P / 8 and z / 8 in Q18.4
+PRODUCT_SHIFT = 18          # U, y / 8 and w / 8 in Q4.18
 TAP_BITS = 23
-PRODUCT_SHIFT = 18
-RECIP_INDEX_BITS = 5
+RECIPROCAL_INDEX_BITS = 5
 
 # pipeline, cycles
-LANE_WRITE = 3          # an op issued in cycle t writes at the end of t + 3
-RECIP_STAGES = 5        # a pivot written at the end of t serves a scale op from t + 6
-INTAKE_DELAY = 1        # snapshot port register
-FIRST_ISSUE = 2         # counted from the cycle of snap_last
-CHECK_DELAY = 3         # a pivot written at the end of t fails with discard in t + 3
+LANE_WRITE = 3              # an op issued in cycle t writes at the end of t + 3
+RECIPROCAL_STAGES = 5       # a pivot written at the end of t serves a scale op from t + 6
+INTAKE_DELAY = 1            # snapshot port register
+FIRST_ISSUE = 2             # counted from the cycle of snap_last
+CHECK_DELAY = 3             # a pivot written at the end of t fails with discard in t + 3
 
 
 def lanes_for(taps):
@@ -68,16 +67,16 @@ def intake(taps, index, part_i, part_q):
 
 # RECIPROCAL
 
-def recip_table():
+def reciprocal_table():
     # 1/m at the middle of each interval of m, 10 bits, value / 2^9
     table = []
-    for index in range(1 << RECIP_INDEX_BITS):
-        middle = 0.5 + (index + 0.5) / (1 << (RECIP_INDEX_BITS + 1))
+    for index in range(1 << RECIPROCAL_INDEX_BITS):
+        middle = 0.5 + (index + 0.5) / (1 << (RECIPROCAL_INDEX_BITS + 1))
         table.append(int(round(512.0 / middle)))
     return table
 
 
-RECIP_TABLE = recip_table()
+RECIPROCAL_TABLE = reciprocal_table()
 
 
 def leading_zeros(value, bits):
@@ -93,12 +92,11 @@ def reciprocal(pivot):
     # pivot > 0 in Q18.4 -> (mantissa, shift) with U = (B * mantissa + 2^(shift-1)) >> shift
     zeros = leading_zeros(pivot, PART_BITS - 1)
     normal = (pivot << zeros) & ((1 << (PART_BITS - 1)) - 1)
-    seed = RECIP_TABLE[(normal >> 15) & 0x1F]
-    high = normal >> 9
-    error0 = (1 << 22) - high * seed
+    seed = RECIPROCAL_TABLE[(normal >> 15) & 0x1F]
+    error0 = (1 << 22) - (normal >> 9) * seed
     first = (seed * error0) >> 15
     error1 = ((1 << 36) - normal * first) >> 12
-    mantissa = ((first << 24) + first * error1 + (1 << 19)) >> 20
+    mantissa = ((first << 18) + (first >> 6) * error1 + (1 << 13)) >> 14
     return mantissa, 22 - zeros
 
 
@@ -289,9 +287,9 @@ def schedule(taps, fail_at=None):
     n = layout.n
     entries = entry_count(taps)
     # entry 0 arrives entries - 1 cycles before snap_last; its reciprocal is ready for an
-    # issue in cycle (0 - (entries - 1)) + INTAKE_DELAY + RECIP_STAGES + 1
+    # issue in cycle (0 - (entries - 1)) + INTAKE_DELAY + RECIPROCAL_STAGES + 1
     intake_pivot = -(entries - 1) + INTAKE_DELAY
-    recip_ready = intake_pivot + RECIP_STAGES + 1
+    reciprocal_ready = intake_pivot + RECIPROCAL_STAGES + 1
     if fail_at == 0:
         return max(intake_pivot + CHECK_DELAY, FIRST_ISSUE + 1)
     word_ready = {}
@@ -307,7 +305,7 @@ def schedule(taps, fail_at=None):
                     continue
                 kind = op['kind']
                 if kind == 'scale':
-                    sources = [word_ready.get(layout.slot(op['row'], op['column'])[0], 0), recip_ready]
+                    sources = [word_ready.get(layout.slot(op['row'], op['column'])[0], 0), reciprocal_ready]
                 elif kind == 'update':
                     sources = [word_ready.get(layout.slot(op['row'], op['column'])[0], 0),
                                factor_ready.get(op['row'], 0)]
@@ -333,7 +331,7 @@ def schedule(taps, fail_at=None):
             if kind == 'update' and op['pivot']:
                 if fail_at == op['row']:
                     return done + CHECK_DELAY
-                recip_ready = done + RECIP_STAGES + 1
+                reciprocal_ready = done + RECIPROCAL_STAGES + 1
             if kind in ('start', 'term') and op['final']:
                 solved_ready[(op['column'], op['row'])] = done + 1
             last_write = max(last_write, done)

@@ -285,12 +285,12 @@ module tb_ls_solver;
 
     $display("taps %0d: %0d cases, %0d solved, %0d discarded, %0d aborted, %0d words checked, %0d errors",
              TAPS, cases, solved, discarded, aborted, checked_words, errors);
-    if (errors == 0 && solved + discarded + aborted == cases) begin
+    if (errors == 0 && solved + discarded + aborted == cases && solved > 0 && discarded > 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
-      $display("BENCH FAIL");
+      $fatal(1, "BENCH FAIL, %0d mismatches", errors);
     end
-    $finish;
   end
 
 endmodule
