@@ -18,6 +18,9 @@ foreach vt {L SL R} {
 foreach macro $::env(SYNTH_MACROS) {
     read_liberty $lib_dir/$macro.lib
 }
+foreach view $::env(SYNTH_BLOCK_LIBERTY) {
+    read_liberty $view
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -25,6 +28,9 @@ foreach vt {L SL R} {
 }
 foreach macro $::env(SYNTH_MACROS) {
     read_lef $platform/lef/$macro.lef
+}
+foreach view $::env(SYNTH_BLOCK_LEF) {
+    read_lef $view
 }
 flow_source $platform/setRC.tcl
 
@@ -72,13 +78,13 @@ synthesize -stages $out/stages
 
 # RESULTS
 
-write_netlist -flat -paths $out/synth.v
+write_netlist -flat -paths $out/$top.v
 write_register_record $out/registers.tsv
 
 set sdc [open $::env(SYNTH_SDC)]
 set text [netlist_names [read $sdc]]
 close $sdc
-set sdc [open $out/synth.sdc w]
+set sdc [open $out/$top.sdc w]
 puts -nonewline $sdc $text
 close $sdc
 
@@ -98,8 +104,13 @@ foreach cell [get_cells *] {
     } else {
         set kind macro
     }
+    # A black box has no area of its own.
+    set area [get_property $cell area]
+    if {$area eq ""} {
+        set area 0.0
+    }
     dict incr counts $kind
-    dict set areas $kind [expr {[dict get $areas $kind] + [get_property $cell area]}]
+    dict set areas $kind [expr {[dict get $areas $kind] + $area}]
 }
 set cells [expr {[dict get $counts L] + [dict get $counts SL] + [dict get $counts R]}]
 set report [open $out/vt_mix.txt w]
