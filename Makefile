@@ -6,10 +6,11 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 -include flow/eq_group.mk
+include tests/dft/dft.mk
 
 PYTHON ?= python3
 
-.PHONY: ci unit bench mutants early eqcheck-place docs clean
+.PHONY: ci unit bench mutants early clean
 
 # UNIT TESTS
 # Each unit test writes its vectors from the reference model and compares the unit with them bit for bit.
@@ -61,4 +62,4 @@ ci: unit bench place-subcarrier_eq check-subcarrier_eq early
 	@echo "ci: all stages passed"
 
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft

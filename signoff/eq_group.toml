@@ -17,6 +17,31 @@ name = "shift"
 sdc = ["constraints/eq_group.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# PORTS BEYOND THE SPECIFICATION'S LIST
+# Scan pins take the sample budgets in both modes; in shift every other port keeps its functional budget.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "rst_reg_n"]

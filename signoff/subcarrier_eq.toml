@@ -27,3 +27,28 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+
+# PORT BUDGETS
+# Derived from the group floorplan in the specification (partition floorplan section). The register and BIST
+# buses leave the spine one cycle early, so they get more of the period.
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [-0.010, 0.400]
+output_ns = [-0.015, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [-0.010, 0.400]
+output_ns = [-0.015, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [-0.010, 0.170]
+output_ns = [-0.015, 0.090]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,77 @@
+EQ_BUILD ?= build/eq_group
+EQ_RTL := rtl/eq_group.sv $(sort $(wildcard rtl/grp_*.sv)) $(SC_RTL)
+EQ_SDC := constraints/eq_group.sdc
+
+# Database of the partition that its views are written from: place until the partition is routed, then final.
+SC_ABSTRACT_STAGE ?= place
+SC_VIEWS := $(SC_BUILD)/views
+SC_CORNERS := SS TT FF
+
+.PHONY: abstract-subcarrier_eq synth-eq_group floorplan-eq_group pdn-eq_group bumps-eq_group place-eq_group
+
+# PARTITION VIEWS
+# One session a corner, each from the same database and constraints.
+
+abstract-subcarrier_eq: $(foreach corner,$(SC_CORNERS),$(SC_VIEWS)/subcarrier_eq_$(corner).lib) $(SC_VIEWS)/subcarrier_eq.lef
+
+$(SC_BUILD)/abstract.hash: $(SC_BUILD)/$(SC_ABSTRACT_STAGE).odb content-check
+	$(call stamp,$@,$(SC_BUILD)/$(SC_ABSTRACT_STAGE).odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/subcarrier_eq/abstract.tcl,STAGE=$(SC_ABSTRACT_STAGE))
+
+$(SC_VIEWS)/subcarrier_eq_%.lib: $(SC_BUILD)/abstract.hash
+	@mkdir -p $(SC_VIEWS)
+	$(SC_LAYOUT_ENV) ABSTRACT_STAGE=$(SC_ABSTRACT_STAGE) ABSTRACT_CORNER=$* \
+	$(call layout,flow/subcarrier_eq/abstract.tcl,$(SC_VIEWS)/abstract_$*.log)
+
+# The slow session writes the LEF beside its Liberty.
+$(SC_VIEWS)/subcarrier_eq.lef: $(SC_VIEWS)/subcarrier_eq_SS.lib
+	@test -f $@
+
+# SYNTHESIS
+# The partition is a black box, timed by its slow view.
+
+synth-eq_group: $(EQ_BUILD)/synth/eq_group.v
+
+$(EQ_BUILD)/synth.hash: $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_VIEWS)/subcarrier_eq.lef content-check
+	$(call stamp,$@,$(EQ_RTL) $(EQ_SDC) tools/synth.tcl $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_VIEWS)/subcarrier_eq.lef,LEAK=$(SYNTH_LEAK_PRICE))
+
+$(EQ_BUILD)/synth/eq_group.v: $(EQ_BUILD)/synth.hash
+	@mkdir -p $(EQ_BUILD)/synth
+	SYNTH_TOP=eq_group SYNTH_OUT=$(EQ_BUILD)/synth SYNTH_RTL="$(EQ_RTL)" SYNTH_SDC=$(EQ_SDC) \
+	SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="subcarrier_eq" SYNTH_MACROS="" \
+	SYNTH_BLOCK_LIBERTY=$(SC_VIEWS)/subcarrier_eq_SS.lib SYNTH_BLOCK_LEF=$(SC_VIEWS)/subcarrier_eq.lef \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_THREADS=$(TOOL_THREADS) \
+	$(call synthesize,$(EQ_BUILD)/synth/synth.log)
+
+# LAYOUT STAGES
+
+EQ_LAYOUT_ENV = FLOW_BUILD=$(EQ_BUILD) FLOW_MACROS="" FLOW_BLOCK_VIEWS=$(SC_VIEWS) FLOW_BLOCK_CHAINS=$(SC_BUILD)/scan_chains.txt
+
+floorplan-eq_group: $(EQ_BUILD)/floorplan.odb
+pdn-eq_group: $(EQ_BUILD)/pdn.odb
+bumps-eq_group: $(EQ_BUILD)/bumps.tsv
+place-eq_group: $(EQ_BUILD)/place.odb
+
+$(EQ_BUILD)/floorplan.hash: $(EQ_BUILD)/synth/eq_group.v content-check
+	$(call stamp,$@,$(EQ_BUILD)/synth/eq_group.v $(SC_VIEWS)/subcarrier_eq.lef flow/libraries.tcl flow/eq_group/floorplan.tcl,)
+
+$(EQ_BUILD)/floorplan.odb: $(EQ_BUILD)/floorplan.hash
+	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/floorplan.tcl,$(EQ_BUILD)/floorplan.log)
+
+$(EQ_BUILD)/pdn.hash: $(EQ_BUILD)/floorplan.odb content-check
+	$(call stamp,$@,$(EQ_BUILD)/floorplan.odb flow/eq_group/pdn.tcl,)
+
+$(EQ_BUILD)/pdn.odb: $(EQ_BUILD)/pdn.hash
+	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/pdn.tcl,$(EQ_BUILD)/pdn.log)
+
+# The sign-off configuration's power sources are the lines of bump_sources.toml.
+$(EQ_BUILD)/bumps.hash: $(EQ_BUILD)/pdn.odb content-check
+	$(call stamp,$@,$(EQ_BUILD)/pdn.odb flow/eq_group/bumps.tcl,)
+
+$(EQ_BUILD)/bumps.tsv: $(EQ_BUILD)/bumps.hash
+	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/bumps.tcl,$(EQ_BUILD)/bumps.log)
+
+$(EQ_BUILD)/place.hash: $(EQ_BUILD)/pdn.odb content-check
+	$(call stamp,$@,$(EQ_BUILD)/pdn.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_BUILD)/scan_chains.txt flow/libraries.tcl flow/scan_stitch.tcl flow/eq_group/place.tcl,)
+
+$(EQ_BUILD)/place.odb: $(EQ_BUILD)/place.hash
+	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/place.tcl,$(EQ_BUILD)/place.log)
