@@ -168,4 +168,6 @@ Unit sections
 
 .. include:: units/top.rst
 
+.. include:: units/test_access.rst
+
 .. include:: units/floorplan.rst
