@@ -25,6 +25,7 @@ module sc_ls_solver #(
   localparam int TRIANGLE = N * (N + 1) / 2;
   localparam int ENTRIES = TRIANGLE + 2 * N;
   localparam int NT = 4 * TAPS;
+  localparam int STAGES = 4;
 
   // BANK LAYOUT
   // Row j holds R[j][j..N-1], padded to whole words, then P_X[j] and P_Y[j].
@@ -89,7 +90,6 @@ module sc_ls_solver #(
   endfunction
 
   localparam int WORDS = row_base(N);
-  localparam int WORD_BITS = $clog2(WORDS);
 
   function automatic logic [5:0] base_of(input logic [2:0] row);
     base_of = '0;
@@ -109,9 +109,10 @@ module sc_ls_solver #(
     end
   endfunction
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     INTAKE,
+    PREPARE,
     SOLVE,
     OUTPUT
   } state_t;
@@ -125,6 +126,9 @@ module sc_ls_solver #(
   logic   flush;
 
   // SNAPSHOT PORT
+  // R is kept in 18 bits and P in 20 bits as it arrives, saturated. The
+  // block exponents are known only after the last entry, so the solve
+  // normalises each entry when it first reads it.
 
   logic               skip;
   logic               accepting;
@@ -133,8 +137,8 @@ module sc_ls_solver #(
   logic signed [23:0] snap_i;
   logic signed [23:0] snap_q;
   logic               snap_right;
-  logic signed [21:0] converted_i;
-  logic signed [21:0] converted_q;
+  logic signed [19:0] raw_i;
+  logic signed [19:0] raw_q;
 
   assign accepting = (state == INTAKE) || ((state == IDLE) && !skip);
   assign take = snap_valid && accepting && !abort;
@@ -143,21 +147,32 @@ module sc_ls_solver #(
   assign snap_q = snap_data[47:24];
   assign snap_right = (snap_index >= 6'(TRIANGLE));
 
-  // R to Q18.4 and P / 8 to Q18.4
-  function automatic logic signed [21:0] convert(input logic signed [23:0] value, input logic right);
-    logic signed [27:0] scaled;
-    scaled = right ? (28'(value) <<< 1) : (28'(value) <<< 4);
-    if (scaled > 28'sd2097151) begin
-      convert = 22'sd2097151;
-    end else if (scaled < -28'sd2097152) begin
-      convert = -22'sd2097152;
+  function automatic logic signed [19:0] convert(input logic signed [23:0] value, input logic right);
+    logic signed [23:0] high;
+    high = right ? 24'sd524287 : 24'sd131071;
+    if (value > high) begin
+      convert = 20'(high);
+    end else if (value < -high - 24'sd1) begin
+      convert = 20'(-high - 24'sd1);
     end else begin
-      convert = scaled[21:0];
+      convert = value[19:0];
     end
   endfunction
 
-  assign converted_i = convert(snap_i, snap_right);
-  assign converted_q = convert(snap_q, snap_right);
+  function automatic logic diagonal_of(input logic [5:0] index);
+    logic diagonal;
+    diagonal = 1'b0;
+    for (int j = 0; j < N; j++) begin
+      if (index == 6'(j * N - j * (j - 1) / 2)) begin
+        diagonal = 1'b1;
+      end
+    end
+    return diagonal;
+  endfunction
+
+  // Diagonal entries are real and keep no imaginary part.
+  assign raw_i = convert(snap_i, snap_right);
+  assign raw_q = diagonal_of(snap_index) ? '0 : convert(snap_q, snap_right);
 
   // A snapshot that begins while a solve runs is dropped up to its last entry.
   always_ff @(posedge clk) begin
@@ -170,8 +185,8 @@ module sc_ls_solver #(
 
   logic               entry_valid;
   logic [5:0]         entry_index;
-  logic signed [21:0] entry_i;
-  logic signed [21:0] entry_q;
+  logic signed [19:0] entry_i;
+  logic signed [19:0] entry_q;
   logic               entry_last;
   logic [5:0]         entry_count;
 
@@ -188,8 +203,8 @@ module sc_ls_solver #(
   always_ff @(posedge clk) begin
     if (take) begin
       entry_index <= snap_index;
-      entry_i <= converted_i;
-      entry_q <= converted_q;
+      entry_i <= raw_i;
+      entry_q <= raw_q;
     end
   end
 
@@ -206,6 +221,57 @@ module sc_ls_solver #(
     if (rst_n && entry_valid && entry_last) begin
       assert (entry_count == 6'(ENTRIES - 1));
     end
+  end
+
+  // BLOCK EXPONENTS
+  // R as a whole and each P column get the largest left shift that keeps
+  // every part inside 18 bits (P inside 17 bits, for the growth of the
+  // forward substitution). The OR of one's complement magnitudes gives it.
+
+  logic [16:0] r_bits;
+  logic [18:0] x_bits;
+  logic [18:0] y_bits;
+  logic [16:0] entry_r_bits;
+  logic [18:0] entry_p_bits;
+
+  assign entry_r_bits = (entry_i[17] ? ~entry_i[16:0] : entry_i[16:0]) | (entry_q[17] ? ~entry_q[16:0] : entry_q[16:0]);
+  assign entry_p_bits = (entry_i[19] ? ~entry_i[18:0] : entry_i[18:0]) | (entry_q[19] ? ~entry_q[18:0] : entry_q[18:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || take_first) begin
+      r_bits <= '0;
+      x_bits <= '0;
+      y_bits <= '0;
+    end else if (entry_valid) begin
+      if (entry_index < 6'(TRIANGLE)) begin
+        r_bits <= r_bits | entry_r_bits;
+      end else if (entry_index < 6'(TRIANGLE + N)) begin
+        x_bits <= x_bits | entry_p_bits;
+      end else begin
+        y_bits <= y_bits | entry_p_bits;
+      end
+    end
+  end
+
+  function automatic logic [4:0] length_of(input logic [18:0] value);
+    logic [4:0] length;
+    length = '0;
+    for (int bit_index = 0; bit_index < 19; bit_index++) begin
+      if (value[bit_index]) begin
+        length = 5'(bit_index + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  logic [4:0]        r_exponent;     // a, 0 to 17
+  logic signed [5:0] x_exponent;     // b_X, -3 to 16
+  logic signed [5:0] y_exponent;     // b_Y, -3 to 16
+
+  always_ff @(posedge clk) begin
+    r_exponent <= 5'd17 - length_of({2'b0, r_bits});
+    x_exponent <= 6'sd16 - $signed({1'b0, length_of(x_bits)});
+    y_exponent <= 6'sd16 - $signed({1'b0, length_of(y_bits)});
   end
 
   // SEQUENCER
@@ -248,6 +314,8 @@ module sc_ls_solver #(
 
   logic start_solve;
 
+  // The scale ops of the last step give w[N - 1] itself, so the back
+  // substitution starts at row N - 2.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       pending <= 1'b0;
@@ -276,16 +344,18 @@ module sc_ls_solver #(
           end else if (!right) begin
             right <= 1'b1;
             column <= 4'(N);
+            side <= 1'b0;
             word <= word + 6'd1;
           end else if (!last_right) begin
             column <= 4'(N + 1);
+            side <= 1'b1;
             word <= word + 6'd1;
           end else if (kind == SCALE && step == 3'(N - 1)) begin
             kind <= START;
-            row <= 3'(N - 1);
+            row <= 3'(N - 2);
             side <= 1'b0;
-            word <= right_of(3'(N - 1));
-            final_op <= 1'b1;
+            word <= right_of(3'(N - 2));
+            final_op <= 1'b0;
           end else if (kind == SCALE || row != 3'(N - 1)) begin
             kind <= UPDATE;
             row <= row + 3'd1;
@@ -297,6 +367,8 @@ module sc_ls_solver #(
             step <= step + 3'd1;
             row <= step + 3'd1;
             right <= 1'b1;
+            side <= 1'b0;
+            final_op <= 1'b1;
             column <= 4'(N);
             word <= right_of(step + 3'd1);
           end else begin
@@ -316,13 +388,13 @@ module sc_ls_solver #(
 
         START,
         TERM: begin
-          if (kind == START && row != 3'(N - 1)) begin
+          if (kind == START) begin
             kind <= TERM;
             other <= 3'(N - 1);
             word <= right_of(row) - 6'd1;
             half <= (LANES == 2) ? ~row[0] : 1'b0;
             final_op <= (row == 3'(N - 2));
-          end else if (kind == TERM && other > row + 3'd1) begin
+          end else if (other > row + 3'd1) begin
             other <= other - 3'd1;
             final_op <= (other == row + 3'd2);
             if (LANES == 1 || !half) begin
@@ -333,7 +405,7 @@ module sc_ls_solver #(
             kind <= START;
             side <= 1'b1;
             word <= right_of(row) + 6'd1;
-            final_op <= (row == 3'(N - 1));
+            final_op <= 1'b0;
           end else if (row != 3'd0) begin
             kind <= START;
             side <= 1'b0;
@@ -350,28 +422,29 @@ module sc_ls_solver #(
 
   // IN-FLIGHT OPS
   // Stage s holds the group in the lane's pipeline register s. Results are
-  // written at the end of stage 3, so a reader waits while its source is in
-  // stages 1 to 3.
+  // written at the end of stage 4, so a reader waits while its source is in
+  // stages 1 to 4.
 
-  logic             stage_valid [1:3];
-  logic [1:0]       stage_kind [1:3];
-  logic [5:0]       stage_word [1:3];
-  logic [3:0]       stage_column [1:3];
-  logic [LANES-1:0] stage_lanes [1:3];
-  logic [2:0]       stage_row [1:3];
-  logic             stage_side [1:3];
-  logic             stage_final [1:3];
-  logic             stage_pivot [1:3];
+  logic             stage_valid [1:STAGES];
+  logic [1:0]       stage_kind [1:STAGES];
+  logic [5:0]       stage_word [1:STAGES];
+  logic [3:0]       stage_column [1:STAGES];
+  logic [LANES-1:0] stage_lanes [1:STAGES];
+  logic [2:0]       stage_row [1:STAGES];
+  logic             stage_side [1:STAGES];
+  logic             stage_final [1:STAGES];
+  logic             stage_pivot [1:STAGES];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      for (int s = 1; s <= 3; s++) begin
+      for (int s = 1; s <= STAGES; s++) begin
         stage_valid[s] <= 1'b0;
       end
     end else begin
       stage_valid[1] <= issue;
-      stage_valid[2] <= stage_valid[1];
-      stage_valid[3] <= stage_valid[2];
+      for (int s = 2; s <= STAGES; s++) begin
+        stage_valid[s] <= stage_valid[s - 1];
+      end
     end
   end
 
@@ -386,7 +459,7 @@ module sc_ls_solver #(
       stage_final[1] <= final_op;
       stage_pivot[1] <= pivot_op;
     end
-    for (int s = 2; s <= 3; s++) begin
+    for (int s = 2; s <= STAGES; s++) begin
       if (stage_valid[s - 1]) begin
         stage_kind[s] <= stage_kind[s - 1];
         stage_word[s] <= stage_word[s - 1];
@@ -405,8 +478,8 @@ module sc_ls_solver #(
   logic        solved_busy;
   logic        reciprocal_ready;
   logic        reciprocal_valid;
-  logic [20:0] reciprocal_mantissa;
-  logic [4:0]  reciprocal_shift;
+  logic [16:0] reciprocal_mantissa;
+  logic [4:0]  reciprocal_zeros;
   logic        failed;
   logic        stall;
 
@@ -414,7 +487,7 @@ module sc_ls_solver #(
     word_busy = 1'b0;
     factor_busy = 1'b0;
     solved_busy = 1'b0;
-    for (int s = 1; s <= 3; s++) begin
+    for (int s = 1; s <= STAGES; s++) begin
       if (stage_valid[s] && (stage_kind[s] == SCALE || stage_kind[s] == UPDATE) && stage_word[s] == word) begin
         word_busy = 1'b1;
       end
@@ -424,7 +497,7 @@ module sc_ls_solver #(
           factor_busy = 1'b1;
         end
       end
-      if (stage_valid[s] && (stage_kind[s] == START || stage_kind[s] == TERM) && stage_final[s]
+      if (stage_valid[s] && stage_kind[s] != UPDATE && stage_final[s]
           && stage_row[s] == other && (LANES == 2 || stage_side[s] == side)) begin
         solved_busy = 1'b1;
       end
@@ -443,21 +516,24 @@ module sc_ls_solver #(
   assign issue = pending && (state == SOLVE) && !stall && !failed;
 
   // BANK
+  // R slots hold 18 bits and P slots 20. Results of the lanes are 18 bits.
 
-  logic signed [21:0] bank_i [WORDS][LANES];
-  logic signed [21:0] bank_q [WORDS][LANES];
-  logic signed [21:0] write_i [LANES];
-  logic signed [21:0] write_q [LANES];
-  logic signed [21:0] lane_out_i [LANES];
-  logic signed [21:0] lane_out_q [LANES];
+  logic signed [19:0] bank_i [WORDS][LANES];
+  logic signed [19:0] bank_q [WORDS][LANES];
+  logic signed [19:0] write_i [LANES];
+  logic signed [19:0] write_q [LANES];
+  logic signed [17:0] lane_out_i [LANES];
+  logic signed [17:0] lane_out_q [LANES];
+  logic signed [17:0] lane_norm_i [LANES];
+  logic signed [17:0] lane_norm_q [LANES];
   logic               write_back;
 
-  assign write_back = stage_valid[3] && (stage_kind[3] == SCALE || stage_kind[3] == UPDATE);
+  assign write_back = stage_valid[STAGES] && (stage_kind[STAGES] == SCALE || stage_kind[STAGES] == UPDATE);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      write_i[l] = (state == INTAKE) ? entry_i : lane_out_i[l];
-      write_q[l] = (state == INTAKE) ? entry_q : lane_out_q[l];
+      write_i[l] = (state == INTAKE) ? entry_i : 20'(lane_out_i[l]);
+      write_q[l] = (state == INTAKE) ? entry_q : 20'(lane_out_q[l]);
     end
   end
 
@@ -465,18 +541,20 @@ module sc_ls_solver #(
     for (genvar l = 0; l < LANES; l++) begin : g_slot
       localparam int INDEX = slot_index(w, l);
       localparam bit DIAGONAL = slot_diagonal(w, l);
+      localparam int BITS = (INDEX >= TRIANGLE) ? 20 : 18;
 
-      if (INDEX < 0) begin : g_padding
+      // R[0][0] goes to the pivot register at the port and is never read.
+      if (INDEX <= 0) begin : g_padding
         assign bank_i[w][l] = '0;
         assign bank_q[w][l] = '0;
       end else begin : g_entry
-        logic               enable;
-        logic               gated_clk;
-        logic signed [21:0] value_i;
-        logic signed [21:0] value_q;
+        logic                   enable;
+        logic                   gated_clk;
+        logic signed [BITS-1:0] value_i;
+        logic signed [BITS-1:0] value_q;
 
         assign enable = (entry_valid && entry_index == 6'(INDEX))
-                        || (write_back && stage_word[3] == 6'(w) && stage_lanes[3][l]);
+                        || (write_back && stage_word[STAGES] == 6'(w) && stage_lanes[STAGES][l]);
 
         clock_gate u_gate (
           .clk     (clk),
@@ -486,65 +564,74 @@ module sc_ls_solver #(
         );
 
         always_ff @(posedge gated_clk) begin
-          value_i <= write_i[l];
+          value_i <= write_i[l][BITS-1:0];
         end
 
-        assign bank_i[w][l] = value_i;
+        assign bank_i[w][l] = 20'(value_i);
 
-        // Diagonal entries are real and keep no imaginary part.
         if (DIAGONAL) begin : g_real
           assign value_q = '0;
         end else begin : g_complex
           always_ff @(posedge gated_clk) begin
-            value_q <= write_q[l];
+            value_q <= write_q[l][BITS-1:0];
           end
         end
 
-        assign bank_q[w][l] = value_q;
+        assign bank_q[w][l] = 20'(value_q);
       end
     end
   end
 
-  logic signed [21:0] read_i [LANES];
-  logic signed [21:0] read_q [LANES];
+  logic signed [19:0] read_i [LANES];
+  logic signed [19:0] read_q [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      read_i[l] = bank_i[word[WORD_BITS-1:0]][l];
-      read_q[l] = bank_q[word[WORD_BITS-1:0]][l];
+      read_i[l] = '0;
+      read_q[l] = '0;
+      for (int w = 0; w < WORDS; w++) begin
+        if (word == 6'(w)) begin
+          read_i[l] = bank_i[w][l];
+          read_q[l] = bank_q[w][l];
+        end
+      end
     end
   end
 
   // FACTOR REGISTERS
-  // column holds the unscaled pivot row B[k][c] while the factorization runs
-  // and the solved taps of P_X after it; factor holds U[k][j] and then the
-  // solved taps of P_Y.
+  // column holds the normalised pivot row B[k][c] while the factorization
+  // runs and the solved taps of P_X after it; factor holds U[k][j] and then
+  // the solved taps of P_Y.
 
-  logic signed [21:0] column_i [N + 2];
-  logic signed [21:0] column_q [N + 2];
-  logic signed [21:0] factor_i [N];
-  logic signed [21:0] factor_q [N];
+  logic signed [17:0] column_i [N + 2];
+  logic signed [17:0] column_q [N + 2];
+  logic signed [17:0] factor_i [N];
+  logic signed [17:0] factor_q [N];
   logic               solved_write;
   logic [4:0]         out_count;
 
-  assign solved_write = stage_valid[3] && (stage_kind[3] == START || stage_kind[3] == TERM) && stage_final[3];
+  assign solved_write = stage_valid[STAGES] && stage_kind[STAGES] != UPDATE && stage_final[STAGES];
 
   // One write bus per lane. Entry e takes lane e - column of a group; with
-  // two lanes that is the lane of the other parity when column is odd.
-  logic signed [21:0] column_bus_i [LANES];
-  logic signed [21:0] column_bus_q [LANES];
-  logic signed [21:0] factor_bus_i [LANES];
-  logic signed [21:0] factor_bus_q [LANES];
+  // two lanes that is the lane of the other parity when column is odd. The
+  // pivot row is taken from the lanes one cycle after issue, normalised, and
+  // the solved taps when they are written.
+  logic signed [17:0] column_bus_i [LANES];
+  logic signed [17:0] column_bus_q [LANES];
+  logic signed [17:0] factor_bus_i [LANES];
+  logic signed [17:0] factor_bus_q [LANES];
+  logic               column_take;
   logic               factor_scale;
 
-  assign factor_scale = stage_valid[3] && (stage_kind[3] == SCALE);
+  assign column_take = stage_valid[1] && (stage_kind[1] == SCALE);
+  assign factor_scale = stage_valid[STAGES] && (stage_kind[STAGES] == SCALE);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      column_bus_i[l] = solved_write ? lane_out_i[0] : read_i[l];
-      column_bus_q[l] = solved_write ? lane_out_q[0] : read_q[l];
-      factor_bus_i[l] = factor_scale ? lane_out_i[l] : lane_out_i[LANES - 1];
-      factor_bus_q[l] = factor_scale ? lane_out_q[l] : lane_out_q[LANES - 1];
+      column_bus_i[l] = solved_write ? lane_out_i[0] : lane_norm_i[l];
+      column_bus_q[l] = solved_write ? lane_out_q[0] : lane_norm_q[l];
+      factor_bus_i[l] = (factor_scale && !solved_write) ? lane_out_i[l] : lane_out_i[LANES - 1];
+      factor_bus_q[l] = (factor_scale && !solved_write) ? lane_out_q[l] : lane_out_q[LANES - 1];
     end
   end
 
@@ -552,19 +639,19 @@ module sc_ls_solver #(
     logic               enable;
     logic               gated_clk;
     logic               lane;
-    logic signed [21:0] value_i;
-    logic signed [21:0] value_q;
+    logic signed [17:0] value_i;
+    logic signed [17:0] value_q;
 
     always_comb begin
-      enable = solved_write && stage_row[3] == 3'(e) && (LANES == 2 || !stage_side[3]);
+      enable = solved_write && stage_row[STAGES] == 3'(e) && (LANES == 2 || !stage_side[STAGES]);
       for (int l = 0; l < LANES; l++) begin
-        if (issue && kind == SCALE && lane_on[l] && 32'(column) + l == e) begin
+        if (column_take && stage_lanes[1][l] && 32'(stage_column[1]) + l == e) begin
           enable = 1'b1;
         end
       end
     end
 
-    assign lane = (LANES == 2) && (column[0] != 1'(e));
+    assign lane = (LANES == 2) && (stage_column[1][0] != 1'(e));
 
     clock_gate u_gate (
       .clk     (clk),
@@ -586,19 +673,19 @@ module sc_ls_solver #(
     logic               enable;
     logic               gated_clk;
     logic               lane;
-    logic signed [21:0] value_i;
-    logic signed [21:0] value_q;
+    logic signed [17:0] value_i;
+    logic signed [17:0] value_q;
 
     always_comb begin
-      enable = solved_write && stage_row[3] == 3'(e) && (LANES == 2 || stage_side[3]);
+      enable = solved_write && stage_row[STAGES] == 3'(e) && (LANES == 2 || stage_side[STAGES]);
       for (int l = 0; l < LANES; l++) begin
-        if (factor_scale && stage_lanes[3][l] && 32'(stage_column[3]) + l == e) begin
+        if (factor_scale && stage_lanes[STAGES][l] && 32'(stage_column[STAGES]) + l == e) begin
           enable = 1'b1;
         end
       end
     end
 
-    assign lane = (LANES == 2) && (stage_column[3][0] != 1'(e));
+    assign lane = (LANES == 2) && (stage_column[STAGES][0] != 1'(e));
 
     clock_gate u_gate (
       .clk     (clk),
@@ -619,10 +706,10 @@ module sc_ls_solver #(
   // Read ports: the pivot row or solved taps per lane, one factor port.
   logic [3:0]         column_index [LANES];
   logic [3:0]         factor_index;
-  logic signed [21:0] column_read_i [LANES];
-  logic signed [21:0] column_read_q [LANES];
-  logic signed [21:0] factor_read_i;
-  logic signed [21:0] factor_read_q;
+  logic signed [17:0] column_read_i [LANES];
+  logic signed [17:0] column_read_q [LANES];
+  logic signed [17:0] factor_read_i;
+  logic signed [17:0] factor_read_q;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -660,29 +747,36 @@ module sc_ls_solver #(
   end
 
   // RECIPROCAL AND PIVOT CHECK
+  // The first pivot comes raw from the snapshot port, the others normalised
+  // from lane 0.
 
   logic               pivot_load;
-  logic signed [21:0] pivot;
+  logic               pivot_raw;
+  logic signed [17:0] pivot;
+  logic [16:0]        pivot_scaled;
   logic               pivot_fails;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       pivot_load <= 1'b0;
     end else begin
-      pivot_load <= (entry_valid && entry_index == 6'd0) || (stage_valid[3] && stage_pivot[3]);
+      pivot_load <= (entry_valid && entry_index == 6'd0) || (stage_valid[STAGES] && stage_pivot[STAGES]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (entry_valid && entry_index == 6'd0) begin
-      pivot <= entry_i;
-    end else if (stage_valid[3] && stage_pivot[3]) begin
+      pivot <= entry_i[17:0];
+      pivot_raw <= 1'b1;
+    end else if (stage_valid[STAGES] && stage_pivot[STAGES]) begin
       pivot <= lane_out_i[0];
+      pivot_raw <= 1'b0;
     end
   end
 
-  // A pivot passes when it is above zero and at least PIVOT_LEVEL.
-  assign pivot_fails = pivot[21] || (pivot == '0) || ({7'd0, pivot[20:0]} < {pivot_level, 4'd0});
+  // A pivot passes when it is above zero and at least PIVOT_LEVEL in units of R.
+  assign pivot_scaled = pivot[16:0] >> (pivot_raw ? 5'd0 : r_exponent);
+  assign pivot_fails = pivot[17] || (pivot == '0) || ({7'd0, pivot_scaled} < pivot_level);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush || take_first) begin
@@ -697,10 +791,10 @@ module sc_ls_solver #(
     .rst_n        (rst_n),
     .flush        (flush),
     .in_valid     (pivot_load),
-    .in_pivot     (pivot[20:0]),
+    .in_pivot     (pivot[16:0]),
     .out_valid    (reciprocal_valid),
     .out_mantissa (reciprocal_mantissa),
-    .out_shift    (reciprocal_shift)
+    .out_zeros    (reciprocal_zeros)
   );
 
   always_ff @(posedge clk) begin
@@ -713,70 +807,99 @@ module sc_ls_solver #(
     end
   end
 
+  // SHIFTS OF THE OPERANDS
+  // In step 0 every bank word is read raw and normalised by its exponent,
+  // and every later read is already normalised. A scale op shifts its
+  // product right by base - zeros: U comes out in Q4.14 and y in Q7.11 of
+  // the tap value. The zeros of the first pivot count its raw value.
+
+  logic              first_step;
+  logic signed [6:0] r_base;
+  logic signed [6:0] x_base;
+  logic signed [6:0] y_base;
+
+  assign first_step = (step == 3'd0);
+  assign r_base = first_step ? 7'sd18 + 7'($signed({1'b0, r_exponent})) : 7'sd18;
+  assign x_base = 7'sd21 + 7'(x_exponent) - (first_step ? 7'sd0 : 7'($signed({1'b0, r_exponent})));
+  assign y_base = 7'sd21 + 7'(y_exponent) - (first_step ? 7'sd0 : 7'($signed({1'b0, r_exponent})));
+
   // LANES
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic signed [21:0] x_i;
-    logic signed [21:0] x_q;
-    logic signed [21:0] y_i;
-    logic signed [21:0] y_q;
-    logic signed [21:0] add_i;
-    logic signed [21:0] add_q;
+    logic               p_y;
+    logic               normalise;
+    logic [4:0]         normal;
+    logic signed [6:0]  base;
+    logic signed [19:0] bank_in_i;
+    logic signed [19:0] bank_in_q;
+    logic signed [17:0] other_i;
+    logic signed [17:0] other_q;
+
+    assign p_y = (LANES == 2) ? (l == 1) : (column == 4'(N + 1));
+    assign normalise = first_step && (kind == SCALE || kind == UPDATE);
 
     always_comb begin
-      x_i = '0;
-      x_q = '0;
-      y_i = '0;
-      y_q = '0;
-      add_i = '0;
-      add_q = '0;
+      if (!normalise) begin
+        normal = 5'd3;
+      end else if (!right) begin
+        normal = r_exponent + 5'd3;
+      end else if (p_y) begin
+        normal = 5'(y_exponent + 6'sd3);
+      end else begin
+        normal = 5'(x_exponent + 6'sd3);
+      end
+    end
+
+    assign base = !right ? r_base : p_y ? y_base : x_base;
+
+    always_comb begin
+      bank_in_i = read_i[l];
+      bank_in_q = read_q[l];
+      other_i = '0;
+      other_q = '0;
       case (kind)
         SCALE: begin
-          x_i = read_i[l];
-          x_q = read_q[l];
-          y_i = $signed({1'b0, reciprocal_mantissa});
+          other_i = $signed({1'b0, reciprocal_mantissa});
         end
         UPDATE: begin
-          x_i = factor_read_i;
-          x_q = factor_read_q;
-          y_i = column_read_i[l];
-          y_q = column_read_q[l];
-          add_i = read_i[l];
-          add_q = read_q[l];
+          other_i = column_read_i[l];
+          other_q = column_read_q[l];
         end
-        START: begin
-          add_i = read_i[l];
-          add_q = read_q[l];
+        TERM: begin
+          bank_in_i = read_i[(LANES == 2) ? half : 1'b0];
+          bank_in_q = read_q[(LANES == 2) ? half : 1'b0];
+          if ((LANES == 2) ? (l == 1) : side) begin
+            other_i = factor_read_i;
+            other_q = factor_read_q;
+          end else begin
+            other_i = column_read_i[0];
+            other_q = column_read_q[0];
+          end
         end
         default: begin
-          x_i = read_i[(LANES == 2) ? half : 1'b0];
-          x_q = read_q[(LANES == 2) ? half : 1'b0];
-          if ((LANES == 2) ? (l == 1) : side) begin
-            y_i = factor_read_i;
-            y_q = factor_read_q;
-          end else begin
-            y_i = column_read_i[0];
-            y_q = column_read_q[0];
-          end
         end
       endcase
     end
 
     sc_ls_lane u_lane (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .flush     (flush),
-      .in_valid  (issue && lane_on[l]),
-      .in_mode   (kind),
-      .in_x_i    (x_i),
-      .in_x_q    (x_q),
-      .in_y_i    (y_i),
-      .in_y_q    (y_q),
-      .in_add_i  (add_i),
-      .in_add_q  (add_q),
-      .in_shift  (reciprocal_shift),
-      .out_i     (lane_out_i[l]),
-      .out_q     (lane_out_q[l])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .flush       (flush),
+      .in_valid    (issue && lane_on[l]),
+      .in_mode     (kind),
+      .in_bank_i   (bank_in_i),
+      .in_bank_q   (bank_in_q),
+      .in_normal   (normal),
+      .in_factor_i (factor_read_i),
+      .in_factor_q (factor_read_q),
+      .in_other_i  (other_i),
+      .in_other_q  (other_q),
+      .in_base     (base),
+      .in_zeros    (reciprocal_zeros),
+      .norm_i      (lane_norm_i[l]),
+      .norm_q      (lane_norm_q[l]),
+      .out_i       (lane_out_i[l]),
+      .out_q       (lane_out_q[l])
     );
   end
 
@@ -787,8 +910,8 @@ module sc_ls_solver #(
 
   assign discard_now = (state == SOLVE) && failed;
   assign flush = abort || discard_now;
-  assign drained = !pending && !stage_valid[1] && !stage_valid[2];
-  assign start_solve = (state == INTAKE) && entry_valid && entry_last && !abort;
+  assign drained = !pending && !stage_valid[1] && !stage_valid[2] && !stage_valid[3];
+  assign start_solve = (state == PREPARE);
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -801,9 +924,12 @@ module sc_ls_solver #(
           end
         end
         INTAKE: begin
-          if (start_solve) begin
-            state <= SOLVE;
+          if (entry_valid && entry_last) begin
+            state <= PREPARE;
           end
+        end
+        PREPARE: begin
+          state <= SOLVE;
         end
         SOLVE: begin
           if (discard_now) begin
@@ -830,20 +956,20 @@ module sc_ls_solver #(
   end
 
   // OUTPUTS
-  // Taps leave as w * 2^18, eight times the Q4.18 value of w / 8, saturated.
+  // Taps leave as w x 2^18, 128 times the Q7.11 value, saturated.
 
-  function automatic logic [22:0] tap_part(input logic signed [21:0] value);
-    if (value > 22'sd524287) begin
+  function automatic logic [22:0] tap_part(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
       tap_part = 23'h3F_FFFF;
-    end else if (value < -22'sd524288) begin
+    end else if (value < -18'sd32768) begin
       tap_part = 23'h40_0000;
     end else begin
-      tap_part = {value[19:0], 3'd0};
+      tap_part = {value[15:0], 7'd0};
     end
   endfunction
 
-  logic signed [21:0] tap_i;
-  logic signed [21:0] tap_q;
+  logic signed [17:0] tap_i;
+  logic signed [17:0] tap_q;
 
   assign tap_i = (out_count < 5'(N)) ? column_read_i[0] : factor_read_i;
   assign tap_q = (out_count < 5'(N)) ? column_read_q[0] : factor_read_q;

@@ -14,7 +14,14 @@ forward substitution comes out of the factorization. The back substitution
 then needs no division, because the stored rows are scaled to a unit diagonal.
 The arithmetic runs on one pipelined complex multiply-accumulate lane at
 ``TAPS`` = 2 and 3 and on two at ``TAPS`` = 4 (design review DR-3), with a
-pipelined reciprocal unit.
+reciprocal unit.
+
+The solver works in block floating point with 18-bit parts. The snapshot is
+stored as it arrives, and when the solve first reads an entry it shifts it by
+one exponent for the whole of R and one for each right-hand side, so that the
+largest part fills the word. The solution needs about 12 significant bits
+(the FIR copies of the taps keep 10), and 18-bit parts give about 6e-4 against
+a float64 solve (see Accuracy).
 
 Ports
 ^^^^^
@@ -74,46 +81,66 @@ the solution for P_X, with w_XX[k] = w[k] (f = 0) and w_XY[k] = w[TAPS + k]
 Formats
 ^^^^^^^
 
-Every stored value is a complex number with two 22-bit two's complement parts.
+Every stored value and every multiplier operand is a complex number with
+two's complement parts. The diagonal entries are real and keep no imaginary
+part.
 
 .. list-table::
    :header-rows: 1
 
    * - value
+     - bits
      - format
-     - range
      - taken from
-   * - R, B (Schur complement entries), pivots D
-     - Q18.4
-     - +-2^17
-     - R x 16, saturated
-   * - P / 8, z / 8 (forward result)
-     - Q18.4
-     - +-2^17
-     - P x 2, saturated
-   * - U = B / D, y / 8, w / 8
-     - Q4.18
-     - +-8
-     - lane results
-   * - reciprocal mantissa 1/m
-     - Q2.19, unsigned
-     - (1, 2]
+   * - R as stored
+     - 18
+     - integer, units of R
+     - snapshot, saturated
+   * - P as stored
+     - 20
+     - integer, units of P
+     - snapshot, saturated
+   * - B (R and its Schur complements), pivots D
+     - 18
+     - integer, units of R x 2^a
+     - R << a, lane results
+   * - z (forward result of P_X or P_Y)
+     - 18
+     - integer, units of P x 2^b
+     - P << b, lane results
+   * - U = B / D
+     - 18
+     - Q4.14
+     - scale ops
+   * - y = z / D, w
+     - 18
+     - Q7.11, units of the tap value w
+     - scale and term ops
+   * - reciprocal mantissa
+     - 17, unsigned
+     - 2^32 / (D << L)
      - reciprocal unit
    * - tap word part
-     - w x 2^18, 23 bits
-     - +-16
-     - 8 x (w / 8), saturated
+     - 23
+     - w x 2^18
+     - w << 7, saturated
 
-The entries of a full window are exact integers, |R| <= 2^17 and |P| <= 2^19
-(see the correlation engine). Only a value of exactly 2^17, which needs both
-elements at -32 - 32j in all 64 regressors, saturates by one step of 1/16. P is divided
-by 8 on entry, which is exact in Q18.4 and does not change w apart from the
-same factor in the result. Diagonal entries are real and keep no imaginary
-part.
+The entries of a full window are exact integers with parts of R up to 2^17
+and of P below 2^19 (see the correlation engine), so the stored values are
+exact. Only a value of exactly 2^17, which needs both elements at -32 - 32j in
+all 64 regressors, saturates by one.
 
-The fraction of B matters most for small signals. With 4 fraction bits and U
-in Q4.18 the result stays within 4e-4 of a float64 solve at R[j][j] down to
-about 2^11 (elements of about 6 LSB rms), see Accuracy.
+The exponent a is the largest left shift that keeps every part of R inside
+18 bits, taken from the OR of the one's complement magnitudes of all parts of
+R (0 to 17). The exponent b of each right-hand side keeps its parts inside 17
+bits, leaving one bit for the growth of the forward substitution (-3 to 16).
+A negative b shifts right and rounds down. For a positive definite R the
+largest part is the largest diagonal entry, and the Schur complements never
+exceed it.
+
+y and w are kept in the units of the output, with room for parts of w up to
+64 against 16 in the tap word, so a solution with taps that the tap word
+cannot hold is saturated part by part as it leaves, as before.
 
 Algorithm
 ^^^^^^^^^
@@ -139,52 +166,64 @@ the newest result is needed last.
    * - op
      - result
      - rounding
-   * - scale
-     - (B x mantissa + 2^(s-1)) >> s, s = 22 - L
+   * - scale, R columns
+     - U = (B x M + 2^(s-1)) >> s, s = 18 - L
+     - nearest, ties up
+   * - scale, column P_X or P_Y
+     - y = (z x M + 2^(s-1)) >> s, s = 21 - L - a + b
      - nearest, ties up
    * - update
-     - ((B << 18) + 2^17 - conj(U) B') >> 18
+     - ((B << 14) + 2^13 - conj(U) B') >> 14
      - nearest, ties up
    * - start
-     - acc = (y << 18) + 2^17
+     - acc = (y << 14) + 2^13
      -
    * - term
-     - acc = acc - U w, and w = acc >> 18 after the last term
+     - acc = acc - U w, and w = acc >> 14 after the last term
      - nearest, ties up
 
-Every result is saturated to 22 bits. Products are exact, and the
-accumulator of the back substitution (48 bits) never overflows, so the order
-of the terms does not change any bit.
+M and L are the mantissa and leading zeros of the reciprocal of D (see
+Reciprocal). For s <= 0 the scale op does not round, so any product but zero
+saturates. Every result is saturated to 18 bits. Products are exact, and the
+40-bit accumulator never overflows, so the order of the terms does not change
+any bit. In step 0 the operands B, B' and z are the stored values shifted by
+a or b, and the pivot D_0 is taken raw at the port: its leading zeros L count
+the raw value and a is added to s for the R columns (and drops out of s for
+the P columns).
+
+The scale op of the last row gives w[N - 1] = y[N - 1] directly, so the back
+substitution starts at row N - 2.
 
 Reciprocal
 ^^^^^^^^^^
 
-A pivot D > 0 in Q18.4 has L leading zeros in its 21 magnitude bits. Its
-normalised value n = D << L lies in [2^20, 2^21), that is m = n / 2^21 in
-[0.5, 1), and 1/D = (1/m) x 2^(L - 17). The unit computes 1/m in five
-stages:
+A pivot D > 0 has L leading zeros in its 17 magnitude bits. Its normalised
+value n = D << L lies in [2^16, 2^17), that is x = n / 2^16 in [1, 2). The
+unit takes 2^16 / x from a table of 32 intervals of x with linear
+interpolation, in two stages:
 
 #. L and n.
-#. The seed s0 = round(2^9 / (0.5 + (t + 0.5) / 64)) for t = n[19:15]
-   (1008 down to 516), and e0 = 2^22 - (n >> 9) s0.
-#. x1 = (s0 e0) >> 15, the first Newton step.
-#. e1 = (2^36 - n x1) >> 12.
-#. mantissa = ((x1 << 18) + (x1 >> 6) e1 + 2^13) >> 14, the second step.
+#. t = n[15:11], M = S_t - ((F_t x n[10:0]) >> 11), where S_t is 2^16 / x at
+   the start of the interval, lowered by half the largest error of the chord,
+   and F_t is the fall of 2^16 / x across the interval, both rounded to
+   integers (S_0 = 65528, F_0 = 1986).
 
-All shifts round towards minus infinity. Over every n the mantissa is within
-1.3e-6 of 2^40 / n, which scales the whole pivot row by less than that.
+Over every n, M is within 1.4e-4 of 2^32 / n. An error of the reciprocal
+scales U and y of its row alike, so it acts as a change of the pivot alone
+and costs little accuracy: a 13-bit reciprocal gave a worst error at most
+1.4e-4 above that of a 17-bit one.
 
 Pivot rule
 ^^^^^^^^^^
 
-A pivot passes when it is above zero and at least ``pivot_level`` x 16 in
-Q18.4, which is ``pivot_level`` in units of R. Every pivot D_0 to D_(N-1) is
-checked, the first one when entry 0 arrives and the others when the update
-that makes them is written. The first pivot that fails stops the solve, and
-``discard`` is pulsed instead of any tap word. A negative pivot (R not
-positive definite, as after a corrupted sum) therefore always discards.
-Because pivots saturate at 2^17 - 1/16, a ``pivot_level`` of 2^17 or more
-discards every snapshot.
+A pivot passes when it is above zero and at least ``pivot_level`` in units
+of R, that is (D >> a) >= ``pivot_level`` for a pivot in units of R x 2^a.
+Every pivot D_0 to D_(N-1) is checked, the first one raw when entry 0 arrives
+and the others when the update that makes them is written. The first pivot
+that fails stops the solve, and ``discard`` is pulsed instead of any tap
+word. A negative pivot (R not positive definite, as after a corrupted sum)
+therefore always discards. Because pivots are below 2^17 in units of R, a
+``pivot_level`` of 2^17 or more discards every snapshot.
 
 Schedule
 ^^^^^^^^
@@ -192,8 +231,9 @@ Schedule
 The entries are taken by ``snap_index``, so their order and gaps do not
 matter, and written to the entry bank one cycle after the port. The bank
 holds one row after another: R[j][j] to R[j][N-1], padded to whole words, then
-P_X[j] and P_Y[j]. A word holds one entry per lane. The solve starts in the
-second cycle after ``snap_last``.
+P_X[j] and P_Y[j]. A word holds one entry per lane. R[0][0] is kept only in
+the pivot register. The exponents are formed in the cycle after the last
+entry, and the solve starts in the third cycle after ``snap_last``.
 
 A sequencer issues one group a cycle, one op per lane, in a fixed order: for
 each step the scale of row k, then the update of rows k + 1 to N - 1 word by
@@ -209,20 +249,24 @@ a scale. The waits depend on ``TAPS`` alone, so the cycle count is fixed.
    * - lane stage
      - work
    * - 0 (issue)
-     - read the bank word and factor registers, form a + b, d - c, c + d
+     - read the bank word and the factor registers
    * - 1
-     - three products c (a + b), a (d - c), b (c + d), each as a 22 x 12 and a
-       22 x 11 half
+     - normalise the bank word in step 0, select the operands, form a + b,
+       d - c, c + d
    * - 2
-     - combine, add the start value or the accumulator
+     - three products c (a + b), a (d - c), b (c + d), each as an 18 x 10 and
+       an 18 x 9 half
    * - 3
+     - one sum per part of the half products, negated as the op needs, and
+       the start value or the accumulator
+   * - 4
      - shift, round, saturate, write
 
-An op that needs a result issues 4 cycles after the op that makes it. A pivot
-written at the end of stage 3 serves a scale op 6 cycles later, so a step
-that is too short to cover it waits 13 cycles from one pivot to the next.
-The tap words leave in 4 x ``TAPS`` consecutive cycles, in word order, once
-the last result is written.
+An op that needs a result issues 5 cycles after the op that makes it. A pivot
+written at the end of stage 4 serves a scale op 3 cycles later. The
+normalised pivot row is copied to the column registers in stage 1 of its
+scale ops. The tap words leave in 4 x ``TAPS`` consecutive cycles, in word
+order, once the last result is written.
 
 .. list-table::
    :header-rows: 1
@@ -236,15 +280,15 @@ the last result is written.
    * - 2
      - 1
      - 18
-     - 81
+     - 78
      - 239
-     - 158
+     - 161
    * - 3
      - 1
      - 33
-     - 163
+     - 160
      - 224
-     - 61
+     - 64
    * - 4
      - 2
      - 52
@@ -253,11 +297,11 @@ the last result is written.
      - 19
 
 The cycles count from the cycle of ``snap_last`` (cycle 0) to the cycle of
-``sol_last``. They hold when entry 0 comes at least 5 cycles before
-``snap_last``, which the correlation engine's gap-free stream always gives. A
-discard comes 3 cycles after the failing pivot is written, and never before
-cycle 3. The next snapshot starts 256 cycles after the previous one, so the
-solution is always written before it begins.
+``sol_last``. They hold whenever entry 0 comes before ``snap_last``, which the
+correlation engine's stream always gives. A discard comes 3 cycles after the
+failing pivot is written, and never before cycle 4. The next snapshot starts
+256 cycles after the previous one, so the solution is always written before
+it begins.
 
 Control
 ^^^^^^^
@@ -272,24 +316,47 @@ Control
   including its ``snap_last``, even if the solve ends before it does. It does
   not happen at the snapshot period.
 - Reset leaves the solver idle, like ``abort``, and also forgets a snapshot
-  that was being dropped. The entry bank and factor registers hold data only
-  and have no reset.
+  that was being dropped. The entry bank, the factor registers and the
+  exponents hold data only and have no reset.
 
 Accuracy
 ^^^^^^^^
 
 We compared the bit-exact model with a float64 solve of the same integer
 entries, over the solutions whose taps stay inside the 23-bit word. Over 300
-random snapshots per ``TAPS`` from 6-bit regressors (amplitudes 6 to 24 LSB
-rms, neighbouring samples correlated up to 0.95, condition numbers up to 11,
-27 and 44 at ``TAPS`` = 2, 3 and 4), the largest relative error of the tap
-vector was 1.2e-4, 2.2e-4 and 3.6e-4. The unit test's channel snapshots stay
-below 2e-4.
+random snapshots per ``TAPS`` from 6-bit regressors (half channel snapshots,
+half random ones with random references; amplitudes 6 to 24 LSB rms,
+neighbouring samples correlated up to 0.95), the largest relative error of the
+tap vector was:
 
-The tap word itself limits the solution to |w| < 16. At the LS target of the
-contract (w x 2^18, so that |z| is about 254 at the pilots), regressors of
-about 6 LSB rms already need larger taps, and the solver returns them
-saturated. The unit test includes such snapshots.
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - solutions inside the tap word
+     - largest condition number
+     - largest relative error
+   * - 2
+     - 276
+     - 21
+     - 6.1e-4
+   * - 3
+     - 260
+     - 37
+     - 6.6e-4
+   * - 4
+     - 246
+     - 69
+     - 6.8e-4
+
+The error is set mostly by the Q7.11 format of y and w. With 16-bit parts, a
+similar set of snapshots gave 2.2e-3 to 2.4e-3.
+
+The tap word itself limits the parts of w to 16. At the LS target of the
+contract (w x 2^18, so that the output magnitude is about 254 at the pilots),
+regressors of about 6 LSB rms already need larger taps, and the solver
+returns them saturated. The samples should therefore sit at about 10 to 14 LSB
+rms. The unit test includes saturating snapshots.
 
 Verification
 ^^^^^^^^^^^^
@@ -307,43 +374,84 @@ fails. The 30 cases per ``TAPS`` cover well-conditioned channel and random
 snapshots, nearly singular R, the full-scale corner, arbitrary (not positive
 definite) entries, discards at the first pivot, at the smallest one and at
 the last, a stream with gaps, aborts in the solve and in the output burst,
-and a snapshot during a solve. A corrupted expected word was seen to fail the
-test.
+and a snapshot during a solve. ``gen.py`` also solves the 300 random
+snapshots of Accuracy with the model and fails when the largest error is above
+1e-3 or fewer than 150 solutions count. A corrupted expected word, and a model
+with y and w in Q10.8, were each seen to fail.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^
 
-The solver alone was synthesized with the RVT cells at SS and a 941 ps clock.
-Cells, registers and slack are from a flat run, and the split from a run with
-the three modules kept apart.
+The solver alone was synthesized with the settings of the partition (LVT,
+SLVT and RVT cells at SS) and a 941 ps clock, before and after the change to
+block floating point. Synthesis sizes every path up to the clock it is given,
+so the margin was found by synthesizing again at 800 ps, which every ``TAPS``
+still met.
 
 .. list-table::
    :header-rows: 1
 
    * - ``TAPS``
-     - cells
-     - registers
-     - worst slack
+     - cells before
+     - cells after
+     - registers before
+     - registers after
+     - slack after, 941 ps
+     - slack after, 800 ps
+   * - 2
+     - 13,600
+     - 10,291
+     - 2,100
+     - 1,894
+     - +4 ps
+     - +1 ps
+   * - 3
+     - 15,034
+     - 11,386
+     - 2,892
+     - 2,558
+     - +4 ps
+     - +2 ps
+   * - 4
+     - 25,441
+     - 19,891
+     - 4,403
+     - 3,953
+     - +2 ps
+     - +3 ps
+
+The design before the change missed 850 ps by 40 ps at ``TAPS`` = 3.
+The cells split as follows after the change (bank is the entry bank, rest is
+the sequencer, the read multiplexers, the exponents and the output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
      - lane each
      - reciprocal
+     - bank
+     - column and factor registers
      - rest
+   * - 2
+     - 5,738
+     - 699
+     - 628
+     - 380
+     - 2,846
    * - 3
-     - 17,571
-     - 2,885
-     - +7 ps
-     - 9,621
-     - 3,000
-     - 4,854
+     - 6,025
+     - 704
+     - 1,177
+     - 532
+     - 2,948
    * - 4
-     - 30,127
-     - 4,395
-     - -6 ps
-     - 9,600
-     - 2,650
-     - 7,832
+     - 5,326, 5,661
+     - 707
+     - 1,877
+     - 686
+     - 5,634
 
-The longest path at both sizes is the product stage of a lane (a 22 x 12
-half product). That stage and the sum stage both use nearly the whole period,
-which is why a lane takes about 9,600 cells at 941 ps against about 5,300 with
-a relaxed clock. The solver is well above the plan's share of the partition
-at both sizes.
+The solver is still above its share of the partition, about 7,000 cells at
+``TAPS`` = 3. The lane's six half products take about 2,400 cells, and the
+read multiplexer of the bank about 900 at ``TAPS`` = 3.

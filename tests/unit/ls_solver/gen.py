@@ -7,12 +7,15 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / 'model'))
 
-from eqmodel.ls_solver import entry_count, float_solve, schedule, solve, word_values  # noqa: E402
+from eqmodel.ls_solver import entry_count, float_solve, float_system, schedule, solve, word_values  # noqa: E402
 
 MAX_CASES = 64
 CASE_ENTRIES = 64
 CASE_WORDS = 32
 WINDOW = 64
+ACCURACY_SNAPSHOTS = 300
+ACCURACY_LIMIT = 1e-3
+TAP_LIMIT = 1 << 22
 
 
 # REGRESSORS
@@ -111,11 +114,10 @@ class Cases:
         self.info = []
         self.snapshots = []
         self.words = []
-        self.errors = []
         self.accepted = 0
         self.discarded = 0
 
-    def add(self, entries, level, gaps=0, abort=0, overlap=0, delay=0, note=None):
+    def add(self, entries, level, gaps=0, abort=0, overlap=0, delay=0):
         result = solve(self.taps, entries, level)
         if result['accept']:
             cycles = schedule(self.taps)
@@ -123,13 +125,6 @@ class Cases:
         else:
             cycles = schedule(self.taps, result['failed'])
             self.discarded += 1
-        if note == 'accuracy' and result['accept']:
-            # taps that the 23-bit words cannot hold are saturated, so those cases do not count
-            reference = float_solve(self.taps, entries)
-            largest = max(np.max(np.abs(reference.real)), np.max(np.abs(reference.imag)))
-            if largest < (1 << 22):
-                got = word_values(result['words'])
-                self.errors.append(np.linalg.norm(got - reference) / np.linalg.norm(reference))
         info = level | (cycles << 24) | (int(result['accept']) << 36) | (gaps << 37) | (abort << 38)
         info |= (overlap << 39) | (delay << 40) | (1 << 63)
         self.info.append(info)
@@ -143,26 +138,28 @@ class Cases:
         taps = self.taps
         for amplitude in (6, 10, 16):
             for spread in (0.0, 0.5, 0.9):
-                self.add(channel_case(rng, taps, amplitude, spread), 0, note='accuracy')
+                self.add(channel_case(rng, taps, amplitude, spread), 0)
         for amplitude, correlation in ((8, 0.0), (12, 0.7), (20, 0.95)):
-            self.add(random_case(rng, taps, amplitude, correlation), 0, note='accuracy')
+            self.add(random_case(rng, taps, amplitude, correlation), 0)
         for amplitude in (4, 12):
             self.add(dependent_case(rng, taps, amplitude), 0)
         self.add(full_scale_case(taps), 0)
         for _ in range(3):
             self.add(garbage_case(rng, taps), 0)
 
-        # pivot discards: first pivot, the smallest one, the last one
+        # pivot discards: first pivot, the smallest one, the last one; pivots are
+        # normalised by 2^a, PIVOT_LEVEL is in units of R
         entries = channel_case(rng, taps, 10, 0.5)
-        pivots = solve(taps, entries, 0)['pivots']
-        self.add(entries, (pivots[0] >> 4) + 1)
+        result = solve(taps, entries, 0)
+        levels = [pivot >> result['exponents'][0] for pivot in result['pivots']]
+        self.add(entries, levels[0] + 1)
         self.add(entries, 0xFFFFFF)
-        smallest = int(np.argmin(pivots))
-        self.add(entries, (pivots[smallest] >> 4) + 1)
-        self.add(entries, pivots[smallest] >> 4)
+        self.add(entries, min(levels) + 1)
+        self.add(entries, min(levels))
         entries = dependent_case(rng, taps, 10)
-        pivots = solve(taps, entries, 0)['pivots']
-        self.add(entries, (pivots[-1] >> 4) + 1)
+        result = solve(taps, entries, 0)
+        levels = [pivot >> result['exponents'][0] for pivot in result['pivots']]
+        self.add(entries, levels[-1] + 1)
 
         # stream with gaps, aborts, a snapshot during a solve
         self.add(channel_case(rng, taps, 10, 0.5), 0, gaps=1)
@@ -190,6 +187,35 @@ class Cases:
                     out.write(f'{value:012x}\n')
 
 
+# ACCURACY
+
+def accuracy(taps, seed):
+    """Worst relative error of the tap vector against float64 over random snapshots,
+    leaving out those whose taps saturate. Returns (worst, counted, largest condition)."""
+    rng = np.random.default_rng(seed)
+    worst = 0.0
+    counted = 0
+    largest_condition = 0.0
+    for number in range(ACCURACY_SNAPSHOTS):
+        amplitude = (6, 8, 10, 12, 16, 24)[number % 6]
+        spread = (0.0, 0.5, 0.8, 0.95)[(number // 6) % 4]
+        if number % 2:
+            entries = random_case(rng, taps, amplitude, spread)
+        else:
+            entries = channel_case(rng, taps, amplitude, spread)
+        result = solve(taps, entries, 0)
+        if not result['accept']:
+            continue
+        reference = float_solve(taps, entries)
+        if max(np.max(np.abs(reference.real)), np.max(np.abs(reference.imag))) >= TAP_LIMIT:
+            continue
+        counted += 1
+        largest_condition = max(largest_condition, np.linalg.cond(float_system(taps, entries)[0]))
+        error = np.linalg.norm(word_values(result['words']) - reference) / np.linalg.norm(reference)
+        worst = max(worst, error)
+    return worst, counted, largest_condition
+
+
 def main():
     parser = argparse.ArgumentParser(description='LS solver unit test vectors')
     parser.add_argument('folder', type=pathlib.Path)
@@ -199,9 +225,14 @@ def main():
     cases = Cases(args.taps, args.seed)
     cases.build()
     cases.write(args.folder)
+    worst, counted, condition = accuracy(args.taps, args.seed)
     print(f'taps {args.taps}: {len(cases.info)} cases, {cases.accepted} accepted, {cases.discarded} discarded, '
-          f'solve {schedule(args.taps)} cycles, worst relative error {max(cases.errors):.1e} '
-          f'over {len(cases.errors)} unsaturated cases')
+          f'solve {schedule(args.taps)} cycles')
+    print(f'taps {args.taps}: worst relative error {worst:.1e} over {counted} random snapshots '
+          f'with unsaturated taps, condition numbers up to {condition:.0f}')
+    if counted < ACCURACY_SNAPSHOTS // 2 or worst > ACCURACY_LIMIT:
+        print(f'ACCURACY FAIL, limit {ACCURACY_LIMIT:.0e} over at least {ACCURACY_SNAPSHOTS // 2} snapshots')
+        sys.exit(1)
 
 
 if __name__ == '__main__':
