@@ -60,9 +60,14 @@ define prove_equivalent
 endef
 
 # UNIT TESTS
-# $(call simulate_unit,FILE_LIST,TOP,PLUSARGS,LOG): the list's paths are relative to its own folder.
+# $(call simulate_unit,FILE_LIST,TOP,PARAMETERS,PLUSARGS,LOG): the list's paths are relative to its own folder.
 
-simulate_unit = $(SIM) sim -F $(1) --top $(2) $(3) > $(4) 2>&1
+simulate_unit = $(SIM) sim -F $(1) --top $(2) $(addprefix -G ,$(3)) $(4) > $(5) 2>&1
 
 # $(call simulate_run,FILE_LIST,TOP,PLUSARGS,LOG): one run without specify blocks, so a netlist runs at zero delay.
 simulate_run = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(TOOL_THREADS) $(3) > $(4) 2>&1
+
+# CLOCK TREE
+# $(call layout_cts_options,SKEW): the router's own tree builder spends skew on timing unless -max_skew bounds it.
+
+layout_cts_options = -max_skew $(1)
