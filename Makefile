@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 -include flow/eq_group.mk
+include flow/own_checks.mk
 include tests/dft/dft.mk
 
 PYTHON ?= python3
@@ -15,30 +16,36 @@ PYTHON ?= python3
 # UNIT TESTS
 # Each unit test writes its vectors from the reference model and compares the unit with them bit for bit.
 
-UNIT_VECTOR_TESTS := input_stage fir cma_error tap_control corr_engine ls_solver pilot_track pilot_timing
+UNIT_SIZED_TESTS := input_stage fir cma_error tap_control corr_engine ls_solver
+UNIT_VECTOR_TESTS := pilot_track pilot_timing
 UNIT_PLAIN_TESTS := reg_port sram_bist
 UNIT_BUILD := build/unit
+
+# $(call unit_result,NAME,COMMAND): counts a test that passes when COMMAND succeeds and its log says BENCH PASS
+# and never BENCH FAIL.
+define unit_result
+if $(2) && grep -q '^BENCH PASS' $(UNIT_BUILD)/$(1).log && ! grep -q 'BENCH FAIL' $(UNIT_BUILD)/$(1).log; then \
+    echo "PASS unit $(1)"; passed=$$((passed + 1)); \
+else \
+    echo "FAIL unit $(1) (see $(UNIT_BUILD)/$(1).log)"; failed=$$((failed + 1)); \
+fi
+endef
 
 unit:
 	@mkdir -p $(UNIT_BUILD)
 	@passed=0; failed=0; \
+	for unit in $(UNIT_SIZED_TESTS); do \
+	    rm -rf $(UNIT_BUILD)/$$unit; \
+	    $(call unit_result,$$unit,$(PYTHON) tests/unit/$$unit/gen.py $(UNIT_BUILD)/$$unit --taps $(TAPS) > $(UNIT_BUILD)/$$unit.gen.log 2>&1 && \
+	        $(call simulate_unit,tests/unit/$$unit/files.f,tb_$$unit,TAPS=$(TAPS),+vectors=$(UNIT_BUILD)/$$unit,$(UNIT_BUILD)/$$unit.log)); \
+	done; \
 	for unit in $(UNIT_VECTOR_TESTS); do \
 	    rm -rf $(UNIT_BUILD)/$$unit; \
-	    if $(PYTHON) tests/unit/$$unit/gen.py $(UNIT_BUILD)/$$unit > $(UNIT_BUILD)/$$unit.gen.log 2>&1 && \
-	       $(call simulate_unit,tests/unit/$$unit/files.f,tb_$$unit,+vectors=$(UNIT_BUILD)/$$unit,$(UNIT_BUILD)/$$unit.log) && \
-	       tail -1 $(UNIT_BUILD)/$$unit.log | grep -q '^BENCH PASS'; then \
-	        echo "PASS unit $$unit"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL unit $$unit (see $(UNIT_BUILD)/$$unit.log)"; failed=$$((failed + 1)); \
-	    fi; \
+	    $(call unit_result,$$unit,$(PYTHON) tests/unit/$$unit/gen.py $(UNIT_BUILD)/$$unit > $(UNIT_BUILD)/$$unit.gen.log 2>&1 && \
+	        $(call simulate_unit,tests/unit/$$unit/files.f,tb_$$unit,,+vectors=$(UNIT_BUILD)/$$unit,$(UNIT_BUILD)/$$unit.log)); \
 	done; \
 	for unit in $(UNIT_PLAIN_TESTS); do \
-	    if $(call simulate_unit,tests/unit/$$unit/files.f,$${unit}_tb,,$(UNIT_BUILD)/$$unit.log) && \
-	       grep -q '^BENCH PASS' $(UNIT_BUILD)/$$unit.log && ! grep -q 'BENCH FAIL' $(UNIT_BUILD)/$$unit.log; then \
-	        echo "PASS unit $$unit"; passed=$$((passed + 1)); \
-	    else \
-	        echo "FAIL unit $$unit (see $(UNIT_BUILD)/$$unit.log)"; failed=$$((failed + 1)); \
-	    fi; \
+	    $(call unit_result,$$unit,$(call simulate_unit,tests/unit/$$unit/files.f,$${unit}_tb,,,$(UNIT_BUILD)/$$unit.log)); \
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -51,14 +58,17 @@ bench:
 	signoff run signoff/eq_group.toml --only lock,design,bench
 
 # SIGN-OFF, EARLY
-# Constraints and taps of the placed partition, and of the group's synthesized netlist.
+# Constraints and taps of the placed partition, and constraints of the group's synthesized netlist.
 
-early: $(SC_BUILD)/place.def
+early: $(SC_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.v
 	signoff run signoff/subcarrier_eq.toml --early $(SC_BUILD)/place.def
+	signoff run signoff/eq_group.toml --early $(EQ_BUILD)/synth/eq_group.v
 
 # CONTINUOUS INTEGRATION
+# Unit tests, the bench checks, the partition through global placement with its floorplan check, the placed
+# netlist proved equal to the RTL, and the early checks of both levels.
 
-ci: unit bench place-subcarrier_eq check-subcarrier_eq early
+ci: unit bench place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq early
 	@echo "ci: all stages passed"
 
 clean:

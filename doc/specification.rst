@@ -70,7 +70,8 @@ N = 2 x ``TAPS`` complex values.
      - 2
 
 The trial syntheses at each value are recorded in the run records (trial
-synthesis). We build ``TAPS`` = 3.
+synthesis). We build ``TAPS`` = 2, the value nearest the estimate of 26,000
+cells per partition.
 
 Latency
 -------

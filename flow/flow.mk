@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-TAPS ?= 3
+TAPS ?= 2
 SC_BUILD ?= build/subcarrier_eq
 SC_MACROS := fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46
 SC_RTL := rtl/subcarrier_eq.sv $(sort $(wildcard rtl/sc_*.sv)) rtl/clock_gate.sv rtl/sync_cell.sv
@@ -90,3 +90,115 @@ check-subcarrier_eq: $(SC_BUILD)/place.odb
 # The placed netlist, with its scan flops and chains, against the RTL.
 equivalence-subcarrier_eq: $(SC_BUILD)/place.odb
 	$(call prove_equivalent,subcarrier_eq,TAPS=$(TAPS),$(SC_RTL),$(SC_LIBERTY),$(SC_BUILD)/place.v,$(SC_BUILD)/synth/stages,$(SC_BUILD)/equivalence,scan_out)
+
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# Each stage reads the database of the one before and saves its own, so a changed script or netlist reruns only
+# from that stage on.
+
+PYTHON_EXE ?= python3
+
+# Skew allowed to the partition's tree, in ps. The group's 100 ps is shared with the top's trunk.
+SC_CLOCK_SKEW ?= 30
+
+# Detailed routing alone takes more threads than the other stages, always the same count.
+ROUTE_THREADS ?= 8
+
+SC_FINAL := $(SC_BUILD)/final
+SC_HANDOFF := $(SC_BUILD)/handoff
+SC_STAGE_ENV = $(SC_LAYOUT_ENV) FLOW_THREADS=$(TOOL_THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
+
+.PHONY: cts-subcarrier_eq groute-subcarrier_eq route-subcarrier_eq final-subcarrier_eq gds-subcarrier_eq
+.PHONY: picture-subcarrier_eq handoff-subcarrier_eq
+
+cts-subcarrier_eq: $(SC_BUILD)/cts.odb
+groute-subcarrier_eq: $(SC_BUILD)/groute.odb
+route-subcarrier_eq: $(SC_BUILD)/route.odb
+final-subcarrier_eq: $(SC_BUILD)/final.odb
+gds-subcarrier_eq: $(SC_FINAL)/subcarrier_eq.gds
+picture-subcarrier_eq: $(SC_FINAL)/subcarrier_eq.png
+
+SC_STAGE_SCRIPTS := flow/subcarrier_eq/corners.tcl flow/subcarrier_eq/reports.tcl
+
+$(SC_BUILD)/cts.hash: $(SC_BUILD)/place.odb content-check
+	$(call stamp,$@,$(SC_BUILD)/place.odb $(SC_BUILD)/synth/subcarrier_eq.sdc $(SC_STAGE_SCRIPTS) flow/subcarrier_eq/cts.tcl,SKEW=$(SC_CLOCK_SKEW))
+
+$(SC_BUILD)/cts.odb: $(SC_BUILD)/cts.hash
+	$(SC_STAGE_ENV) CTS_OPTIONS="$(call layout_cts_options,$(SC_CLOCK_SKEW))" \
+	$(call layout,flow/subcarrier_eq/cts.tcl,$(SC_BUILD)/cts.log)
+
+$(SC_BUILD)/groute.hash: $(SC_BUILD)/cts.odb content-check
+	$(call stamp,$@,$(SC_BUILD)/cts.odb $(SC_STAGE_SCRIPTS) flow/subcarrier_eq/groute.tcl,)
+
+$(SC_BUILD)/groute.odb: $(SC_BUILD)/groute.hash
+	$(SC_STAGE_ENV) $(call layout,flow/subcarrier_eq/groute.tcl,$(SC_BUILD)/groute.log)
+
+$(SC_BUILD)/route.hash: $(SC_BUILD)/groute.odb content-check
+	$(call stamp,$@,$(SC_BUILD)/groute.odb flow/subcarrier_eq/corners.tcl flow/subcarrier_eq/route.tcl,THREADS=$(ROUTE_THREADS))
+
+$(SC_BUILD)/route.odb: $(SC_BUILD)/route.hash
+	$(SC_STAGE_ENV) $(call layout,flow/subcarrier_eq/route.tcl,$(SC_BUILD)/route.log)
+
+# The final stage writes the DEF, netlist and SPEF beside the database.
+$(SC_BUILD)/final.hash: $(SC_BUILD)/route.odb content-check
+	$(call stamp,$@,$(SC_BUILD)/route.odb $(SC_STAGE_SCRIPTS) flow/subcarrier_eq/final.tcl,)
+
+$(SC_BUILD)/final.odb $(SC_FINAL)/subcarrier_eq.def $(SC_FINAL)/subcarrier_eq.v $(SC_FINAL)/subcarrier_eq.spef &: $(SC_BUILD)/final.hash
+	$(SC_STAGE_ENV) $(call layout,flow/subcarrier_eq/final.tcl,$(SC_BUILD)/final.log)
+
+# GDS
+# The DEF streamed with the kit's cell layouts. The SRAM macros have no layout in the kit and stay empty cells.
+
+$(SC_FINAL)/subcarrier_eq.gds: $(SC_FINAL)/subcarrier_eq.def flow/subcarrier_eq/stream.py
+	$(PYTHON_EXE) flow/subcarrier_eq/stream.py --def $(SC_FINAL)/subcarrier_eq.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(foreach macro,$(SC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	    --gds $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fake*' --out $@ > $(SC_FINAL)/stream.log 2>&1 || { tail -20 $(SC_FINAL)/stream.log; exit 1; }
+
+# PICTURE
+# Drawn by OpenROAD from the DEF, then cut to 32 colours, which keeps it small enough for the README.
+
+$(SC_FINAL)/subcarrier_eq.png: $(SC_FINAL)/subcarrier_eq.def flow/subcarrier_eq/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(SC_LAYOUT_ENV) openroad -no_splash -exit flow/subcarrier_eq/picture.tcl \
+	    > $(SC_FINAL)/picture.log 2>&1 || { tail -20 $(SC_FINAL)/picture.log; exit 1; }
+	convert $@ -colors 32 $@
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of the routed partition, in one folder. The views
+# come from the final database with extracted wires, one session a corner.
+
+SC_HANDOFF_CORNERS := SS TT FF
+SC_HANDOFF_VIEWS := $(SC_HANDOFF)/subcarrier_eq.gds $(SC_HANDOFF)/subcarrier_eq.lef \
+    $(foreach corner,$(SC_HANDOFF_CORNERS),$(SC_HANDOFF)/subcarrier_eq_$(corner).lib) \
+    $(SC_HANDOFF)/subcarrier_eq.v $(SC_HANDOFF)/subcarrier_eq.spef $(SC_HANDOFF)/subcarrier_eq.sdc
+
+handoff-subcarrier_eq: $(SC_HANDOFF_VIEWS)
+
+$(SC_BUILD)/handoff.hash: $(SC_BUILD)/final.odb content-check
+	$(call stamp,$@,$(SC_BUILD)/final.odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/subcarrier_eq/abstract.tcl,)
+
+$(SC_HANDOFF)/subcarrier_eq_%.lib: $(SC_BUILD)/handoff.hash
+	@mkdir -p $(SC_HANDOFF)
+	$(SC_LAYOUT_ENV) ABSTRACT_STAGE=final ABSTRACT_CORNER=$* ABSTRACT_VIEWS=$(SC_HANDOFF) \
+	$(call layout,flow/subcarrier_eq/abstract.tcl,$(SC_HANDOFF)/abstract_$*.log)
+
+# The slow session writes the LEF beside its Liberty.
+$(SC_HANDOFF)/subcarrier_eq.lef: $(SC_HANDOFF)/subcarrier_eq_SS.lib
+	@test -f $@
+
+$(SC_HANDOFF)/subcarrier_eq.gds: $(SC_FINAL)/subcarrier_eq.gds
+	@mkdir -p $(SC_HANDOFF)
+	cp $< $@
+
+$(SC_HANDOFF)/subcarrier_eq.v: $(SC_FINAL)/subcarrier_eq.v
+	@mkdir -p $(SC_HANDOFF)
+	cp $< $@
+
+$(SC_HANDOFF)/subcarrier_eq.spef: $(SC_FINAL)/subcarrier_eq.spef
+	@mkdir -p $(SC_HANDOFF)
+	cp $< $@
+
+$(SC_HANDOFF)/subcarrier_eq.sdc: $(SC_BUILD)/synth/subcarrier_eq.sdc
+	@mkdir -p $(SC_HANDOFF)
+	cp $< $@

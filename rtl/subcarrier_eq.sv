@@ -1,6 +1,6 @@
 // Pilot-aided 2x2 equalizer for one subcarrier.
 module subcarrier_eq #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

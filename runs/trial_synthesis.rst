@@ -160,6 +160,41 @@ widened for the broadcast along the spine.
      - +3
      - -22.8
 
+Block-floating-point solver
+---------------------------
+
+The solver was then reworked for area: 18-bit parts in block floating point,
+a five-stage lane, and a reciprocal from an interpolated table. It came down
+from 15,034 to 11,386 cells alone at ``TAPS`` = 3, with its error against a
+float64 solve at 6.6e-4 or better. Synthesis of the partition with it
+(``make synth-subcarrier_eq TAPS=n``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - cells
+     - registers
+     - area (um2)
+   * - 2
+     - 34,427
+     - 5,856
+     - 5,021
+   * - 3
+     - 37,929
+     - 7,054
+     - 5,640
+
+Decision
+--------
+
+We set ``TAPS`` = 2, the count nearest 26,000 cells in both rounds. It is
+still 1.32 times the estimate. The solver is the largest unit at every tap
+count, and the remaining levers on it (a streaming bank, 16-bit parts) are worth
+about 3,000 cells together, which would not bring any tap count to the
+estimate. A 2-tap T/2-spaced FIR spans one symbol, so the partition relies on
+the bulk dispersion compensation ahead of it, as the requirements place it.
+
 Not checked
 -----------
 
