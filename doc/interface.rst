@@ -196,7 +196,136 @@ Every signal pin of the partition is on the edge that faces the spine.
      - in, out
      - scan chains
 
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``:
+
+1. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They must stay stable until ``reg_ack`` is high.
+2. The block runs the access and raises ``reg_ack``. ``reg_rdata`` holds the
+   read data (zero for a write) while ``reg_ack`` is high.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The host may raise the next request once it has
+   seen ``reg_ack`` low.
+
+With ``clk_reg`` at 8 ns and ``clk`` at 941 ps, ``reg_ack`` rises 4 or 5
+``clk_reg`` cycles after the edge that takes ``reg_req``, for the top
+registers and for the plain partition registers alike. Tap word accesses take
+longer by the time tap control needs to serve them. ``reg_ack`` falls at the
+second ``clk_reg`` edge after ``reg_req`` falls.
+
+Resets of the register port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half is reset by both resets, each synchronized into that half's own
+domain. ``reg_ack`` and ``reg_rdata`` are reset by ``rst_reg_n`` alone. A reset
+reaches the ``clk_reg`` half two ``clk_reg`` cycles after its pin falls, and the
+``clk`` half four ``clk`` cycles after. Each reset must be held low for at
+least six cycles of the slower clock while both clocks run. The outcome of a
+reset of one domain alone is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - state of the access
+     - outcome
+   * - ``rst_n`` alone
+     - ``reg_req`` high, ``reg_ack`` low
+     - The access may or may not have taken effect before the reset. Once both
+       domains are out of reset, the held request runs again and is
+       acknowledged once. A write may then take effect twice, and a read
+       returns the value after the reset.
+   * - ``rst_n`` alone
+     - ``reg_req`` and ``reg_ack`` high
+     - ``reg_ack`` stays high until ``reg_req`` falls, and the access does not
+       run again.
+   * - ``rst_reg_n`` alone
+     - any
+     - ``reg_ack`` falls and the request is dropped. An access in flight may
+       or may not take effect and is never acknowledged. The next request
+       starts once the ``clk`` half has lowered its acknowledge and the
+       ``cfg`` bus has finished the old access, so it gets its own response.
+
+No request is acknowledged while either domain is in reset. A ``reg_ack`` of an
+access that had already finished can still rise in the first two ``clk_reg``
+cycles after a reset pin falls, before the ``clk_reg`` half sees the reset. A
+request raised in the first cycle after a reset ends waits until both halves
+are out of reset and then runs normally.
+
 Registers
 ---------
 
 .. include:: units/registers.rst
+
+Where requests meet
+-------------------
+
+Each shared resource has one rule. Where the order is free, the table says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - resource
+     - requests that meet
+     - outcome
+   * - tap word j (``TAP_I``, ``TAP_Q``)
+     - register write while the blind update of j is in flight
+     - The register value is written and the blind update of j is cancelled.
+       The word keeps the register value until the blind update's next turn
+       at j, 4 x ``TAPS`` valid symbols later.
+   * - tap word j
+     - register read while the blind update of j is in flight
+     - The read returns the word either before or after that update. The
+       order is free.
+   * - tap words
+     - register access while an LS load, revert, swap, orthogonal restart or
+       start-tap sequence runs
+     - The access waits for the end of the sequence and then runs, so a write
+       lands after the sequence.
+   * - LS words 16 to 31
+     - register write while the solver writes a solution
+     - The register write lands after the solver word of that cycle.
+   * - tap words
+     - register access while BIST runs
+     - The access is acknowledged. A write is lost and a read returns
+       undefined data, because the macro belongs to BIST. The start taps
+       written after BIST replace every tap word.
+   * - working taps
+     - revert wanted while the solver writes a solution
+     - The revert waits for the last word of the solution and then copies the
+       LS area, which now holds the new solution.
+   * - correlation sums and pilot window
+     - a pilot while a sweep or a clear runs
+     - The pilot is dropped. The sums and the window are unchanged by it.
+   * - correlation sums and pilot window
+     - a clear (``CTRL.restart``, lock loss, grid fault, end of BIST) during a
+       sweep
+     - The sweep is abandoned, a snapshot in progress is dropped, and every
+       entry is cleared. Nothing is subtracted until 64 new regressors are in.
+   * - all 24 macros
+     - ``BIST_CTRL.start`` while BIST runs
+     - Ignored. The running test goes on.
+   * - all 24 macros
+     - BIST against sample traffic
+     - Symbols keep flowing on the FIR copies held at the start of BIST. The
+       blind update, the correlation engine and the solver stop. At the end
+       of BIST each partition restarts as after ``CTRL.restart``.
+   * - any partition register
+     - a register access in the same cycle as a status event that changes it
+     - A counter read returns the value before or after the event. The order
+       is free. A write of ``CTRL`` takes effect in the cycle after the write.
+
+Resets
+------
+
+A reset of the core domain (``rst_n``) clears every register of the core,
+both pilot grids and all partitions' state except the macros' contents. The
+partitions then write their start taps, clear the correlation sums and acquire
+lock again. A reset of the register port domain (``rst_reg_n``) clears only the
+register port, both halves of its handshake. Every register keeps its value. No port accepts a
+transfer while the logic behind it is in reset: ``sym_valid`` stays low, samples
+are ignored, and ``reg_ack`` does not rise. The register port's rules for an
+access in flight are in its section above.

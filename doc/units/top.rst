@@ -35,15 +35,9 @@ after it is presented at ``smp_data``.
 Register port
 ^^^^^^^^^^^^^
 
-The register port is a four-phase handshake on ``clk_reg``:
-
-1. The host sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
-   ``reg_req``. They must stay stable until ``reg_ack`` is high.
-2. The block runs the access and raises ``reg_ack``. ``reg_rdata`` holds the
-   read data (zero for a write) while ``reg_ack`` is high.
-3. The host lowers ``reg_req``.
-4. The block lowers ``reg_ack``. The host may raise the next request once it has
-   seen ``reg_ack`` low.
+The two halves and their crossing are described here. The protocol at the pins,
+its timing and the outcome of a reset of one domain are in the interface
+specification (register port).
 
 The ``clk_reg`` half registers the port, forwards the request as a level to
 the ``clk`` half, and raises ``reg_ack`` when the acknowledge comes back. Each
@@ -54,51 +48,6 @@ synchronizers. The read data crosses the same way in the other direction. The
 ``clk`` half starts one access on the ``cfg`` bus for each request and raises
 its acknowledge with the response. It lowers the acknowledge once it has seen
 the request fall.
-
-With ``clk_reg`` at 8 ns and ``clk`` at 941 ps, ``reg_ack`` rises 4 or 5
-``clk_reg`` cycles after the edge that takes ``reg_req``, for the top
-registers and for the plain partition registers alike. Tap word accesses take
-longer by the time tap control needs to serve them. ``reg_ack`` falls at the
-second ``clk_reg`` edge after ``reg_req`` falls.
-
-Resets of the register port
-"""""""""""""""""""""""""""
-
-Each half is reset by both resets, each synchronized into that half's own
-domain. ``reg_ack`` and ``reg_rdata`` are reset by ``rst_reg_n`` alone. A reset
-reaches the ``clk_reg`` half two ``clk_reg`` cycles after its pin falls, and the
-``clk`` half four ``clk`` cycles after. Each reset must be held low for at
-least six cycles of the slower clock while both clocks run. The outcome of a
-reset of one domain alone is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - state of the access
-     - outcome
-   * - ``rst_n`` alone
-     - ``reg_req`` high, ``reg_ack`` low
-     - The access may or may not have taken effect before the reset. Once both
-       domains are out of reset, the held request runs again and is
-       acknowledged once. A write may then take effect twice, and a read
-       returns the value after the reset.
-   * - ``rst_n`` alone
-     - ``reg_req`` and ``reg_ack`` high
-     - ``reg_ack`` stays high until ``reg_req`` falls, and the access does not
-       run again.
-   * - ``rst_reg_n`` alone
-     - any
-     - ``reg_ack`` falls and the request is dropped. An access in flight may
-       or may not take effect and is never acknowledged. The next request
-       starts once the ``clk`` half has lowered its acknowledge and the
-       ``cfg`` bus has finished the old access, so it gets its own response.
-
-No request is acknowledged while either domain is in reset. A ``reg_ack`` of an
-access that had already finished can still rise in the first two ``clk_reg``
-cycles after a reset pin falls, before the ``clk_reg`` half sees the reset. A
-request raised in the first cycle after a reset ends waits until both halves
-are out of reset and then runs normally.
 
 ``cfg`` bus
 ^^^^^^^^^^^
