@@ -37,7 +37,8 @@ section that it needs.
 ``make own-checks`` runs all of them, and ``make -k own-checks`` goes on past
 a failure. ``make own-checks-test`` runs each script on small inputs that it
 writes itself, good ones and bad ones, and passes when each passes or fails
-as it should.
+as it should. The flat timing script is tested there only on a missing
+input, since a session on the real netlists takes minutes.
 
 IR drop at each placement
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -132,8 +133,16 @@ session adds their 10% derate on the SRAMs, which have a typical view only.
 
 There is one session for each mode and corner (``func`` and ``shift``, SS and
 FF), since several corners in one session mix their clock latencies. A session
-fails on a negative setup or hold slack, or on a driver whose net has no
-parasitics, and writes the WNS, TNS and the worst paths of both kinds.
+fails on a negative setup or hold slack, or on a driver with loads whose net
+has no parasitics, and writes the WNS, TNS and the worst paths of both kinds.
+Drivers without loads (unused adder outputs, tie cells, unused address bits)
+have no parasitics in any extraction and are only counted. A session takes
+about 7 minutes with four threads for the group's 342,000 cells, most of it in
+the first timing update.
+
+In the flat netlist the partitions' pins are hierarchical pins, so the top's
+constraint that names ``u_sc*/rst_n`` matches no endpoint there (a warning).
+The paths from ``rst_n`` stay bounded by the constraint on the port itself.
 
 In the ``func`` sessions it also measures the arrival of ``clk`` at the clock
 pin of every flop of the group, the top's and all eight partitions', counted
@@ -153,12 +162,12 @@ core taken as the extent of the rows. It must be within one point of 54%, and
 the partition's outline must be square within 1%. The final utilization is
 taken the same way from the partition's final DEF and is reported, as is the
 top's cell area over the top region. Taps, fill and decap cells count in
-neither.
+neither. The outline is fixed at RTL freeze, so the final DEF, the floorplan
+and the partition's LEF view must have the same outline, or the script fails.
 
 Channels are the gaps between neighbouring partitions in each row, from the
-placements in the top's final DEF and the partition's size from its LEF view,
-which must equal its own DEF's outline. Each must be more than 0 and at most
-12 um. The spine between the rows holds the top's logic and is reported, not
+placements in the top's final DEF and the partition's size from its LEF view.
+Each must be more than 0 and at most 12 um. The spine between the rows holds the top's logic and is reported, not
 judged.
 
 The SLVT share is counted over the standard cells of the final netlists, for
@@ -171,7 +180,6 @@ Status
 ^^^^^^
 
 The scripts were developed on the placed databases of both levels and on
-inputs made for them. No routed run of either level exists yet, so there are
-no results to judge. On the placed partition the starting utilization is
-53.7% and the utilization after placement 54.7%, the channels are 9.18 um and
-the SLVT share is 18.9% in the partition and 18.5% in the group.
+inputs made for them. No routed run of either level exists yet, so none of the
+targets above has been judged. The partition's present floorplan (103.14 um on
+a side) starts at 53.8%.

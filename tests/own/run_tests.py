@@ -1,0 +1,260 @@
+#!/usr/bin/env python3
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+SUPPLY = 0.63
+results = []
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def expect(name, command, passes, message=None):
+    run = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    output = run.stdout + run.stderr
+    good = (run.returncode == 0) == passes and (message is None or message in output)
+    results.append(good)
+    outcome = "passes" if run.returncode == 0 else "fails"
+    last = output.strip().splitlines()[-1] if output.strip() else ""
+    print(f"{'PASS' if good else 'FAIL'} {name}: {outcome}: {last}")
+
+
+# SRAM POWER VIEWS
+
+def test_macro_views(folder):
+    os.makedirs(folder, exist_ok=True)
+    source = f"{PLATFORM}/lib/NLDM/fakeregfile_32x46.lib"
+    expect("macro view from the kit", ["python3", "flow/macro_power_views.py", source, f"{folder}/good.lib"], True)
+    with open(f"{folder}/good.lib") as handle:
+        text = handle.read()
+    results.append("1.345" not in text and "cell_leakage_power : 0;" in text)
+    print(f"{'PASS' if results[-1] else 'FAIL'} macro view has no energy or leakage left")
+
+    with open(source) as handle:
+        lines = handle.read().splitlines(keepends=True)
+    split = 'values ("1.345, \\\n 1.345")'
+    write(f"{folder}/split_table.lib", "".join(line.replace('values ("1.345, 1.345")', split) for line in lines))
+    expect("macro view, table over two lines", ["python3", "flow/macro_power_views.py", f"{folder}/split_table.lib",
+                                                f"{folder}/out.lib"], False, "not on one line")
+    expect("macro view, missing file", ["python3", "flow/macro_power_views.py", f"{folder}/none.lib",
+                                        f"{folder}/out.lib"], False, "FAIL")
+
+
+# IR AT EACH PLACEMENT
+# A partition 100 um square placed in two rows of four, the north row mirrored. Its own map has one hot cell at
+# (10, 90), which the mirror brings next to the spine in the north row.
+
+PLACED = {f"u_sc{index}": ((10 + 110 * (index % 4)) * 1000, (0 if index < 4 else 130) * 1000,
+                           "N" if index < 4 else "FS") for index in range(8)}
+
+
+def def_file(die, components):
+    lines = ["VERSION 5.8 ;", "DESIGN test ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {die[0]} {die[1]} ) ;"]
+    for row in range(0, die[1] - 270, 270):
+        lines.append(f"ROW row_{row} asap7sc7p5t 0 {row} N DO {die[0] // 54} BY 1 STEP 54 0 ;")
+    lines.append(f"COMPONENTS {len(components)} ;")
+    for name, master, x, y, orient in components:
+        lines.append(f"    - {name} {master} + FIXED ( {x} {y} ) {orient} ;")
+    lines += ["END COMPONENTS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+def voltage_file(rows, rail):
+    lines = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+    for name, x, y, drop in rows:
+        volts = SUPPLY - drop if rail == "VDD" else drop
+        lines.append(f"{name},{rail},M1,{x:.4f},{y:.4f},{volts:.6f}")
+    return "\n".join(lines) + "\n"
+
+
+def ir_case(folder, top_pins, partition_drop=0.003, report_drop_mv=None, sections=("power", "ir")):
+    partition_rows = [("cell_a", 50.0, 50.0, 0.001), ("cell_hot", 10.0, 90.0, partition_drop)]
+    top_rows = [("top_flop", 5.0, 120.0, 0.002)] + top_pins
+    for level, rows in (("eq_group", top_rows), ("subcarrier_eq", partition_rows)):
+        worst = max(row[3] for row in rows) * 1000.0
+        figures = {"ir_drop_mv": report_drop_mv if report_drop_mv and level == "subcarrier_eq" else worst,
+                   "power_mw": 10.0}
+        write(f"{folder}/{level}/report.json", json.dumps({"figures": figures,
+                                                           "checks": {section: {} for section in sections}}))
+        for rail in ("VDD", "VSS"):
+            write(f"{folder}/{level}/ir/{rail}.voltage.csv", voltage_file(rows, rail))
+    placed = [(name, "subcarrier_eq", x, y, orient) for name, (x, y, orient) in PLACED.items()]
+    write(f"{folder}/eq_group/layout/final.def", def_file((450000, 230000), placed))
+    write(f"{folder}/subcarrier_eq/layout/final.def", def_file((100000, 100000), []))
+
+
+def ir_command(folder):
+    return ["python3", "signoff/ir_placements.py", "--top", f"{folder}/eq_group", "--partition",
+            f"{folder}/subcarrier_eq", "--top-def", f"{folder}/eq_group/layout/final.def", "--partition-def",
+            f"{folder}/subcarrier_eq/layout/final.def", "--corner", "SS", "--supply", str(SUPPLY),
+            "--report", f"{folder}/ir.rpt"]
+
+
+def test_ir(folder):
+    one_pin = [(name, 0.0, 0.0, 0.004) for name in PLACED]
+    ir_case(f"{folder}/good", one_pin)
+    expect("IR, one pin voltage a placement", ir_command(f"{folder}/good"), True, "PASS")
+
+    # Pin nodes along both edges of each placement, 10 mV at the west end of the spine edge and 1 mV elsewhere. The
+    # hot cell lies at the west end of the spine edge, so it takes the 10 mV node: 1.25 x (10 + 6) = 20 mV, over the
+    # limit. Were the north row not mirrored, its hot cell would take a 1 mV node of the far edge and pass.
+    map_pins = []
+    for name, (x, y, orient) in PLACED.items():
+        spine = y / 1000.0 + (100.0 if orient == "N" else 0.0)
+        far = y / 1000.0 + (0.0 if orient == "N" else 100.0)
+        map_pins.append((name, x / 1000.0 + 5.0, spine, 0.010))
+        map_pins += [(name, x / 1000.0 + offset, spine, 0.001) for offset in (30.0, 60.0, 95.0)]
+        map_pins += [(name, x / 1000.0 + offset, far, 0.001) for offset in (5.0, 50.0, 95.0)]
+    ir_case(f"{folder}/map_over", map_pins, partition_drop=0.006)
+    expect("IR, spatial map over the limit", ir_command(f"{folder}/map_over"), False, "u_sc4 VDD 20.00 mV")
+
+    # The 10 mV node moved 75 um east, away from the hot cell: 1.25 x (1 + 6), within.
+    moved = [(name, x + 75.0 if drop == 0.010 else x, y, drop) for name, x, y, drop in map_pins]
+    ir_case(f"{folder}/map_good", moved, partition_drop=0.006)
+    expect("IR, spatial map within the limit", ir_command(f"{folder}/map_good"), True, "PASS")
+
+    ir_case(f"{folder}/over", one_pin, partition_drop=0.012)
+    expect("IR, placement over the limit", ir_command(f"{folder}/over"), False, "over 18.90 mV")
+
+    ir_case(f"{folder}/missing_placement", [(name, 0.0, 0.0, 0.004) for name in PLACED if name != "u_sc5"])
+    expect("IR, a placement without a pin", ir_command(f"{folder}/missing_placement"), False, "no VDD pin of u_sc5")
+
+    ir_case(f"{folder}/no_section", one_pin, sections=("power",))
+    expect("IR, report without an ir section", ir_command(f"{folder}/no_section"), False, "no ir check")
+
+    ir_case(f"{folder}/other_run", one_pin, report_drop_mv=5.0)
+    expect("IR, voltages of another run", ir_command(f"{folder}/other_run"), False, "its report")
+
+    ir_case(f"{folder}/unparsed", one_pin)
+    with open(f"{folder}/unparsed/subcarrier_eq/ir/VSS.voltage.csv", "a") as handle:
+        handle.write("cell_b,VSS,M1,12.0,oops,0.001\n")
+    expect("IR, unparsed line", ir_command(f"{folder}/unparsed"), False, "not a number")
+
+    ir_case(f"{folder}/missing", one_pin)
+    os.remove(f"{folder}/missing/eq_group/ir/VSS.voltage.csv")
+    expect("IR, missing voltage file", ir_command(f"{folder}/missing"), False, "No such file")
+
+
+# UTILIZATION, CHANNELS AND THRESHOLD VOLTAGES
+# A partition of 100 um with 5,300 um2 of cells in 53 cells and one SRAM, in a group with 10 um channels.
+
+LEF = """MACRO BIG_ASAP7_75t_SL
+  CLASS CORE ;
+  SIZE 10 BY 10 ;
+END BIG_ASAP7_75t_SL
+MACRO BIG_ASAP7_75t_R
+  SIZE 10 BY 10 ;
+  CLASS CORE ;
+END BIG_ASAP7_75t_R
+MACRO TAPCELL_ASAP7_75t_L
+  CLASS CORE WELLTAP ;
+  SIZE 0.108 BY 0.27 ;
+END TAPCELL_ASAP7_75t_L
+MACRO fakeram7_128x64
+  SIZE 10 BY 10 ;
+  CLASS BLOCK ;
+END fakeram7_128x64
+MACRO fakeregfile_64x64
+  SIZE 1 BY 1 ;
+  CLASS BLOCK ;
+END fakeregfile_64x64
+MACRO fakeregfile_32x46
+  SIZE 1 BY 1 ;
+  CLASS BLOCK ;
+END fakeregfile_32x46
+MACRO subcarrier_eq
+  CLASS BLOCK ;
+  SIZE 100 BY 100 ;
+END subcarrier_eq
+"""
+
+
+def netlist(module, instances):
+    lines = [f"module {module} (clk);", " input clk;", " wire n1;"]
+    lines += [f" {master} {name} (.A(clk),\n    .Y(n1));" for name, master in instances]
+    lines += ["endmodule", ""]
+    return "\n".join(lines)
+
+
+def layout_case(folder, channel=10, slvt=10, statement=None, final_side=100000):
+    cells = [(f"c{index}", "BIG_ASAP7_75t_SL" if index < slvt else "BIG_ASAP7_75t_R") for index in range(52)]
+    macros = [("u_window", "fakeram7_128x64"), ("u_corr", "fakeregfile_64x64"), ("u_taps", "fakeregfile_32x46")]
+    write(f"{folder}/cells.lef", LEF)
+    components = [(name, master, 0, 0, "N") for name, master in cells + macros]
+    components.append(("tap0", "TAPCELL_ASAP7_75t_L", 0, 0, "N"))
+    write(f"{folder}/partition.def", def_file((100000, 100000), components))
+    write(f"{folder}/partition_final.def", def_file((final_side, final_side), components))
+    placed = [(name, "subcarrier_eq", (20 + (100 + channel) * (index % 4)) * 1000,
+               (0 if index < 4 else 130) * 1000, "N" if index < 4 else "FS") for index, name in enumerate(PLACED)]
+    placed.append(("t0", "BIG_ASAP7_75t_R", 0, 0, "N"))
+    write(f"{folder}/top.def", def_file(((40 + 400 + 3 * channel) * 1000, 230040), placed))
+    partition = netlist("subcarrier_eq", cells + macros)
+    if statement:
+        partition = partition.replace("endmodule", statement + "\nendmodule")
+    write(f"{folder}/partition.v", partition)
+    top = [(name, "subcarrier_eq") for name in PLACED] + [("t0", "BIG_ASAP7_75t_R")]
+    write(f"{folder}/top.v", netlist("eq_group", top))
+
+
+def layout_command(folder):
+    return ["python3", "signoff/layout_figures.py", "--lef", f"{folder}/cells.lef",
+            "--partition-start", f"{folder}/partition.def", "--partition-final", f"{folder}/partition_final.def",
+            "--top-final", f"{folder}/top.def", "--partition-netlist", f"{folder}/partition.v",
+            "--top-netlist", f"{folder}/top.v", "--report", f"{folder}/layout.rpt"]
+
+
+def test_layout(folder):
+    layout_case(f"{folder}/good")
+    expect("layout, 54% with 10 um channels", layout_command(f"{folder}/good"), True, "PASS")
+    layout_case(f"{folder}/wide_channel", channel=13)
+    expect("layout, 13 um channel", layout_command(f"{folder}/wide_channel"), False, "channel u_sc0 to u_sc1")
+    layout_case(f"{folder}/slvt", slvt=20)
+    expect("layout, SLVT at 38%", layout_command(f"{folder}/slvt"), False, "SLVT share")
+    layout_case(f"{folder}/unparsed", statement=" always @(posedge clk) n1 <= 1;")
+    expect("layout, unparsed netlist statement", layout_command(f"{folder}/unparsed"), False, "not understood")
+    layout_case(f"{folder}/outline", final_side=101000)
+    expect("layout, final outline not the floorplan's", layout_command(f"{folder}/outline"), False, "not its floorplan")
+    layout_case(f"{folder}/missing")
+    os.remove(f"{folder}/missing/top.def")
+    expect("layout, missing top DEF", layout_command(f"{folder}/missing"), False, "No such file")
+
+
+# FLAT TIMING
+# Only the failure on a missing input is tested here, since a session on real netlists takes minutes.
+
+def test_flat(folder):
+    os.makedirs(folder, exist_ok=True)
+    environment = dict(os.environ, PLATFORM_DIR=PLATFORM, FLAT_CORNER="SS", FLAT_MODE="func",
+                       FLAT_PARTITION_NETLIST=f"{folder}/none.v", FLAT_TOP_NETLIST=f"{folder}/none.v",
+                       FLAT_PARTITION_SPEF=f"{folder}/none.spef", FLAT_TOP_SPEF=f"{folder}/none.spef",
+                       FLAT_SDC="constraints/eq_group.sdc", FLAT_OUT=folder, FLAT_INSERTION_LIMIT="600",
+                       FLAT_SKEW_LIMIT="100")
+    run = subprocess.run(["sta", "-no_splash", "-exit", "flow/flat_timing.tcl"], cwd=ROOT, env=environment,
+                         capture_output=True, text=True)
+    good = run.returncode != 0 and "missing input" in run.stdout + run.stderr
+    results.append(good)
+    print(f"{'PASS' if good else 'FAIL'} flat timing, missing netlist: exit {run.returncode}")
+
+
+def main():
+    folder = os.path.abspath(sys.argv[1])
+    shutil.rmtree(folder, ignore_errors=True)
+    test_macro_views(f"{folder}/macro_views")
+    test_ir(f"{folder}/ir")
+    test_layout(f"{folder}/layout")
+    test_flat(f"{folder}/flat")
+    print(f"own checks: {results.count(True)} of {len(results)} cases as expected")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
