@@ -68,7 +68,7 @@ early: $(SC_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.v
 # Unit tests, the bench checks, the partition through global placement with its floorplan check, the placed
 # netlist proved equal to the RTL, and the early checks of both levels.
 
-ci: unit bench place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq early
+ci: macro-power-views unit bench place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq early
 	@echo "ci: all stages passed"
 
 clean:

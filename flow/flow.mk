@@ -162,7 +162,7 @@ $(SC_FINAL)/subcarrier_eq.gds: $(SC_FINAL)/subcarrier_eq.def flow/subcarrier_eq/
 $(SC_FINAL)/subcarrier_eq.png: $(SC_FINAL)/subcarrier_eq.def flow/subcarrier_eq/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(SC_LAYOUT_ENV) openroad -no_splash -exit flow/subcarrier_eq/picture.tcl \
 	    > $(SC_FINAL)/picture.log 2>&1 || { tail -20 $(SC_FINAL)/picture.log; exit 1; }
-	convert $@ -colors 32 $@
+	convert $@ -strip -colors 32 $@
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of the routed partition, in one folder. The views

@@ -6,6 +6,25 @@ synth = "build/subcarrier_eq/synth/subcarrier_eq.v"
 def = "build/subcarrier_eq/final/subcarrier_eq.def"
 gds = "build/subcarrier_eq/final/subcarrier_eq.gds"
 
+# SCAN
+# The flops become scan flops after the floorplan and the chains are stitched after placement, so the synthesized
+# netlist has neither. Functional mode holds both test pins low.
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after placement"
+
+# UNREAD INPUTS
+# The register bus is 32 bits wide at every partition, but no partition register has a field above bit 27
+# (specification, partition registers), so synthesis keeps no flop for bits 31 to 28 of a write.
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no partition register has a field above bit 27, so the top four bits of a register write are ignored"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/subcarrier_eq.sdc"]
@@ -16,17 +35,25 @@ name = "shift"
 sdc = ["constraints/subcarrier_eq.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# SRAMS
+# Power takes the specification's figure for each SRAM (macro_mw in the limits), which is added to what the SRAM's
+# Liberty view gives. The kit's views carry placeholder clock energies of 3 to 6 mW a macro at 941 ps, so power reads
+# copies of them without energy or leakage (make macro-power-views). Their timing is the kit's, a typical view alone.
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
+lib = { typical = "build/subcarrier_eq/macro_views/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = { typical = "build/subcarrier_eq/macro_views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+lib = { typical = "build/subcarrier_eq/macro_views/fakeregfile_32x46.lib" }
 
 # PORT BUDGETS
 # Derived from the group floorplan in the specification (partition floorplan section). The register and BIST

@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(FLOW_BUILD)
 set stage $::env(ABSTRACT_STAGE)
 set corner $::env(ABSTRACT_CORNER)
-set views $build/views
+set views [expr {[info exists ::env(ABSTRACT_VIEWS)] ? $::env(ABSTRACT_VIEWS) : "$build/views"}]
 file mkdir $views
 
 # LIBRARIES
@@ -34,6 +34,9 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+if {$stage in {cts route final}} {
+    set ::clock_tree_built 1
+}
 read_sdc $views/subcarrier_eq_views.sdc
 
 # PARASITICS
@@ -43,7 +46,7 @@ read_sdc $views/subcarrier_eq_views.sdc
 source $platform/setRC.tcl
 if {$stage in {route final}} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } elseif {$stage eq "cts"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
