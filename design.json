@@ -68,12 +68,23 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=datapath",
+      "+test=bist",
+      "+test=resets",
+      "+test=taps",
+      "+test=pilot_faults",
+      "+test=converge_bpsk",
+      "+test=converge_qpsk",
+      "+test=blind",
+      "+test=orthogonal"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/eqmodel/__init__.py",
   "macros": [
+    "subcarrier_eq",
     "fakeram7_128x64",
     "fakeregfile_64x64",
     "fakeregfile_32x46"

@@ -56,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=datapath",
+      "+test=bist",
+      "+test=resets",
+      "+test=taps",
+      "+test=pilot_faults",
+      "+test=converge_bpsk",
+      "+test=converge_qpsk",
+      "+test=blind",
+      "+test=orthogonal"
     ],
     "instance": "dut.u_sc0"
   },

@@ -10,6 +10,10 @@ at 8 ns from an unrelated phase. A run passes when its last line is
 ``BENCH PASS``; every failed check prints a ``BENCH ERROR`` line that gives the
 value seen and the value expected. A watchdog ends a run that hangs.
 
+The bench is built for ``TAPS`` = 2, the value the partition is built with. The
+package constant ``TAPS`` and the one in ``tests/cases/gen_cases.py`` must
+follow the partition's parameter.
+
 Checks in every run
 ^^^^^^^^^^^^^^^^^^^
 
@@ -28,8 +32,8 @@ checked:
   known: frozen with ``CTRL.run`` low, held with ``CTRL.hold_fir``, or read back
   through the registers. The first symbols after a reset, whose history is not
   yet known, are skipped.
-- While the core is in reset (from 6 cycles after ``rst_n`` falls to one
-  latency after it rises) ``sym_valid`` stays low.
+- While the core is in reset (from the fifth rising edge after ``rst_n``
+  falls to one latency after it rises) ``sym_valid`` stays low.
 
 A monitor on ``clk_reg`` checks the four-phase rules of the register port:
 ``reg_ack`` rises only on a held request and never twice for one request,
@@ -47,32 +51,104 @@ Stimulus
 ^^^^^^^^
 
 ``tests/cases/gen_cases.py`` writes the stimulus and expected results with the
-reference model (``eqmodel.pilots``, ``eqmodel.input_stage``,
-``eqmodel.fir``). Each line of a ``*_samples.hex`` file is one cycle: a
-present bit, ``smp_valid``, ``smp_pilot`` and the 384-bit sample word. The
-channel runs are DP-BPSK or DP-QPSK on both polarizations of each subcarrier,
-with the pilots of both sequences from a far-end state drawn at random, a
-polarization rotation (Jones matrix), a little T/2-spaced ISI, a carrier offset
-of 150 to 185 kHz, 20 kHz linewidth, noise and 6-bit quantization at 14 rms.
-The ``*_transmit.hex`` files hold the transmitted symbols and the
-``*_limits.hex`` files the quality bounds.
+reference model. Each line of a ``*_samples.hex`` file is one cycle: a present
+bit, ``smp_valid``, ``smp_pilot`` and the 384-bit sample word. Every file it
+writes starts with a line that names it as the generator's output, and all of
+them take about 4 MB. The generator takes about 30 seconds.
 
-The convergence runs measure the last 2,944 symbols, which start 165 pilots
-after the stream starts or after the core reset: two acquisitions of up to 48
-pilots each on the exchanged channel (the worst lock time in the pilots
-section), 64 pilots to fill the window and one solve. Where a run checks state
-in mid-stream it pauses the samples (``smp_valid`` low holds the history and
-the grid), so that slow register reads do not move the check.
+- ``workload_samples.hex`` holds 2,048 cycles of full-scale uniform samples,
+  which the workload run plays in a loop. ``workload_expected.hex`` holds the
+  symbols of the full-scale taps, from ``eqmodel.input_stage`` and
+  ``eqmodel.fir``.
+- ``workload_ls.hex`` holds the LS solution that the workload run leaves in
+  each partition. The generator steps ``eqmodel.pilot_track`` (before lock,
+  with ``force_ls``) over every pilot of the 72 that the run sends, sums the
+  records of the window as ``eqmodel.corr_engine`` does, and solves every
+  fourth pilot's snapshot with ``eqmodel.ls_solver``.
+- The channel files (``pilot_faults``, ``converge_bpsk``, ``converge_qpsk``)
+  hold the samples, the transmitted symbols (``*_transmit.hex``) and the run's
+  limits (``*_limits.hex``).
+- For ``pilot_faults`` the generator also steps ``eqmodel.pilot_track`` on the
+  start taps with the reset loop gains. The limits hold the pilot at which each
+  partition locks, and ``pilot_faults_ls.hex`` the solution of the last
+  snapshot before the run's second check, with ``force_ls`` from the 36th
+  pilot.
+
+Where a run checks state in mid-stream it pauses the samples (``smp_valid``
+low holds the history and the grid), so that slow register reads do not move
+the check.
+
+Channel
+'''''''
+
+The channel runs carry DP-BPSK or DP-QPSK on both polarizations of each
+subcarrier, with the pilots of both sequences from a far-end state drawn at
+random. Each subcarrier gets its own draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - convergence runs
+     - ``pilot_faults``
+   * - sampling
+     - T/2, symbol n on sample 2n + 1 - c, halfway values between
+     - same
+   * - ISI, at one T/2 sample either side
+     - 0.05 to 0.15 each, random phase, per polarization
+     - none
+   * - polarization rotation
+     - 10 to 16 degrees, 80 degrees on subcarrier 7
+     - 0 to 5 degrees
+   * - carrier offset
+     - 150 kHz + 5 kHz per subcarrier
+     - 30 kHz + 60 kHz per subcarrier, negative on odd subcarriers
+   * - linewidth
+     - 20 kHz
+     - 10 kHz
+   * - SNR
+     - 13 dB (BPSK), 16 dB (QPSK)
+     - 20 dB
+   * - quantization
+     - 6 bits at 14 rms
+     - same
+
+c is the centre tap of the start taps (tap control section). At ``TAPS`` = 2 the
+FIR of symbol n spans only samples 2n and 2n + 1, and the centre tap sits on
+2n + 1. The symbol is therefore placed on the odd sample, because the start
+taps would otherwise see the halfway value, which gives about 0 dB and never
+locks. The ISI is kept small, because two T/2 taps can undo little of it. The
+offsets and linewidths are well inside the pilot section's stated range
+(2 MHz and 200 kHz). Subcarrier 7 arrives with its polarizations exchanged, so
+it must swap its tap rows before it locks.
+
+Convergence bound
+'''''''''''''''''
 
 The bound on each output of the convergence runs comes from a pilot-aided LS
 equalizer in the generator: taps solved every fourth pilot from the last 64
 pilot regressors, with the carrier phase at each pilot known exactly. A run
-must come within 1.5 dB of that output SNR, measured with gain and phase
-fitted per 64 symbols against the transmitted symbols. The generator only
-accepts channels on which the start taps give at least 8 dB, so that lock is
-acquired, and the LS taps gain at least 3 dB over them, so that the bound
-cannot be met without convergence. The last subcarrier arrives with its
-polarizations exchanged.
+must come within 2 dB of that output SNR, measured with gain and phase fitted
+per 64 symbols against the transmitted symbols, over the last 2,944 symbols.
+These start 165 pilots after the stream starts or after the core reset: two
+acquisitions of up to 48 pilots each on the exchanged channel (the worst lock
+time in the pilots section), 64 pilots to fill the window and one solve.
+
+The generator accepts a channel only when the start taps give at least 8 dB on
+both outputs, so that lock is acquired, and the LS equalizer gains at least
+3.5 dB over them. The start taps therefore miss the bound by 1.5 dB or more,
+and the bound cannot be met without the LS path. It draws each subcarrier at
+most 25 times and stops with an error if no draw is accepted. Subcarrier 7 is
+taken as drawn.
+
+We checked that the bound separates a working LS path from a broken one. With
+``CTRL.ls_en`` held low in a scratch copy of the bench, every output of both
+runs missed its bound by 1.6 dB to 3.6 dB, and subcarrier 7 stayed exchanged.
+With the design as it stands the outputs pass by 0.8 dB (QPSK) and 1.4 dB
+(BPSK) or more. With the blind update off the figures were the same within
+0.1 dB, because at the reset step s = 10 the blind update moves a tap by much
+less than one step of its FIR copy between LS loads. The blind arithmetic is
+checked exactly by the ``blind`` run instead.
 
 Runs
 ^^^^
@@ -88,19 +164,26 @@ Runs
        held in the FIR copies (``hold_fir``), with ``force_ls``, blind step
        s = 0 and full-scale uncorrelated samples on all subcarriers. Every
        symbol is compared with the model's expected symbols and the bench's FIR.
-       Over 64 pilot intervals ``SWEEP_COUNT`` must rise by 64 and
-       ``SOLVE_COUNT`` by 16 in every partition, with no discards and no grid
-       faults. Prints the throughput and latency figures and the window of the
-       sustained load.
-     - R2-1, DR-3
+       After the warm-up ``SWEEP_COUNT`` must equal the pilots sent and
+       ``SOLVE_COUNT`` a quarter of them. Over 64 further pilot intervals
+       ``SWEEP_COUNT`` must rise by 64 and ``SOLVE_COUNT`` by 16 in every
+       partition, with no discards and no grid faults. At the end the LS area
+       of every partition must hold the model's solution of the 72nd pilot,
+       bit for bit, which checks the records, the sliding sums and the solver
+       together. Prints the throughput and latency figures and the window of
+       the sustained load.
+     - R2-1, DR-3, DR-4
    * - ``registers``
      - Reset values, field widths, read-only and unmapped addresses (top,
-       partition words, partitions 9 to 15), one value per partition, and tap
+       partition words, partitions 9 to 15), one value per partition with
+       every other register of the partition left at its reset value, and tap
        word access: the shared staging of ``TAP_I``, both tap areas, sign
-       extension, start taps after reset.
+       extension, start taps after reset, and in every partition a working
+       word and its LS word with different values.
      -
    * - ``datapath``
-     - Random taps in two partitions, sample delays in three, gaps in
+     - Random taps in two partitions, taps near unit gain in a third (outputs
+       around both saturation limits), sample delays in three, gaps in
        ``smp_valid``, reduced-scale samples, ``CTRL.restart`` back to the start
        taps, a missing and an early strobe, the pilot grid disabled and
        enabled, and a delay change in flight. Every symbol is checked.
@@ -121,23 +204,35 @@ Runs
        register cycle after it (its own data, never the old one's), both resets
        together, and an access in the first cycle after each reset ends. The
        samples keep flowing and are checked through ``rst_reg_n`` and around
-       each ``rst_n``.
+       each ``rst_n``. ``sym_valid`` must be low from the fifth rising edge
+       after ``rst_n`` falls (the reset tree's four cycles and the output
+       register). Last, ``rst_n`` falls with ``test_mode`` high, where the reset
+       comes straight from the pin: ``sym_valid`` must be low after the first
+       rising edge, and the top and partition registers must hold their reset
+       values afterwards.
      - DR-5, R2-2
    * - ``taps``
      - Tap writes and read-backs in all partitions while the blind update runs
        on every symbol: a read must differ from the write by no more than the
        blind steps since, and some must differ. Then revert threshold crossings
        at every phase of the solve cycle with ``force_ls``: afterwards
-       ``REVERT_COUNT`` and ``SOLVE_COUNT`` are non-zero, the working taps equal
-       the last LS solution, and the FIR copies match them (every symbol).
+       ``REVERT_COUNT`` and ``SOLVE_COUNT`` are non-zero in every partition, the
+       working taps equal the last LS solution, and the FIR copies match them
+       (every symbol). A threshold crossing with the blind update running on
+       every symbol and no LS load pending must still revert. Last,
+       ``PIVOT_LEVEL`` at its largest value must discard every solution over 8
+       pilots, and back at 0 the next solutions must be accepted.
      - DR-6
    * - ``pilot_faults``
-     - Start taps held, blind update off, far-end sequences at a random phase.
-       All partitions lock by the 35th pilot, keep lock through an early, a
-       doubled and a missing strobe, count no grid fault, and the top's
-       counters match the bench's model. The far end then moves its pilots by
-       23 symbols: one grid move, exactly one grid fault per partition, and
-       lock again. Every symbol and marker is checked.
+     - Start taps held, blind update off, far-end sequences at a random phase,
+       carrier offsets of both signs. All partitions lock by the 35th pilot,
+       and ``SWEEP_COUNT`` shows that each locked at the model's pilot. Then
+       ``force_ls`` is set, and they keep lock through an early, a doubled and a
+       missing strobe, count no grid fault, the top's counters match the
+       bench's model, and the LS area holds the model's solution, whose
+       references come from the tracked phase. The far end then moves its
+       pilots by 23 symbols: one grid move, exactly one grid fault per
+       partition, and lock again. Every symbol and marker is checked.
      - DR-1, DR-4, R2-6
    * - ``converge_bpsk``
      - DP-BPSK through the channel with the default settings. At the end every
@@ -145,14 +240,84 @@ Runs
        exchanged channel shows ``STATUS.swapped``, symbol errors stay under
        0.5% in all and 2% on any output, each output meets its SNR bound, and
        the output power of every 64-symbol window is within 1.5 dB of its mean
-       (a 3 dB climb after each LS load is the fault it covers) and within
-       3 dB of 254^2.
-     - DR-1, DR-2, DR-7, R2-3, R2-5
+       and within 3 dB of 254^2. Then ``CTRL.ls_en`` falls, and no partition
+       may stay locked or keep a full window.
+     - DR-1, DR-2, R2-3, R2-5
    * - ``converge_qpsk``
      - As ``converge_bpsk`` with DP-QPSK, ``MODULUS`` 4032 and ``CTRL.qpsk``.
        After the first lock ``rst_n`` is pulsed in mid-traffic, timed to reach
        the partitions in a sweep, and the group must lock and converge again.
      - DR-1, DR-2, DR-4, R2-3
+   * - ``blind``
+     - FIR copies held on the start taps, LS off, and in each partition its own
+       ``MODULUS`` (0 to 65535), mean shift (0 to 15) and blind step (0 to 15),
+       with a sample delay in two. Full-scale random samples, samples with
+       gaps, then a constant stream that drives the errors and the taps into
+       saturation. The bench steps the CMA error, running mean, error level
+       and blind update (datapath and tap control sections) on every symbol,
+       and at the end ``ERROR_LEVEL`` and every working tap must equal its
+       model exactly, with some taps saturated.
+     - DR-7 (error formula)
+   * - ``orthogonal``
+     - The BPSK channel with changed inputs. Partitions 0 and 1 get X on both
+       inputs and 3 and 4 Y on both, so both outputs match one sequence.
+       Partitions 2 and 6 have a silent Y input and 5 and 7 a silent X input,
+       so one output matches and the other shows no pilot. After 85 pilots
+       only the first four may have restarted a row, because the others must
+       wait 64 pilots after a match. At the end every partition shows
+       ``STATUS.swapped`` without lock, and the rebuilt row equals -conj and
+       conj of the other row, written before with -1.0 among its values,
+       exactly. The FIR copies are held, so every symbol is checked.
+     - R2-3
+
+Run times
+'''''''''
+
+Each run alone, one after the other, on the shared machine under load. The
+simulator's times are with its build cached after the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator (s)
+     - simulator (s)
+   * - ``workload``
+     - 2.3
+     - 1.5
+   * - ``registers``
+     - 1.4
+     - 0.8
+   * - ``datapath``
+     - 0.7
+     - 0.4
+   * - ``bist``
+     - 0.9
+     - 0.2
+   * - ``resets``
+     - 0.9
+     - 0.4
+   * - ``taps``
+     - 3.9
+     - 1.0
+   * - ``pilot_faults``
+     - 1.7
+     - 0.5
+   * - ``converge_bpsk``
+     - 1.8
+     - 0.6
+   * - ``converge_qpsk``
+     - 1.6
+     - 0.7
+   * - ``blind``
+     - 1.2
+     - 0.3
+   * - ``orthogonal``
+     - 2.4
+     - 0.5
+   * - all
+     - 18.7
+     - 6.7
 
 Figures
 ^^^^^^^
@@ -171,7 +336,7 @@ Figures
      - 11 (limit 15)
    * - ``workload_start_ns``, ``workload_end_ns``
      - ``workload``
-     - the sustained window, for the power analysis
+     - the sustained window for the power analysis, 14,522.9 ns to 18,342.4 ns
    * - ``cycles``
      - ``workload``
      - the length of the run in ``clk`` cycles
@@ -196,19 +361,22 @@ Design review coverage
      - ``workload`` (a solve at every fourth pilot at the shortest spacing)
    * - DR-4
      - ``converge_qpsk`` (``rst_n`` in a sweep), ``pilot_faults`` (early,
-       doubled strobes, grid move)
+       doubled strobes, grid move), ``workload`` (exact LS solution after the
+       window has slid)
    * - DR-5
      - ``resets``
    * - DR-6
      - ``taps``
    * - DR-7
-     - ``converge_bpsk``, ``converge_qpsk`` (output power across LS loads)
+     - ``blind`` (the error and its modulus, exactly), ``converge_bpsk``,
+       ``converge_qpsk`` (output power across LS loads, see below)
    * - R2-1
      - ``workload``
    * - R2-2
      - ``resets``
    * - R2-3
-     - convergence runs (one exchanged channel)
+     - convergence runs (one exchanged channel), ``orthogonal`` (both outputs
+       on one sequence, each way)
    * - R2-4
      - ``bist``
    * - R2-5
@@ -216,14 +384,150 @@ Design review coverage
    * - R2-6
      - ``pilot_faults``
 
+Mutants
+^^^^^^^
+
+The sign-off check draws 30 mutants over all modules and 20 more in control
+logic, and the benches must catch 26 and 14 of them. At the partition level a
+mutant changes every instance, and at the group level it changes one instance
+or the top. We first ran it with the nine runs that passed at ``TAPS`` = 3, and
+answered every survivor with a sharper check or a new run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, first
+     - control, first
+     - all, now
+     - control, now
+   * - ``subcarrier_eq``
+     - 20 of 30
+     - 13 of 20
+     - 28 of 30
+     - 16 of 20
+   * - ``eq_group``
+     - 19 of 30
+     - 13 of 20
+     - 26 of 30
+     - 17 of 20
+
+The checks that were added, with the mutants they catch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - mutants caught
+   * - LS area equal to the model's solution, sweeps and solves equal to
+       the pilots sent
+     - ``workload``, ``pilot_faults``
+     - old product bit of the correlation engine, reciprocal valid, pivot
+       load, a lane bit, a data bit and a column clock gate of the solver,
+       the acquisition's commit
+   * - exact error level and blind taps
+     - ``blind``
+     - error saturation, mean reset, mean shift bit, blind product bit,
+       blind word decode
+   * - orthogonal restart, swapped status, 64-pilot wait
+     - ``orthogonal``
+     - swapped status from ``orth_req``, orthogonal sequence length, wait
+       count
+   * - ``ls_en`` falling empties the window
+     - ``converge_bpsk``
+     - abort on a falling enable
+   * - sweeps from the model's lock pilot
+     - ``pilot_faults``
+     - record at the lock pilot
+   * - ``sym_valid`` low from the fifth edge, reset in ``test_mode``
+     - ``resets``
+     - output port register reset, ``test_mode`` reset path
+   * - writes leave other registers alone, working and LS word per partition
+     - ``registers``
+     - ``PIVOT_LEVEL`` decode, tap word address bit 4
+   * - revert with the blind update running
+     - ``taps``
+     - revert missing from the wanted sequences
+
+The survivors that remain, and why no test reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - reason
+   * - ``subcarrier_eq``
+     - FIR low clamp, bit 4 of the value inverted in the compare
+     - Equivalent. For no 16-bit value does flipping bit 4 move it across
+       -512 (checked over all 65,536 values).
+   * - ``subcarrier_eq``
+     - solver ``skip`` loses its reset
+     - ``skip`` is set only by a snapshot that begins while a solve runs. At
+       ``TAPS`` = 2 a solve ends long before the next snapshot, so it is never
+       set when a reset comes, and the run starts from zeros.
+   * - ``subcarrier_eq``
+     - solver ``take_first`` stuck at 0
+     - The block exponents are not cleared between solves, so they take the
+       OR over all snapshots since reset. This shows only when a snapshot is
+       smaller than an earlier one in some block, which no run with an exact
+       LS check has. An exact check after a restart with a few records would
+       reach it.
+   * - ``subcarrier_eq``
+     - saturated frequency value stuck
+     - Reached only when the frequency register saturates, at half a turn
+       per pilot interval, far outside the pilot section's range.
+   * - ``subcarrier_eq``, ``eq_group``
+     - solver stall on a busy word (two mutants)
+     - No exact LS check at ``TAPS`` = 2 shows a difference. We take it that
+       the ``TAPS`` = 2 schedule never puts an operation behind a pending
+       write of its word. Not proved.
+   * - ``subcarrier_eq``
+     - clock gate enable of factor 0 inverted
+     - No exact LS check shows a difference. Not explained.
+   * - ``eq_group``
+     - normalization of S, constant -1 changed for the I part of Y
+     - Equivalent. Each differential product is turned so that its real part
+       is not negative, so the I part of S never is.
+   * - ``eq_group``
+     - solver row index bit 2 stuck at 0
+     - Equivalent at ``TAPS`` = 2, where the rows are 0 to 3.
+   * - ``eq_group``
+     - tap SRAM read enable stuck at 1
+     - Equivalent. The extra reads are never used.
+   * - ``eq_group``
+     - symbol gather valid loses its reset
+     - Equivalent at the ports. The output port register is reset in the
+       same cycles, and the gather stage holds the partitions' low valid
+       before the reset ends.
+   * - ``eq_group``
+     - solver accepts a snapshot while solving
+     - A snapshot never begins during a solve at ``TAPS`` = 2 (see ``skip``).
+   * - ``eq_group``
+     - S of output X not cleared at a new acquisition
+     - Its old value decays by 7/8 a pilot and is under 3% of itself at the
+       earliest lock, which changed no frequency estimate. The simulator,
+       which starts from unknown values, catches it in ``pilot_faults``.
+
 Not covered here
 ^^^^^^^^^^^^^^^^
 
 - The solve time of DR-3 is not visible at the ports. The workload run shows
   only that every fourth pilot gives a solution, and the LS solver's unit test
   checks the cycle count.
-- The orthogonal restart of a tap row is reached only if a channel makes both
-  outputs take one sequence, which the convergence channels do not.
+- DR-7's climb after an LS load cannot show at the ports with the reset step
+  s = 10, because the blind update then moves no FIR copy within one LS
+  period. The power check of the convergence runs would pass with a wrong
+  modulus. The equilibrium rests on the ``blind`` run's exact check of the
+  error and on the datapath's unit tests.
+- The pivot check of the solver is seen only at its extremes (every solution
+  discarded, none discarded).
+- The exact LS checks see only snapshots whose sums grow from one to the next,
+  and none taken right after a clear with an earlier, larger one before it.
+- The convergence runs check quality against bounds, not bit for bit, because
+  the bench has no model of the closed loop of blind update, LS loads and
+  pilot decisions.
 - ``sym_data`` and ``sym_pilot`` are not checked while ``sym_valid`` is low,
   because the interface leaves them meaningless then.
 - Scan shift and ``test_mode`` are held low. The scan chains are tested by the
