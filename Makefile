@@ -11,7 +11,7 @@ include tests/dft/dft.mk
 
 PYTHON ?= python3
 
-.PHONY: ci unit bench mutants early clean
+.PHONY: ci unit bench early clean
 
 # UNIT TESTS
 # Each unit test writes its vectors from the reference model and compares the unit with them bit for bit.
@@ -51,11 +51,11 @@ unit:
 	test $$failed -eq 0
 
 # SIGN-OFF, FUNCTION
-# The partition is tested where it stands, by the group's bench.
+# The partition is tested where it stands, by the group's bench. Mutants of both levels are drawn on every run.
 
 bench:
-	signoff run signoff/subcarrier_eq.toml --only lock,design,bench
-	signoff run signoff/eq_group.toml --only lock,design,bench
+	signoff run signoff/subcarrier_eq.toml --only lock,design,bench,mutants
+	signoff run signoff/eq_group.toml --only lock,design,bench,mutants
 
 # SIGN-OFF, EARLY
 # Constraints and taps of the placed partition, and constraints of the group's synthesized netlist.
@@ -70,6 +70,20 @@ early: $(SC_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.v
 
 ci: macro-power-views unit bench place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq early
 	@echo "ci: all stages passed"
+
+# SIGN-OFF, WHOLE
+# Both levels from a clean checkout to GDS, the whole sign-off of each (the partition first, since the group's
+# levels check reads its run), then the own checks and the DFT simulations. Run with -k to see every miss.
+
+.PHONY: signoff signoff-subcarrier_eq signoff-eq_group
+
+signoff: signoff-subcarrier_eq signoff-eq_group clock-eq_group own-checks dft
+
+signoff-subcarrier_eq: macro-power-views gds-subcarrier_eq handoff-subcarrier_eq
+	signoff run signoff/subcarrier_eq.toml
+
+signoff-eq_group: signoff-subcarrier_eq gds-eq_group
+	signoff run signoff/eq_group.toml
 
 clean:
 	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft

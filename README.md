@@ -1,0 +1,67 @@
+# Sandhill-EQ subcarrier group
+
+A pilot-aided 2x2 equalizer for eight digital subcarriers of a 50G-class
+point-to-multipoint coherent access DSP, in ASAP7 at 1.0625 GHz (941 ps). One
+hardened partition, `subcarrier_eq`, equalizes one subcarrier and is placed
+eight times in the top level, `eq_group`, which fans the samples out, gathers
+the symbols, keeps the pilot grid, and holds the register port, memory BIST and
+test access. Each partition adapts its taps blind (CMA with a non-circular
+running-mean term) between pilots, and by least squares over a sliding window
+of 64 pilots.
+
+![eq_group layout](doc/eq_group.png)
+
+**Not signed off.** Both levels are routed to GDS and have had whole sign-off
+runs; the open items are in `signoff/pending` and in the table below.
+
+## Targets and results
+
+Figures name the run that gave them; the run records are in `runs/`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput | 8.5 GBd | 8.500 GBd (8.000 symbols a cycle at 941 ps) | bench `workload` |
+| latency, `smp_data` to `sym_data` | at most 15 cycles | 11 cycles | bench `workload` |
+| partition cells | about 26,000 (ceiling 52,000) | 34,427 synthesized, 37,535 routed, `TAPS` = 2 | sign-off run 2 of the partition |
+| partition setup at SS, hold at FF | 0 ps | +34.9 ps, +6.8 ps | sign-off run 2 of the partition |
+| group setup at SS, hold at FF | 0 ps | +65.8 ps, +16.2 ps | partial sign-off run 2 of the group |
+| clock insertion from the corner pin | at most 600 ps | 444.9 ps at SS | group clock report, `runs/eq_group_first_pass.rst` |
+| clock skew over the group | at most 100 ps | 85.5 ps at SS | group clock report |
+| SLVT share | at most 35% of cells | 13.0% in the partition | partition routing |
+| channels between partitions | at most 12 um | 4.86 um | group floorplan |
+| partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.542% (3.42 mV) | sign-off run 2 of the partition |
+| static IR at 1.25 x, every placement | 19 mV per rail | not yet measured | |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 16, group 26 and 17 | bench mutants runs |
+
+## Use
+
+The project needs the team's synthesis, layout, simulation and equivalence
+tools (see `tools/README.rst` for versions and which runs each step),
+OpenROAD, Verilator, KLayout, Python 3 with NumPy, and the `signoff` command,
+which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS is
+signed off.
+
+    make unit        # unit tests against the reference model
+    make bench       # sign-off lock, design, bench and mutants on both levels
+    make ci          # the test command of continuous integration
+    make signoff     # both levels to GDS, the whole sign-off, and the own checks
+
+`.ci/run` calls `make ci`, which also takes the partition through global
+placement, checks it against the floorplan and scan targets, proves the
+placed netlist equal to the RTL and runs the early sign-off of both levels.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `models/` | simulation models of the SRAM macros and the clock gate cell |
+| `model/` | the bit-exact reference model |
+| `tb/` | the group testbench |
+| `tests/` | unit tests, DFT simulations, own-check tests and test inputs |
+| `constraints/` | SDC for both levels, both modes |
+| `flow/` | floorplan, power grid, placement, clock, routing and GDS scripts per level |
+| `tools/` | the tool layer: make include, synthesis script, versions |
+| `signoff/` | sign-off configurations, the specification's limits, pending items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table and run records |
