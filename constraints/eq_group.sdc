@@ -90,6 +90,19 @@ set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[8]}]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] 941
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
+# RESET BYPASS
+
+if {$sdc_mode eq "shift"} {
+    # In shift, test_mode passes both reset pins straight to every register that they reset, and one clk period of
+    # that mode bounds them.
+    set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] $clk_period
+} else {
+    # In func the multiplexer passes only the reset tree to the partitions, but synthesis keeps its consensus term
+    # (rst_n and the tree), so a path from the pin stays in the graph though it cannot change the output. It gets two
+    # periods, which keeps it bounded.
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_sc*/rst_n] [expr {2 * $clk_period}]
+}
+
 # REGISTER PORT CROSSINGS
 # The request and acknowledge cross through synchronizers, and the address and data beside them are held stable by the
 # handshake. One clk period bounds the skew between bits of a crossing word, and the synchronizers take the hold risk.

@@ -2,12 +2,14 @@ EQ_BUILD ?= build/eq_group
 EQ_RTL := rtl/eq_group.sv $(sort $(wildcard rtl/grp_*.sv)) $(SC_RTL)
 EQ_SDC := constraints/eq_group.sdc
 
-# Database of the partition that its views are written from: place until the partition is routed, then final.
-SC_ABSTRACT_STAGE ?= place
+# Database of the partition that its views are written from: final once the partition is routed, else place, as in
+# a checkout that builds the partition only through placement.
+SC_ABSTRACT_STAGE ?= $(if $(wildcard $(SC_BUILD)/final.odb),final,place)
 SC_VIEWS := $(SC_BUILD)/views
 SC_CORNERS := SS TT FF
 
 .PHONY: abstract-subcarrier_eq synth-eq_group floorplan-eq_group pdn-eq_group bumps-eq_group place-eq_group
+.PHONY: cts-eq_group groute-eq_group route-eq_group clock-eq_group gds-eq_group picture-eq_group
 
 # PARTITION VIEWS
 # One session a corner, each from the same database and constraints.
@@ -44,7 +46,13 @@ $(EQ_BUILD)/synth/eq_group.v: $(EQ_BUILD)/synth.hash
 
 # LAYOUT STAGES
 
-EQ_LAYOUT_ENV = FLOW_BUILD=$(EQ_BUILD) FLOW_MACROS="" FLOW_BLOCK_VIEWS=$(SC_VIEWS) FLOW_BLOCK_CHAINS=$(SC_BUILD)/scan_chains.txt
+PYTHON_EXE ?= python3
+
+# Detailed routing alone takes more threads than the other stages, always the same count.
+ROUTE_THREADS ?= 8
+
+EQ_LAYOUT_ENV = FLOW_BUILD=$(EQ_BUILD) FLOW_MACROS="" FLOW_BLOCK_VIEWS=$(SC_VIEWS) FLOW_BLOCK_CHAINS=$(SC_BUILD)/scan_chains.txt \
+    FLOW_THREADS=$(TOOL_THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
 
 floorplan-eq_group: $(EQ_BUILD)/floorplan.odb
 pdn-eq_group: $(EQ_BUILD)/pdn.odb
@@ -75,3 +83,58 @@ $(EQ_BUILD)/place.hash: $(EQ_BUILD)/pdn.odb content-check
 
 $(EQ_BUILD)/place.odb: $(EQ_BUILD)/place.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/place.tcl,$(EQ_BUILD)/place.log)
+
+# CLOCK TREE AND ROUTING
+
+cts-eq_group: $(EQ_BUILD)/cts.odb
+groute-eq_group: $(EQ_BUILD)/groute.odb
+route-eq_group: $(EQ_BUILD)/route.odb
+
+$(EQ_BUILD)/cts.hash: $(EQ_BUILD)/place.odb $(SC_VIEWS)/subcarrier_eq_FF.lib content-check
+	$(call stamp,$@,$(EQ_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_VIEWS)/subcarrier_eq_FF.lib flow/eq_group/corners.tcl flow/eq_group/clock_report.tcl flow/eq_group/cts.tcl,)
+
+$(EQ_BUILD)/cts.odb: $(EQ_BUILD)/cts.hash
+	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/cts.tcl,$(EQ_BUILD)/cts.log)
+
+$(EQ_BUILD)/groute.hash: $(EQ_BUILD)/cts.odb content-check
+	$(call stamp,$@,$(EQ_BUILD)/cts.odb flow/eq_group/corners.tcl flow/eq_group/groute.tcl,)
+
+$(EQ_BUILD)/groute.odb: $(EQ_BUILD)/groute.hash
+	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/groute.tcl,$(EQ_BUILD)/groute.log)
+
+$(EQ_BUILD)/route.hash: $(EQ_BUILD)/groute.odb content-check
+	$(call stamp,$@,$(EQ_BUILD)/groute.odb flow/eq_group/route.tcl,THREADS=$(ROUTE_THREADS))
+
+$(EQ_BUILD)/route.odb $(EQ_BUILD)/final/eq_group.def &: $(EQ_BUILD)/route.hash
+	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/route.tcl,$(EQ_BUILD)/route.log)
+
+# Insertion and skew of the group on the parasitics of the last sign-off run.
+SIGNOFF_PARASITICS := build/signoff/eq_group/parasitics
+
+clock-eq_group: $(EQ_BUILD)/route.odb $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef flow/eq_group/clock_report.tcl
+	$(EQ_LAYOUT_ENV) CLOCK_PARASITICS=$(SIGNOFF_PARASITICS) $(call layout,flow/eq_group/clock.tcl,$(EQ_BUILD)/signoff_clock.log)
+	@cat $(EQ_BUILD)/signoff_clock.rpt
+
+# GDS
+# The top's DEF streamed with the kit's cells, and the partition's own GDS under each of its eight placements.
+
+SC_GDS := $(SC_BUILD)/final/subcarrier_eq.gds
+EQ_GDS := $(EQ_BUILD)/final/eq_group.gds
+
+gds-eq_group: $(EQ_GDS)
+
+$(EQ_GDS): $(EQ_BUILD)/final/eq_group.def $(SC_GDS) $(SC_VIEWS)/subcarrier_eq.lef flow/eq_group/stream.py
+	$(PYTHON_EXE) flow/eq_group/stream.py --def $(EQ_BUILD)/final/eq_group.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	        $(SC_VIEWS)/subcarrier_eq.lef \
+	    --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
+	    --block subcarrier_eq=$(SC_GDS) --out $@ > $(EQ_BUILD)/final/stream.log 2>&1 || { tail -20 $(EQ_BUILD)/final/stream.log; exit 1; }
+
+# PICTURE
+# The group as placed and routed, for the README.
+
+picture-eq_group: doc/eq_group.png
+
+doc/eq_group.png: $(EQ_GDS) flow/eq_group/picture.py
+	$(PYTHON_EXE) flow/eq_group/picture.py --gds $(EQ_GDS) --out $@

@@ -4,3 +4,14 @@ trial-taps3,subcarrier_eq,place,-22.8,-35,,,,5157,trial synthesis; three-multipl
 trial-taps4,subcarrier_eq,place,-69.6,-3038,,,,6626,trial synthesis; three-multiplier solver lane
 place-1,subcarrier_eq,place,-22.6,-81,,,,5624,scan stitched by location; 55.2% after legalization
 place-1,eq_group,place,-151.2,-856,-7.1,,,1278,partition abstract from its placement; reset bypass path in func
+place-2,eq_group,place,-81.6,-274,,,,1243,routed partition views (103.14 um side); reset bypass bound set by mode
+cts-1,eq_group,cts,42.7,0,6.9,,,1244,trunk and H-tree placed by script; top registers balanced to the partitions with 15 delay buffers
+groute-1,eq_group,groute,37.0,0,20.0,0,,1866,625 nets across the busiest spine cut; 6959 buffers from repair of nets into and over the partitions
+route-1,eq_group,route,115.9,0,2.8,0,0,1866,router's own extraction; 701654 fillers
+signoff-partial-1,eq_group,signoff,-21.3,-44,12.7,,0,1839,timing crossings structure and layout groups; shift reset bound and scan_en slew missed
+signoff-partial-2,eq_group,signoff,65.8,0,16.2,,0,1866,15 checks of timing crossings structure and layout pass
+route-1,subcarrier_eq,final,28.8,0,7.3,0,0,5865,TAPS = 3 netlist before the solver rework; sign-off timing and layout groups: port_buffers failed on 6 inputs
+route-2,subcarrier_eq,final,32.6,0,5.7,0,0,5084,TAPS = 2; input port buffers; whole sign-off 1: structure and test-enable slew failed; bench checks failed
+cts-3,subcarrier_eq,cts,17.7,0,6.2,,,5051,tree 177 to 192 ps with 15 ps skew; SRAM clock pins on leaf nets; test-enable buffers; 516 hold buffers
+groute-3,subcarrier_eq,groute,19.1,0,6.9,0,,5087,no layer adjustment: 12 to 21% per layer and tightest gcell 86%; 614 hold buffers
+route-3,subcarrier_eq,final,34.9,0,6.8,0,0,5087,whole sign-off 2: 26 checks pass; gatesim fails on reset from random starts (signoff/pending)

@@ -1,6 +1,8 @@
-include = "signoff/eq_group.limits.toml"
+include = ["signoff/eq_group.limits.toml", "build/eq_group/bump_sources.toml"]
 design = "design.json"
 patience = 4
+
+# The bump stage writes the power sources (make bumps-eq_group): three feed points on each M9 strap under each bump.
 
 [files]
 synth = "build/eq_group/synth/eq_group.v"
@@ -16,6 +18,16 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["constraints/eq_group.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# SCAN
+# The top's flops become scan flops after the floorplan and its chains are stitched after placement, so the
+# synthesized netlist has neither. Functional mode holds both test pins low.
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after placement"
 
 # PORTS BEYOND THE SPECIFICATION'S LIST
 # Scan pins take the sample budgets in both modes; in shift every other port keeps its functional budget.
@@ -42,10 +54,47 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, so its two low bits select nothing"
+
+# CROSSINGS
+# In func the reset bypass multiplexer passes only the synchronized reset tree to the partitions, but synthesis keeps
+# its consensus term (rst_n and the tree), so the netlist still joins rst_n to their rst_n pins. That join cannot
+# change the output while test_mode is 0, so it is listed on its own, ahead of the reset's synchronizers.
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_sc*.rst_n"]
+modes = ["func"]
+reason = "consensus term of the test-mode reset bypass, which cannot change the partitions' reset while test_mode is 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
 reason = "asynchronous reset pins, synchronized in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port_host.request", "u_reg_port_core.acknowledge"]
+reason = "four-phase handshake: the request crosses into clk and the acknowledge into clk_reg, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port_host.access_addr", "u_reg_port_host.access_write", "u_reg_port_host.access_wdata"]
+to = ["u_reg_port_core.cmd_addr", "u_reg_port_core.cmd_write", "u_reg_port_core.cmd_wdata"]
+reason = "held by the handshake while the request is high, and taken when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port_core.response_rdata"]
+to = ["u_reg_port_host.reg_rdata"]
+reason = "held from before the acknowledge rises until the request falls, and taken when the synchronized acknowledge completes the access"
 
 [[macro]]
 name = "subcarrier_eq"

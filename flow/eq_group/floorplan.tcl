@@ -69,15 +69,19 @@ if {abs($side_rows * $row_height - $side) > 1e-6 || abs($side_sites * $site_widt
 
 set spine_rows [expr {2 * int(round(30.0 / $row_height / 2))}]
 set strap_sites [expr {int(round($strap_pitch / $site_width))}]
-set channel_sites [expr {$strap_sites - $side_sites % $strap_sites}]
-while {$channel_sites * $site_width < 5.0} {
-    incr channel_sites $strap_sites
+# Partitions start on a multiple of 8 sites (0.432 um, nine M5 tracks), so that their pins lie on the top's tracks,
+# and P + c is a whole number of strap pairs (10.8 um), which is on that grid too. The end columns are rounded down to
+# the grid, which leaves the group off 2:1 by less than 0.2%.
+set pair_sites [expr {2 * $strap_sites}]
+set channel_sites [expr {$pair_sites - $side_sites % $pair_sites}]
+while {$channel_sites * $site_width < 4.0} {
+    incr channel_sites $pair_sites
 }
 if {$channel_sites * $site_width > 12.0} {
-    error "no channel of 5 to 12 um puts the partitions on the strap pitch"
+    error "no channel of 4 to 12 um puts the partitions on the strap pitch"
 }
 set spine_sites [expr {int(round($spine_rows * $row_height / $site_width))}]
-set end_sites [expr {(2 * $spine_sites - 3 * $channel_sites) / 2}]
+set end_sites [expr {8 * ((2 * $spine_sites - 3 * $channel_sites) / 16)}]
 
 set spine [expr {$spine_rows * $row_height}]
 set channel [expr {$channel_sites * $site_width}]
@@ -206,6 +210,7 @@ place_edge_pins $symbols $die_width $spine_middle $m4_offset $m4_pitch
 
 # Clock, resets, register port and scan on the south edge of the west column, on every second M5 track. The clock
 # pin is in the middle of the column, so that its trunk runs straight north to the spine, with a free track each side.
+# A narrow column moves it east until the register port pins fit west of it.
 
 set m5_offset 0.012
 set m5_pitch 0.048
@@ -217,7 +222,7 @@ for {set bit 0} {$bit < 32} {incr bit} {
     lappend corner_pins "reg_wdata\[$bit\]" "reg_rdata\[$bit\]"
 }
 lappend corner_pins reg_req reg_write reg_ack rst_reg_n clk_reg
-set clock_track [expr {int(round((0.5 * $end - $m5_offset) / $m5_pitch))}]
+set clock_track [expr {max(int(round((0.5 * $end - $m5_offset) / $m5_pitch)), 2 * [llength $corner_pins] + 6)}]
 set track [expr {$clock_track - 2 * [llength $corner_pins] - 2}]
 if {$track < 4} {
     error "the west column is too narrow for the corner pins"
