@@ -53,14 +53,21 @@ unit:
 # SIGN-OFF, FUNCTION
 # The partition is tested where it stands, by the group's bench. Mutants of both levels are drawn on every run.
 
-bench:
+.PHONY: bench-subcarrier_eq bench-eq_group
+
+bench: bench-subcarrier_eq bench-eq_group
+
+bench-subcarrier_eq:
 	signoff run signoff/subcarrier_eq.toml --only lock,design,bench,mutants
+
+# The group's configuration takes its power sources from the bump list, which the group's power grid stage writes.
+bench-eq_group: $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/eq_group.toml --only lock,design,bench,mutants
 
 # SIGN-OFF, EARLY
 # Constraints and taps of the placed partition, and constraints of the group's synthesized netlist.
 
-early: $(SC_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.v
+early: $(SC_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/subcarrier_eq.toml --early $(SC_BUILD)/place.def
 	signoff run signoff/eq_group.toml --early $(EQ_BUILD)/synth/eq_group.v
 
@@ -68,7 +75,7 @@ early: $(SC_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.v
 # Unit tests, the bench checks, the partition through global placement with its floorplan check, the placed
 # netlist proved equal to the RTL, and the early checks of both levels.
 
-ci: macro-power-views unit bench place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq early
+ci: macro-power-views unit bench-subcarrier_eq place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq bench-eq_group early
 	@echo "ci: all stages passed"
 
 # SIGN-OFF, WHOLE

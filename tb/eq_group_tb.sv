@@ -202,7 +202,7 @@ module eq_group_tb;
 
   int           capture_i [SUBCARRIERS][2][CASE_DEPTH];
   int           capture_q [SUBCARRIERS][2][CASE_DEPTH];
-  bit           capture_seen [CASE_DEPTH];
+  bit           capture_seen [CASE_DEPTH] = '{default: 0};
 
   // GOLDEN FIR
   function automatic void golden_set_start_taps(int subcarrier);
@@ -539,8 +539,25 @@ module eq_group_tb;
     end
   endfunction
 
+  // From a random start the output registers hold their start values until the
+  // power-up reset reaches them, so no output is judged before that edge.
+  int           core_reset_edges = 0;       // rising edges with rst_n low, in a row
+  bit           core_outputs_judged = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      core_reset_edges++;
+    else
+      core_reset_edges = 0;
+    if (core_reset_edges >= CORE_RESET_OUTPUT_EDGES)
+      core_outputs_judged = 1;
+  end
+
   function automatic void monitor_cycle();
-    if (rst_n === 1'b1 && cycle > 4 && ($isunknown(sym_valid) || $isunknown(sym_pilot)))
+    if (!core_outputs_judged)
+      return;
+
+    if (rst_n === 1'b1 && ($isunknown(sym_valid) || $isunknown(sym_pilot)))
       fail("sym_valid or sym_pilot is unknown");
     if (expect_quiet && sym_valid !== 1'b0)
       fail("sym_valid high while the core is in reset");
@@ -852,9 +869,11 @@ module eq_group_tb;
   bit          request_acknowledged = 0;
   int          reg_reset_low_cycles = 0;        // either reset pin low
   int          host_reset_low_cycles = 0;       // rst_reg_n low
-  bit          reg_port_ready = 0;
+  bit          reg_port_judged = 0;
 
-  // sampled on the rising edge, half a register cycle away from the host's changes
+  // Sampled on the rising edge, half a register cycle away from the host's changes.
+  // An edge samples the values of the edge before, so the port is judged from the
+  // edge after the one at which the power-up rst_reg_n clears reg_ack.
   always @(posedge clk_reg) begin
     if (!rst_n || !rst_reg_n)
       reg_reset_low_cycles++;
@@ -864,8 +883,10 @@ module eq_group_tb;
       host_reset_low_cycles++;
     else
       host_reset_low_cycles = 0;
+    if (host_reset_low_cycles > HOST_RESET_OUTPUT_EDGES)
+      reg_port_judged = 1;
 
-    if (reg_port_ready) begin
+    if (reg_port_judged) begin
       if ($isunknown(reg_ack))
         fail("reg_ack is unknown");
       if (reg_ack === 1'b1 && monitor_ack === 1'b0) begin
@@ -939,7 +960,6 @@ module eq_group_tb;
     golden_core_reset();
     wait_reg_clk(6);
     reg_reset_release();
-    reg_port_ready = 1;
     wait_clk(20);
     core_reset_release();
     wait_clk(40);

@@ -9,6 +9,16 @@ package eq_group_tb_pkg;
   localparam int LATENCY_LIMIT = 15;
   localparam int PILOT_INTERVAL = 64;
 
+  // RESET PATHS
+  // rst_n passes two synchronizer flops and two reset tree stages, so a core reset
+  // takes effect four cycles after the pin falls and clears the output port
+  // registers at the fifth rising edge. rst_reg_n reaches the clk_reg half after
+  // two register cycles and clears reg_ack at the third edge.
+  localparam int CORE_RESET_DELAY = 4;
+  localparam int CORE_RESET_OUTPUT_EDGES = CORE_RESET_DELAY + 1;
+  localparam int HOST_RESET_DELAY = 2;
+  localparam int HOST_RESET_OUTPUT_EDGES = HOST_RESET_DELAY + 1;
+
   // TOP REGISTERS (byte addresses)
   localparam logic [15:0] TOP_ID            = 16'h0000;
   localparam logic [15:0] TOP_SCRATCH       = 16'h0004;

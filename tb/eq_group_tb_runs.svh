@@ -535,7 +535,7 @@
     core_reset_assert();
     @(posedge clk);
     golden_core_reset();
-    wait_clk(4);
+    wait_clk(CORE_RESET_OUTPUT_EDGES - 1);
     expect_quiet = 1;
   endtask
 
