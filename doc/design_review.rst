@@ -52,7 +52,8 @@ First review
        is cleared and the window marked empty. Nothing is subtracted until 64
        regressors are in. A pilot is accepted only when no sweep is running,
        and the top forwards only strobes on the grid.
-     - bench ``resets``, ``pilot_faults``; unit test correlation engine
+     - bench ``resets``, ``pilot_faults``, ``converge_qpsk`` (a reset timed
+       into a sweep); unit test correlation engine
    * - DR-5
      - A register access in flight at a reset of one domain makes the
        handshake run an access twice or acknowledge the wrong one.
@@ -74,12 +75,13 @@ First review
      - bench ``taps``; unit test tap control
    * - DR-7
      - For BPSK the running mean is about z^2, so the blind update settles at
-       |z|^2 = 2R. With R at the LS output level the output climbs 3 dB after
+       \|z\|^2 = 2R. With R at the LS output level the output climbs 3 dB after
        every LS load.
      - medium
      - The modulus register is set to A^2/2 for BPSK and A^2 for QPSK, and
        the running mean is sized for 2R.
-     - bench ``taps`` (output power across an LS load)
+     - bench ``blind`` (the error and the blind update checked exactly),
+       ``converge_bpsk`` and ``converge_qpsk`` (output power across LS loads)
    * - DR-8
      - At the default typical corner the IR shares in percent allow 21 mV
        against the 19 mV limit.
@@ -135,7 +137,8 @@ Second review
      - Acquisition compares each output with both pilot sequences. An
        exchange swaps the X and Y tap rows. Both outputs on one sequence
        restarts the other row orthogonal to the first.
-     - unit test pilot tracking; unit test tap control
+     - bench ``orthogonal`` and ``converge_bpsk`` (subcarrier 7 arrives
+       exchanged); unit tests pilot tracking and tap control
    * - R2-4
      - After memory BIST the tap SRAM holds zeros, the outputs are zero, and
        the equalizer cannot leave that state.

@@ -172,3 +172,9 @@ Unit sections
 .. include:: units/test_access.rst
 
 .. include:: units/floorplan.rst
+
+.. include:: units/floorplan_group.rst
+
+.. include:: units/own_checks.rst
+
+.. include:: units/verification.rst
