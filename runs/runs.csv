@@ -15,3 +15,4 @@ route-2,subcarrier_eq,final,32.6,0,5.7,0,0,5084,TAPS = 2; input port buffers; wh
 cts-3,subcarrier_eq,cts,17.7,0,6.2,,,5051,tree 177 to 192 ps with 15 ps skew; SRAM clock pins on leaf nets; test-enable buffers; 516 hold buffers
 groute-3,subcarrier_eq,groute,19.1,0,6.9,0,,5087,no layer adjustment: 12 to 21% per layer and tightest gcell 86%; 614 hold buffers
 route-3,subcarrier_eq,final,34.9,0,6.8,0,0,5087,whole sign-off 2: 26 checks pass; gatesim fails on reset from random starts (signoff/pending)
+dft-1,both,final,,,,,,,scan shift through all 4 partition and 9 group chains; BIST clean and planted; four-state: 0 unknown
