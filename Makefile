@@ -67,7 +67,7 @@ bench-eq_group: $(EQ_BUILD)/bumps.tsv
 # SIGN-OFF, EARLY
 # Constraints and taps of the placed partition, and constraints of the group's synthesized netlist.
 
-early: $(SC_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv
+early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/subcarrier_eq.toml --early $(SC_BUILD)/place.def
 	signoff run signoff/eq_group.toml --early $(EQ_BUILD)/synth/eq_group.v
 
