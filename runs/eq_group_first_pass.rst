@@ -3,7 +3,8 @@ Group from placement to GDS, first pass
 
 We took the group ``eq_group`` from placement through the clock tree, global
 and detailed routing to its DEF and a GDS merged with the partition's, and ran
-the sign-off checks of timing, crossings, structure and layout on it twice.
+the sign-off checks of timing, crossings, structure and layout on it twice,
+then the whole sign-off once.
 The partition's views were written from its routed database (103.14 um side),
 so the group came out at 472.93 x 236.52 um. All figures below are from that
 build (``make route-eq_group gds-eq_group``), except the first sign-off run,
@@ -176,8 +177,54 @@ that it ran.
        ``smp_pilot`` without a port buffer
      - repairs run with the test pins free, buffers on inputs that meet logic
 
+The whole run (``signoff run signoff/eq_group.toml -j 4 --record``, 101
+minutes) then passed 27 checks and failed two, both listed as pending:
+
+::
+
+    FAIL  gatesim      0 of 22 items passed, 1791 s
+    PASS  ir           2 of 2 items passed, 1972 s
+    PASS  drc          3 of 3 items passed, 6062 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail subcarrier_eq: build/signoff/subcarrier_eq/report.json says FAIL
+    SIGNOFF FAIL eq_group (not signed off): 27 passed; failed: gatesim, levels
+
+- gatesim. From random starts the partitions run for their first cycles
+  before the top's pipelined reset reaches them. On the synthesized netlist
+  the LS solver's entry-count assertion fires at time 0 (seed 3 and all
+  ones), and on the final netlist ``sym_valid`` is high in cycles 1 and 2
+  (seeds 2 and 3 and all ones). The bench passes on the RTL, and the layout
+  has no part in either.
+- levels. The partition's last whole run fails on gatesim alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+   * - setup slack, func SS
+     - +65.8 ps
+     - 0
+   * - hold slack, func FF
+     - +16.2 ps
+     - 0
+   * - static drop, worst rail
+     - 5.63 mV (0.89%)
+     - 1.8%
+   * - power, power-virus workload
+     - 134.7 mW, 124.4 of it in the partitions
+     -
+   * - DRC beyond the stock blocks' rules
+     - 0 (231 of 1,152 windows)
+     - 0
+   * - symbol rate, latency
+     - 8.50 GBd (8 a cycle), 11 cycles
+     - 8.5 GBd, 15 cycles
+
 The GDS holds the partition's own GDS under all eight placements. Its cells
 keep the kit's layouts, and the partition's copy of each kit cell is skipped.
-The decks, power, drop, function, equivalence and the project checks had not
-run on this build when this was written, and ``levels`` waits for a passing
-run of the partition.
+The drop is the top's own at 1.0 times the workload's power, with each
+partition fed at its pins. The per-placement sum with the partition's own drop
+was not run here. DRC ran on a fifth of the die's windows, as sign-off draws
+them.

@@ -16,3 +16,5 @@ cts-3,subcarrier_eq,cts,17.7,0,6.2,,,5051,tree 177 to 192 ps with 15 ps skew; SR
 groute-3,subcarrier_eq,groute,19.1,0,6.9,0,,5087,no layer adjustment: 12 to 21% per layer and tightest gcell 86%; 614 hold buffers
 route-3,subcarrier_eq,final,34.9,0,6.8,0,0,5087,whole sign-off 2: 26 checks pass; gatesim fails on reset from random starts (signoff/pending)
 dft-1,both,final,,,,,,,scan shift through all 4 partition and 9 group chains; BIST clean and planted; four-state: 0 unknown
+signoff-1,eq_group,signoff,65.8,0,16.2,,0,1866,whole run: 27 pass; gatesim from random starts and levels fail; IR 5.6 mV (0.89%); power 134.7 mW
+own-1,both,signoff,,,,,,,per-placement IR at 1.25 x: worst 8.89 mV VDD u_sc0 and 10.28 mV VSS u_sc7 against 18.9 mV; channels 4.86 um; SLVT 13.1%

@@ -21,9 +21,10 @@ rows (0.27 um) in y and of sites (0.054 um) in x.
   partitions starts on a row of the same orientation as the south row. It
   has 630 M4 tracks and 472 M6 tracks for the 470 or so east-west wires at
   its busiest cut.
-- The channel is the narrowest of at least 5 um that makes P + c a whole
-  number of 5.4 um strap pitches. Every partition then sees the same M7
-  straps over its supply pins.
+- The channel is the narrowest of at least 4 um that makes P + c a whole
+  number of 10.8 um strap pairs, and every partition starts on a multiple of
+  8 sites. Every partition then sees the same M7 straps over its supply pins,
+  and its pins lie on the top's M5 tracks.
 - The end columns take the rest of 2s.
 
 .. list-table::
@@ -32,20 +33,22 @@ rows (0.27 um) in y and of sites (0.054 um) in x.
    * - item
      - value
    * - partition side P (from its LEF)
-     - 113.40 um
+     - 103.14 um
    * - spine s
      - 30.24 um
    * - channel c
-     - 5.40 um (limit 12 um)
+     - 4.86 um (limit 12 um)
    * - end column e
-     - 22.14 um
+     - 22.90 um
    * - group W x H
-     - 514.08 x 257.04 um
+     - 472.93 x 236.52 um
    * - top region (group less partitions)
-     - 29,263 um2
+     - 26,755 um2
 
-At P = 113.40 um the channel comes out at 5.40 um. At 116.64 um (an earlier
-synthesis) it was 7.56 um with end columns of 18.90 um.
+At P = 103.14 um (``TAPS`` = 2, routed partition) the channel comes out at
+4.86 um. The whole-site grid of the end columns takes the group 0.02% off
+2:1. With partitions off the top's M5 tracks, an earlier floorplan left every
+partition pin without an access point for the router.
 
 Partitions
 ^^^^^^^^^^
@@ -147,25 +150,27 @@ M6 pins, since a strap across a pin end gets no via. The M6 to M7 vias use a
 cut pitch of 0.078 um and the M8 to M9 vias one of 0.114 um, to keep the cut
 spacing rules.
 
-The bumps lie on a 50 um grid centred on the group, 10 columns by 5 rows, with
+The bumps lie on a 50 um grid centred on the group, 9 columns by 4 rows, with
 VDD and VSS alternating along rows and columns and VDD at the southwest bump
-(32.04, 28.52 um). That gives 25 bumps on each rail. Each bump column falls
+(36.47, 43.26 um). That gives 18 bumps on each rail. Each bump column falls
 midway between a VDD and a VSS strap of M9, so a 16 um pad covers the same
 width of either net. A bump is modeled by three feed points (the pad's centre
 line and 2 um inside its north and south edges) on each M9 strap of its net
-under the pad. That is two straps and six points a bump, and 150 points a
+under the pad. That is two straps and six points a bump, and 108 points a
 rail. The bump stage writes them as the power sources of the sign-off
 configuration.
 
 Every placement sees the same M7 straps, but each lands differently on the
-bump grid. Static drop at the top has not been analyzed yet.
+bump grid. The group's first whole sign-off run read 5.63 mV (0.89%) at
+1.0 times the power-virus power, and the per-placement check puts the worst
+combined drop at 1.25 times at 10.28 mV (VSS, ``u_sc7``) against 19 mV.
 
 Clock path
 ^^^^^^^^^^
 
 The trunk runs from the clock pin north in the west column to the middle of the
-spine (128 um), and east to the middle of the group (246 um). A two-level
-H-tree (119 um and 59 um) then reaches the four column taps, and each tap feeds
+spine (118 um), and east to the middle of the group (225 um). A two-level
+H-tree (108 um and 54 um) then reaches the four column taps, and each tap feeds
 the clock pins of its two partitions across half the spine (15 um).
 
 .. list-table::
@@ -174,14 +179,14 @@ the clock pins of its two partitions across half the spine (15 um).
    * - partitions
      - wire from the clock pin
    * - ``u_sc0``, ``u_sc4``
-     - 568 um
+     - 520 um
    * - ``u_sc1``, ``u_sc5``
-     - 568 um
+     - 520 um
    * - ``u_sc2``, ``u_sc6``
-     - 568 um
+     - 520 um
    * - ``u_sc3``, ``u_sc7``
-     - 568 um
+     - 520 um
 
 The plan's trunk budget of 330 ps was set for about 490 um at P = 93 um. At the
-measured side the path is 568 um, so the trunk budget needs a check once the
-tree is built.
+measured side the path is 520 um, and the built trunk brings the clock to
+every partition pin in 229 to 266 ps at SS, within its budget.

@@ -12,7 +12,11 @@ of 64 pilots.
 ![eq_group layout](doc/eq_group.png)
 
 **Not signed off.** Both levels are routed to GDS and have had whole sign-off
-runs; the open items are in `signoff/pending` and in the table below.
+runs. Every check passed except the gate-level simulations from random starts
+(a bench fault, since fixed, and an assertion in the LS solver that fires
+before the reset arrives) and, at the group, the levels check that waits for a
+passing whole run of the partition. The open items are in `signoff/pending`.
+The RTL is not frozen yet.
 
 ## Targets and results
 
@@ -24,13 +28,16 @@ Figures name the run that gave them; the run records are in `runs/`.
 | latency, `smp_data` to `sym_data` | at most 15 cycles | 11 cycles | bench `workload` |
 | partition cells | about 26,000 (ceiling 52,000) | 34,427 synthesized, 37,535 routed, `TAPS` = 2 | sign-off run 2 of the partition |
 | partition setup at SS, hold at FF | 0 ps | +34.9 ps, +6.8 ps | sign-off run 2 of the partition |
-| group setup at SS, hold at FF | 0 ps | +65.8 ps, +16.2 ps | partial sign-off run 2 of the group |
+| group setup at SS, hold at FF | 0 ps | +65.8 ps, +16.2 ps | sign-off run 1 of the group |
 | clock insertion from the corner pin | at most 600 ps | 444.9 ps at SS | group clock report, `runs/eq_group_first_pass.rst` |
 | clock skew over the group | at most 100 ps | 85.5 ps at SS | group clock report |
-| SLVT share | at most 35% of cells | 13.0% in the partition | partition routing |
+| SLVT share | at most 35% of cells | 13.0% in the partition, 13.1% over the group | `make own-layout` |
 | channels between partitions | at most 12 um | 4.86 um | group floorplan |
 | partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.542% (3.42 mV) | sign-off run 2 of the partition |
-| static IR at 1.25 x, every placement | 19 mV per rail | not yet measured | |
+| group static IR at 1.0 x power | 1.8% (11.3 mV) | 0.894% (5.63 mV) | sign-off run 1 of the group |
+| static IR at 1.25 x, every placement | 19 mV per rail | worst 8.89 mV VDD (u_sc0), 10.28 mV VSS (u_sc7) | `make own-ir` on both runs |
+| group cells, all levels | about 220,000 | 279,991 synthesized, 317,215 placed | sign-off run 1 of the group |
+| scan shift, BIST, four-state on the final netlists | pass | pass, every chain | `make dft` on the final databases |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 16, group 26 and 17 | bench mutants runs |
 
 ## Use
