@@ -18,3 +18,4 @@ route-3,subcarrier_eq,final,34.9,0,6.8,0,0,5087,whole sign-off 2: 26 checks pass
 dft-1,both,final,,,,,,,scan shift through all 4 partition and 9 group chains; BIST clean and planted; four-state: 0 unknown
 signoff-1,eq_group,signoff,65.8,0,16.2,,0,1866,whole run: 27 pass; gatesim from random starts and levels fail; IR 5.6 mV (0.89%); power 134.7 mW
 own-1,both,signoff,,,,,,,per-placement IR at 1.25 x: worst 8.89 mV VDD u_sc0 and 10.28 mV VSS u_sc7 against 18.9 mV; channels 4.86 um; SLVT 13.1%
+flat-1,both,signoff,-490.1,-804239,20.6,,,,func SS flat: clk group +34.9 ps; the failing paths run from rst_n through the reset bypass, whose bound names a pin a flat netlist lacks; insertion 449.5 ps, skew 95.8 ps

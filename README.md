@@ -30,7 +30,8 @@ Figures name the run that gave them; the run records are in `runs/`.
 | partition setup at SS, hold at FF | 0 ps | +34.9 ps, +6.8 ps | sign-off run 2 of the partition |
 | group setup at SS, hold at FF | 0 ps | +65.8 ps, +16.2 ps | sign-off run 1 of the group |
 | clock insertion from the corner pin | at most 600 ps | 444.9 ps at SS | group clock report, `runs/eq_group_first_pass.rst` |
-| clock skew over the group | at most 100 ps | 85.5 ps at SS | group clock report |
+| clock skew over the group | at most 100 ps | 85.5 ps at SS (95.8 ps in flat timing) | group clock report; `make own-flat` |
+| flat timing across both levels, func at SS | 0 ps | clk paths +34.9 ps setup, +20.6 ps hold; -490.1 ps on the reset bypass (pending) | `make own-flat` |
 | SLVT share | at most 35% of cells | 13.0% in the partition, 13.1% over the group | `make own-layout` |
 | channels between partitions | at most 12 um | 4.86 um | group floorplan |
 | partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.542% (3.42 mV) | sign-off run 2 of the partition |
