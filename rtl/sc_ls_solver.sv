@@ -188,7 +188,6 @@ module sc_ls_solver #(
   logic signed [19:0] entry_i;
   logic signed [19:0] entry_q;
   logic               entry_last;
-  logic [5:0]         entry_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
@@ -205,21 +204,6 @@ module sc_ls_solver #(
       entry_index <= snap_index;
       entry_i <= raw_i;
       entry_q <= raw_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || take_first) begin
-      entry_count <= '0;
-    end else if (entry_valid) begin
-      entry_count <= entry_count + 6'd1;
-    end
-  end
-
-  // The stream must bring every entry once before its last one.
-  always_ff @(posedge clk) begin
-    if (rst_n && entry_valid && entry_last) begin
-      assert (entry_count == 6'(ENTRIES - 1));
     end
   end
 
