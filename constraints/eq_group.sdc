@@ -98,9 +98,11 @@ if {$sdc_mode eq "shift"} {
     set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] $clk_period
 } else {
     # In func the multiplexer passes only the reset tree to the partitions, but synthesis keeps its consensus term
-    # (rst_n and the tree), so a path from the pin stays in the graph though it cannot change the output. It gets two
-    # periods, which keeps it bounded.
-    set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_sc*/rst_n] [expr {2 * $clk_period}]
+    # (rst_n and the tree), so a path from the pin stays in the graph though it cannot change the output: with
+    # test_mode at 0 the output is tree | (rst_n & tree), which equals the tree. It gets two periods, which keeps it
+    # bounded. The bound names the path through the partitions' rst_n pins, so that it holds where a partition is a
+    # block (it ends there) and where it is read flat (it goes on to the partition's registers).
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] -through [get_pins u_sc*/rst_n] [expr {2 * $clk_period}]
 }
 
 # REGISTER PORT CROSSINGS

@@ -51,8 +51,7 @@ own-flat-%:
 	FLAT_PARTITION_SPEF=$(SC_SIGNOFF)/parasitics/$(word 2,$(subst ., ,$*)).spef \
 	FLAT_TOP_SPEF=$(EQ_SIGNOFF)/parasitics/$(word 2,$(subst ., ,$*)).spef \
 	FLAT_SDC=$(EQ_SDC) FLAT_OUT=$(OWN_BUILD)/flat FLAT_INSERTION_LIMIT=600 FLAT_SKEW_LIMIT=100 \
-	sta -threads $(TOOL_THREADS) -no_splash -exit flow/flat_timing.tcl > $(OWN_BUILD)/flat/$*.log 2>&1 \
-	    || { grep -v 'Warning 1212' $(OWN_BUILD)/flat/$*.log | tail -5; exit 1; }
+	$(call layout,flow/flat_timing.tcl,$(OWN_BUILD)/flat/$*.log)
 	@tail -1 $(OWN_BUILD)/flat/$*.log
 
 # UTILIZATION, CHANNELS AND THRESHOLD VOLTAGES

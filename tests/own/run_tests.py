@@ -229,17 +229,13 @@ def test_layout(folder):
 
 
 # FLAT TIMING
-# Only the failure on a missing input is tested here, since a session on real netlists takes minutes.
+# Only the failure on a missing input is tested here, through the make target that runs the check, since a session
+# needs the routed netlists of both levels.
 
 def test_flat(folder):
     os.makedirs(folder, exist_ok=True)
-    environment = dict(os.environ, PLATFORM_DIR=PLATFORM, FLAT_CORNER="SS", FLAT_MODE="func",
-                       FLAT_PARTITION_NETLIST=f"{folder}/none.v", FLAT_TOP_NETLIST=f"{folder}/none.v",
-                       FLAT_PARTITION_SPEF=f"{folder}/none.spef", FLAT_TOP_SPEF=f"{folder}/none.spef",
-                       FLAT_SDC="constraints/eq_group.sdc", FLAT_OUT=folder, FLAT_INSERTION_LIMIT="600",
-                       FLAT_SKEW_LIMIT="100")
-    run = subprocess.run(["sta", "-no_splash", "-exit", "flow/flat_timing.tcl"], cwd=ROOT, env=environment,
-                         capture_output=True, text=True)
+    run = subprocess.run(["make", "--no-print-directory", "own-flat-func.SS", f"SIGNOFF_OUT={folder}/none",
+                          f"OWN_BUILD={folder}"], cwd=ROOT, capture_output=True, text=True)
     good = run.returncode != 0 and "missing input" in run.stdout + run.stderr
     results.append(good)
     print(f"{'PASS' if good else 'FAIL'} flat timing, missing netlist: exit {run.returncode}")
