@@ -51,7 +51,9 @@ unit:
 	test $$failed -eq 0
 
 # SIGN-OFF, FUNCTION
-# The partition is tested where it stands, by the group's bench. Mutants of both levels are drawn on every run.
+# The partition is tested where it stands, by the group's bench. Mutants of both levels are drawn on every run. Line
+# and branch coverage is measured at the group, whose runs reach every module of both levels (a module's instances
+# count as one); the partition's whole sign-off measures it again.
 
 .PHONY: bench-subcarrier_eq bench-eq_group
 
@@ -62,7 +64,7 @@ bench-subcarrier_eq:
 
 # The group's configuration takes its power sources from the bump list, which the group's power grid stage writes.
 bench-eq_group: $(EQ_BUILD)/bumps.tsv
-	signoff run signoff/eq_group.toml --only lock,design,bench,mutants
+	signoff run signoff/eq_group.toml --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF, EARLY
 # Constraints and taps of the placed partition, and constraints of the group's synthesized netlist.
@@ -72,10 +74,10 @@ early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v
 	signoff run signoff/eq_group.toml --early $(EQ_BUILD)/synth/eq_group.v
 
 # CONTINUOUS INTEGRATION
-# Unit tests, the bench checks, the partition through global placement with its floorplan check, the placed
-# netlist proved equal to the RTL, and the early checks of both levels.
+# Unit tests, the own checks' tests on made-up inputs, the bench checks, the partition through global placement with
+# its floorplan check, the placed netlist proved equal to the RTL, and the early checks of both levels.
 
-ci: macro-power-views unit bench-subcarrier_eq place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq bench-eq_group early
+ci: macro-power-views unit own-checks-test bench-subcarrier_eq place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq bench-eq_group early
 	@echo "ci: all stages passed"
 
 # SIGN-OFF, WHOLE
