@@ -192,6 +192,7 @@ Running the tests
 
 ``make dft`` runs all of them. ``scan-subcarrier_eq``, ``scan-eq_group``,
 ``bist-eq_group`` and ``four-state-eq_group`` run one each. The netlists are
-written from the placed databases by default. ``DFT_SC_DATABASE`` and
-``DFT_EQ_DATABASE`` select a later stage, and the sign-off runs use the final
-databases. Each run takes under 15 seconds.
+written from the final databases by default (the partition's final stage and
+the group's routed stage), so ``make dft`` and ``make signoff`` test the final
+netlists. ``DFT_SC_DATABASE`` and ``DFT_EQ_DATABASE`` select an earlier stage.
+Each run takes under 15 seconds.

@@ -1,7 +1,7 @@
 DFT_BUILD ?= build/dft
-DFT_SC_DATABASE ?= $(SC_BUILD)/place.odb
+DFT_SC_DATABASE ?= $(SC_BUILD)/final.odb
 DFT_SC_CHAINS ?= $(SC_BUILD)/scan_chains.txt
-DFT_EQ_DATABASE ?= $(EQ_BUILD)/place.odb
+DFT_EQ_DATABASE ?= $(EQ_BUILD)/route.odb
 DFT_EQ_CHAINS ?= $(EQ_BUILD)/scan_chains.txt
 DFT_MODELS := models/fakeram7_128x64.sv models/fakeregfile_64x64.sv models/fakeregfile_32x46.sv
 DFT_KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
