@@ -91,7 +91,7 @@ signoff: signoff-subcarrier_eq signoff-eq_group clock-eq_group own-checks dft
 signoff-subcarrier_eq: macro-power-views gds-subcarrier_eq handoff-subcarrier_eq
 	signoff run signoff/subcarrier_eq.toml
 
-signoff-eq_group: signoff-subcarrier_eq gds-eq_group $(EQ_BUILD)/bumps.tsv
+signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/eq_group.toml
 
 clean:
