@@ -139,8 +139,9 @@ puts $report "unannotated_drivers $unannotated"
 puts $report "unloaded_drivers_without_parasitics $unloaded"
 
 # CLOCK ARRIVALS
-# Insertion is the latest arrival of clk at a flop's clock pin, counted from the corner pin, and skew is the spread
-# of arrivals over every flop of the group, top and partitions alike. Clock gates and SRAMs are not flops.
+# Insertion is the latest arrival of clk at a register's clock pin, counted from the corner pin, and skew is the spread
+# of arrivals over every register of the group, top and partitions alike: the flops and the SRAMs' clock pins, which
+# all_registers lists too (5,859 a partition: 5,856 flops and 3 SRAMs). Clock gates are not counted.
 
 set arrivals {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
