@@ -51,10 +51,11 @@ signed off.
 
     make unit        # unit tests against the reference model
     make bench       # sign-off lock, design, bench and mutants on both levels
-    make ci          # the test command of continuous integration
+    make -j3 ci      # the test command of continuous integration
     make signoff     # both levels to GDS, the whole sign-off, and the own checks
 
-`.ci/run` calls `make ci`, which also takes the partition through global
+`.ci/run` calls `make -j3 ci` (three targets at a time: 12 minutes on a clean
+clone, against 22 one at a time), which also takes the partition through global
 placement, checks it against the floorplan and scan targets, proves the
 placed netlist equal to the RTL and runs the early sign-off of both levels.
 
