@@ -154,6 +154,24 @@ One March C- controller at the top tests all 24 macros at once, at speed, by
 broadcasting commands on the ``bist_`` bus. Each partition compares its own
 read data.
 
+RTL freeze
+----------
+
+The RTL is frozen. The last change before the freeze took out the LS solver's
+entry-stream assertion, which needed a reset history that the RTL can't hold
+(the run record "RTL freeze and second pass" names the commit). The outlines
+are fixed with it:
+
+- the partition, ``subcarrier_eq``: a die of 103.14 x 103.14 um (10,638 um2)
+  around a core of 100.98 x 100.98 um, which its netlist fills to 53.8% at the
+  floorplan (54% as planned), with signals on M2 to M6;
+- the group, ``eq_group``: a die of 472.93 x 236.52 um (111,857 um2), with the
+  eight placements in two rows, 4.86 um channels, a 30.24 um spine and 22.90 um
+  end columns, with signals on M2 to M7.
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and enters the design review with that reason before it is made.
+
 Unit sections
 -------------
 

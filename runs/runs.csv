@@ -19,3 +19,9 @@ dft-1,both,final,,,,,,,scan shift through all 4 partition and 9 group chains; BI
 signoff-1,eq_group,signoff,65.8,0,16.2,,0,1866,whole run: 27 pass; gatesim from random starts and levels fail; IR 5.6 mV (0.89%); power 134.7 mW
 own-1,both,signoff,,,,,,,per-placement IR at 1.25 x: worst 8.89 mV VDD u_sc0 and 10.28 mV VSS u_sc7 against 18.9 mV; channels 4.86 um; SLVT 13.1%
 flat-1,both,signoff,-490.1,-804239,20.6,,,,func SS flat: clk group +34.9 ps; the failing paths run from rst_n through the reset bypass, whose bound names a pin a flat netlist lacks; insertion 449.5 ps, skew 95.8 ps
+signoff-3,subcarrier_eq,signoff,34.9,0,6.8,0,0,5087,second pass from an empty build folder after the last RTL change: SIGNOFF PASS (27 pass); runs/rtl_freeze.rst
+gatesim-1,eq_group,signoff,,,,,,,--only gatesim on the second-pass layout: 22 of 22 items (88 runs) pass
+signoff-2,eq_group,signoff,65.8,0,16.2,0,0,1866,whole run: SIGNOFF PASS (29 pass; levels and gatesim among them); IR 5.63 mV (0.89%); power 134.7 mW
+flat-2,both,signoff,30.9,0,6.8,,,,four sessions pass: func SS +30.9/+20.6 ps; func FF +272.6/+6.8 ps; insertion 449.3 ps; skew 95.8 ps
+own-2,both,signoff,,,,,,,per-placement IR worst 8.89 mV VDD u_sc0 and 10.28 mV VSS u_sc7 against 18.9 mV; layout figures as own-1
+dft-2,both,final,,,,,,,make dft on the final databases (the default now): every chain shifts clean; BIST clean then planted; four-state 0 unknown

@@ -11,12 +11,21 @@ of 64 pilots.
 
 ![eq_group layout](doc/eq_group.png)
 
-**Not signed off.** Both levels are routed to GDS and have had whole sign-off
-runs. Every check passed except the gate-level simulations from random starts
-(a bench fault, since fixed, and an assertion in the LS solver that fires
-before the reset arrives) and, at the group, the levels check that waits for a
-passing whole run of the partition. The open items are in `signoff/pending`.
-The RTL is not frozen yet.
+**Signed off: SIGNOFF PASS at both levels.** The partition's whole sign-off
+(run 3) and the group's (run 2, whose levels check reads the partition's run)
+both end in SIGNOFF PASS, on a build made from an empty build folder. The own
+checks that sign-off does not make pass too: flat timing across both levels in
+func and shift at SS and FF, clock insertion and skew over every register of
+the group, static IR at each of the eight placements, utilization, channels and
+SLVT share, and scan shift, memory BIST and four-state simulations on the final
+netlists. `signoff/pending` is empty. The run record is
+`runs/rtl_freeze.rst`.
+
+**RTL frozen** (see the specification, section "RTL freeze"). The outlines are
+fixed with it: the partition's die is 103.14 x 103.14 um (10,638 um2), its core
+filled to 53.8% at the floorplan; the group's die is 472.93 x 236.52 um
+(111,857 um2). A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
@@ -24,22 +33,28 @@ Figures name the run that gave them; the run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8.5 GBd | 8.500 GBd (8.000 symbols a cycle at 941 ps) | bench `workload` |
+| throughput | 8.5 GBd | 8.5016 GBd (8.000 symbols a cycle at 941 ps) | bench `workload`, goal of group sign-off run 2 |
 | latency, `smp_data` to `sym_data` | at most 15 cycles | 11 cycles | bench `workload` |
-| partition cells | about 26,000 (ceiling 52,000) | 34,427 synthesized, 37,535 routed, `TAPS` = 2 | sign-off run 2 of the partition |
-| partition setup at SS, hold at FF | 0 ps | +34.9 ps, +6.8 ps | sign-off run 2 of the partition |
-| group setup at SS, hold at FF | 0 ps | +65.8 ps, +16.2 ps | sign-off run 1 of the group |
-| clock insertion from the corner pin | at most 600 ps | 444.9 ps at SS | group clock report, `runs/eq_group_first_pass.rst` |
-| clock skew over the group | at most 100 ps | 85.5 ps at SS (95.8 ps in flat timing) | group clock report; `make own-flat` |
-| flat timing across both levels, func at SS | 0 ps | clk paths +34.9 ps setup, +20.6 ps hold; -490.1 ps on the reset bypass (pending) | `make own-flat` |
+| partition cells | about 26,000 (ceiling 52,000) | 34,427 synthesized, 37,535 routed, `TAPS` = 2 | sign-off run 3 of the partition |
+| partition setup at SS, hold at FF | 0 ps | +34.9 ps, +6.8 ps | sign-off run 3 of the partition |
+| group setup at SS, hold at FF | 0 ps | +65.8 ps, +16.2 ps | sign-off run 2 of the group |
+| flat timing across both levels, func and shift at SS and FF | 0 ps | func SS +30.9 ps setup, +20.6 ps hold; func FF +6.8 ps hold; all four sessions pass | `make own-flat` (flat-2) |
+| clock insertion from the corner pin | at most 600 ps | 449.3 ps at SS over every register (444.9 ps over the flops) | `make own-flat`; `make clock-eq_group` |
+| clock skew over the group | at most 100 ps | 95.8 ps at SS over every register (85.5 ps over the flops) | `make own-flat`; `make clock-eq_group` |
 | SLVT share | at most 35% of cells | 13.0% in the partition, 13.1% over the group | `make own-layout` |
-| channels between partitions | at most 12 um | 4.86 um | group floorplan |
-| partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.542% (3.42 mV) | sign-off run 2 of the partition |
-| group static IR at 1.0 x power | 1.8% (11.3 mV) | 0.894% (5.63 mV) | sign-off run 1 of the group |
+| channels between partitions | at most 12 um | 4.86 um | `make own-layout` |
+| partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.542% (3.42 mV) | sign-off run 3 of the partition |
+| group static IR at 1.0 x power | 1.8% (11.3 mV) | 0.894% (5.63 mV) | sign-off run 2 of the group |
 | static IR at 1.25 x, every placement | 19 mV per rail | worst 8.89 mV VDD (u_sc0), 10.28 mV VSS (u_sc7) | `make own-ir` on both runs |
-| group cells, all levels | about 220,000 | 279,991 synthesized, 317,215 placed | sign-off run 1 of the group |
-| scan shift, BIST, four-state on the final netlists | pass | pass, every chain | `make dft` on the final databases |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 16, group 26 and 17 | bench mutants runs |
+| group power on the power-virus workload at SS | | 134.7 mW (partition 15.55 mW) | sign-off runs |
+| group cells, all levels | about 220,000 | 279,991 synthesized, 317,215 placed | sign-off run 2 of the group |
+| scan shift, BIST, four-state on the final netlists | pass | pass, every chain | `make dft` (dft-2) |
+| line and branch coverage of the bench | 90% | 98.9% and 98.8% over both levels' RTL | sign-off run 2 of the group |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 16, group 26 and 17 | sign-off runs |
+
+Left open: the partition keeps 6.8 ps of hold at FF, on a path into a scan
+input; the group's mutant score stands at the bar; DRC runs on the windows that
+sign-off draws, not the whole die. See `runs/rtl_freeze.rst`.
 
 ## Use
 
