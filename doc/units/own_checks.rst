@@ -123,7 +123,7 @@ Flat timing, insertion and skew
 
 The command times the top with the partition's timing view, which leaves out
 the paths inside the partitions and the clock arrival at their flops. The flat
-session in OpenSTA reads the final netlists of both levels that the sign-off
+session, in the layout tool's timer, reads the final netlists of both levels that the sign-off
 runs write (``layout/final.v``), links the top, and reads each level's
 extracted parasitics at the session's corner (``parasitics/SS.spef`` or
 ``FF.spef``), the partition's once for each of its eight instances. It then
@@ -137,19 +137,22 @@ fails on a negative setup or hold slack, or on a driver with loads whose net
 has no parasitics, and writes the WNS, TNS and the worst paths of both kinds.
 Drivers without loads (unused adder outputs, tie cells, unused address bits)
 have no parasitics in any extraction and are only counted. A session takes
-about 7 minutes with four threads for the group's 342,000 cells, most of it in
-the first timing update.
+about 25 seconds with four threads for the group's 342,000 cells. The four
+sessions of run flat-2 all pass (see the run record "RTL freeze and second
+pass").
 
-In the flat netlist the partitions' pins are hierarchical pins, so the top's
-constraint that names ``u_sc*/rst_n`` matches no endpoint there (a warning).
-The paths from ``rst_n`` stay bounded by the constraint on the port itself.
+In the flat netlist the partitions' pins are hierarchical pins. The top's
+bound on the reset bypass names the path through ``u_sc*/rst_n``, so it ends
+at the block's pin in the command's run and goes on to the partition's
+registers here, with the same two periods (+448.2 ps at SS in run flat-2).
 
 In the ``func`` sessions it also measures the arrival of ``clk`` at the clock
-pin of every flop of the group, the top's and all eight partitions', counted
-from the clock pin at the southwest corner. Insertion is the latest late
+pin of every register of the group, the top's and all eight partitions',
+counted from the clock pin at the southwest corner. Insertion is the latest late
 arrival, and skew is the latest late arrival less the earliest early arrival
-over all flops, which is stricter than the skew between launch and capture of
-each path. Clock gates and SRAMs are not flops and are left out. A table with
+over all registers, which is stricter than the skew between launch and capture
+of each path. The registers are the flops and the SRAMs' clock pins (5,859 a
+partition). Clock gates are left out. A table with
 the earliest and latest arrival for the top and each placement goes beside the
 report.
 
