@@ -156,15 +156,43 @@ All from the two sign-off runs above. Excerpts in ``runs/excerpts/``
        83 at the group), BIST reads clean then exactly the planted faults, no
        control output unknown after reset
 
+A sharper bench check after the runs
+------------------------------------
+
+After the whole runs, the ``workload`` run gained one check at its end, after
+its figures: a restart of every partition and four more pilots must give one
+solve, and the LS area must equal the model's solution of that four-record
+snapshot (``tests/cases/workload_restart_ls.hex``, from ``gen_cases.py``). It
+catches the partition's surviving mutant ``take_first`` stuck at 0, whose block
+exponents stay those of the full window before. The RTL and the layouts did not
+change. The function checks were run again on the new bench, each with its own
+``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - partition, ``--only lock,design,bench,mutants``
+     - pass, mutants 28 of 30 and 17 of 20 (16 before); figures unchanged
+       (``bench_cycles`` 32,233)
+   * - group, ``--only lock,design,bench,mutants``
+     - pass, mutants 26 of 30 and 17 of 20, as before; figures unchanged
+   * - group, ``--only gatesim``
+     - 22 of 22 items pass (the 11 runs on both netlists from every start)
+   * - group, ``--only coverage``
+     - 99.0% of lines, 98.9% of branches
+
+The whole sign-off runs above read the bench before this check.
+
 Not run, and weaknesses left
 ----------------------------
 
 - Hold at FF keeps 6.8 ps inside the partition, on a shift path within
   ``u_cma_error``; flat timing reads the same figure. No hold ECO was made.
-- The group's mutant score stands at the bar (26 of 30). The survivors of this
-  draw: a pilot-track constant bit, an LS solver stage-row bit, the taps SRAM's
-  read enable stuck on, the symbol gather's reset of ``out_valid``, the
-  solver's ``word_busy`` and ``accepting`` stuck, and a pilot-track sum bit.
-  No sharper bench runs were written for them in this pass.
+- The group's mutant score stands at the bar (26 of 30). Its survivors are
+  equivalent at the ports or not reached at ``TAPS`` = 2, as the
+  specification's verification section explains for each; two solver mutants
+  (a stall on a busy word, a factor clock-gate enable) have no explanation.
 - DRC ran, as sign-off draws it, on 36 of 121 windows of the partition and 231
   of 1,152 of the group.

@@ -25,3 +25,4 @@ signoff-2,eq_group,signoff,65.8,0,16.2,0,0,1866,whole run: SIGNOFF PASS (29 pass
 flat-2,both,signoff,30.9,0,6.8,,,,four sessions pass: func SS +30.9/+20.6 ps; func FF +272.6/+6.8 ps; insertion 449.3 ps; skew 95.8 ps
 own-2,both,signoff,,,,,,,per-placement IR worst 8.89 mV VDD u_sc0 and 10.28 mV VSS u_sc7 against 18.9 mV; layout figures as own-1
 dft-2,both,final,,,,,,,make dft on the final databases (the default now): every chain shifts clean; BIST clean then planted; four-state 0 unknown
+mutants-2,both,bench,,,,,,,--only bench and mutants on the bench with the restart check: partition 28/30 and 17/20 (take_first caught); group 26/30 and 17/20; gatesim 22/22; coverage 99.0%/98.9%

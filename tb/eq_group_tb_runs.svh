@@ -399,6 +399,26 @@
       fail($sformatf("%0d pilots sent, so the last snapshot is not the 72nd pilot's", forwarded_count));
     check_ls_area("workload");
     $display("FIGURE cycles %0d", cycle);
+
+    // A restart clears the window, so the next snapshot holds four records, far
+    // smaller than the full window before it. Its solution is exact only if the
+    // solver's block exponents start afresh with the first entry of a snapshot.
+    if (forwarded_count != 73)
+      fail($sformatf("%0d pilots sent before the restart, expected 73", forwarded_count));
+    data_check_off();
+    for (int n = 0; n < SUBCARRIERS; n++)
+      part_write(n, CTRL, CTRL_RUN | CTRL_BLIND | CTRL_LS | CTRL_FORCE_LS | CTRL_HOLD_FIR | CTRL_RESTART);
+    wait_clk(400);
+    stream_file_continue();
+    wait_valid_symbols(4 * PILOT_INTERVAL);
+    stream_stop();
+    wait_clk(600);
+    read_counter_all(SOLVE_COUNT, solves_before);
+    for (int n = 0; n < SUBCARRIERS; n++)
+      if (solves_before[n] != solves_after[n] + 1)
+        fail($sformatf("partition %0d: SOLVE_COUNT went from %0d to %0d over four pilots after a restart, expected one solve",
+                       n, solves_after[n], solves_before[n]));
+    check_ls_area("workload_restart");
   endtask
 
   // the LS area of every partition against the model's solution of the last snapshot

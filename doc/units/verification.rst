@@ -405,7 +405,7 @@ answered every survivor with a sharper check or a new run.
      - 20 of 30
      - 13 of 20
      - 28 of 30
-     - 16 of 20
+     - 17 of 20
    * - ``eq_group``
      - 19 of 30
      - 13 of 20
@@ -449,6 +449,11 @@ The checks that were added, with the mutants they catch:
    * - revert with the blind update running
      - ``taps``
      - revert missing from the wanted sequences
+   * - after the power window, a restart and four more pilots give one solve,
+       and the LS area equals the model's solution of that four-record snapshot
+     - ``workload``
+     - solver ``take_first`` stuck at 0 (block exponents kept from the full
+       window before)
 
 The survivors that remain, and why no test reaches them:
 
@@ -467,13 +472,6 @@ The survivors that remain, and why no test reaches them:
      - ``skip`` is set only by a snapshot that begins while a solve runs. At
        ``TAPS`` = 2 a solve ends long before the next snapshot, so it is never
        set when a reset comes, and the run starts from zeros.
-   * - ``subcarrier_eq``
-     - solver ``take_first`` stuck at 0
-     - The block exponents are not cleared between solves, so they take the
-       OR over all snapshots since reset. This shows only when a snapshot is
-       smaller than an earlier one in some block, which no run with an exact
-       LS check has. An exact check after a restart with a few records would
-       reach it.
    * - ``subcarrier_eq``
      - saturated frequency value stuck
      - Reached only when the frequency register saturates, at half a turn
@@ -523,8 +521,8 @@ Not covered here
   error and on the datapath's unit tests.
 - The pivot check of the solver is seen only at its extremes (every solution
   discarded, none discarded).
-- The exact LS checks see only snapshots whose sums grow from one to the next,
-  and none taken right after a clear with an earlier, larger one before it.
+- Only one exact LS check sees a snapshot smaller than the one before it (the
+  restart at the end of the ``workload`` run).
 - The convergence runs check quality against bounds, not bit for bit, because
   the bench has no model of the closed loop of blind update, LS loads and
   pilot decisions.

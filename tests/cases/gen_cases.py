@@ -74,8 +74,11 @@ def workload(rng, cycles=2048):
 
     # The run leaves the solution of its last snapshot in the LS area. Before lock and
     # with force_ls every pilot is a record, with the free-running sequences as
-    # references, and every fourth pilot after reset is a snapshot.
+    # references, and every fourth pilot after reset is a snapshot. The run then sends
+    # one more pilot, restarts every partition and sends four more, whose snapshot is
+    # counted from the restart and holds only their records.
     solutions = []
+    restart_solutions = []
     for s in range(SUBCARRIERS):
         stage = input_stage.InputStage(TAPS)
         tracker = pilot_track.Tracker()
@@ -97,7 +100,27 @@ def workload(rng, cycles=2048):
                     sys.exit("workload: snapshot %d of subcarrier %d is discarded" % (len(records), s))
                 words = solution["words"]
         solutions += ["%012x" % (word | (1 << 47)) for word in words]
+
+        records = []
+        for n in range(WORKLOAD_PILOTS * INTERVAL, (WORKLOAD_PILOTS + 5) * INTERVAL):
+            stage.clock(1, 1, 0, input_stage.pack_samples(samples[n % cycles, s]), 0, 0)
+            if n % INTERVAL:
+                continue
+            regressor = stage.outputs()["regr"]
+            z = fir.pack_z(fir.fir(input_stage.unpack_regressor(regressor, TAPS), copy))
+            result = tracker.pilot(pilot_track.symbol_halves(z), 1, 1, 4, 8)
+            if n == WORKLOAD_PILOTS * INTERVAL:
+                tracker.start()
+                continue
+            if not result["rec_valid"] or result["window_clear"]:
+                sys.exit("workload: pilot %d after the restart of subcarrier %d gives no plain record" % (len(records), s))
+            records.append(corr_engine.pack_record(regressor, result["rec_ref"], TAPS))
+        solution = ls_solver.solve(TAPS, corr_engine.window_sums(records, TAPS), 0)
+        if not solution["accept"]:
+            sys.exit("workload: the snapshot after the restart of subcarrier %d is discarded" % s)
+        restart_solutions += ["%012x" % (word | (1 << 47)) for word in solution["words"]]
     write_lines("workload_ls.hex", solutions)
+    write_lines("workload_restart_ls.hex", restart_solutions)
 
 
 # CHANNEL

@@ -50,10 +50,10 @@ Figures name the run that gave them; the run records are in `runs/`.
 | group cells, all levels | about 220,000 | 279,991 synthesized, 317,215 placed | sign-off run 2 of the group |
 | scan shift, BIST, four-state on the final netlists | pass | pass, every chain | `make dft` (dft-2) |
 | line and branch coverage of the bench | 90% | 98.9% and 98.8% over both levels' RTL | sign-off run 2 of the group |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 16, group 26 and 17 | sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, group 26 and 17 | `--only` mutant runs on the final bench (mutants-2) |
 
 Left open: the partition keeps 6.8 ps of hold at FF, on a path into a scan
-input; the group's mutant score stands at the bar; DRC runs on the windows that
+input; the group's mutant score stands at the bar (26 of 30); DRC runs on the windows that
 sign-off draws, not the whole die. See `runs/rtl_freeze.rst`.
 
 ## Use
