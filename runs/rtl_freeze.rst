@@ -192,7 +192,8 @@ Not run, and weaknesses left
   ``u_cma_error``; flat timing reads the same figure. No hold ECO was made.
 - The group's mutant score stands at the bar (26 of 30). Its survivors are
   equivalent at the ports or not reached at ``TAPS`` = 2, as the
-  specification's verification section explains for each; two solver mutants
-  (a stall on a busy word, a factor clock-gate enable) have no explanation.
+  specification's verification section explains for each. Two solver mutants
+  have no explanation: the stall on a busy word (at both levels) and the factor
+  0 clock-gate enable (partition).
 - DRC ran, as sign-off draws it, on 36 of 121 windows of the partition and 231
   of 1,152 of the group.
