@@ -19,7 +19,8 @@ func and shift at SS and FF, clock insertion and skew over every register of
 the group, static IR at each of the eight placements, utilization, channels and
 SLVT share, and scan shift, memory BIST and four-state simulations on the final
 netlists. `signoff/pending` is empty. The run record is
-`runs/rtl_freeze.rst`.
+`runs/rtl_freeze.rst`. The bench gained one exact LS check after those runs,
+and its bench, mutant, gate-level and coverage checks were run again on it.
 
 **RTL frozen** (see the specification, section "RTL freeze"). The outlines are
 fixed with it: the partition's die is 103.14 x 103.14 um (10,638 um2), its core
@@ -46,15 +47,15 @@ Figures name the run that gave them; the run records are in `runs/`.
 | partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.542% (3.42 mV) | sign-off run 3 of the partition |
 | group static IR at 1.0 x power | 1.8% (11.3 mV) | 0.894% (5.63 mV) | sign-off run 2 of the group |
 | static IR at 1.25 x, every placement | 19 mV per rail | worst 8.89 mV VDD (u_sc0), 10.28 mV VSS (u_sc7) | `make own-ir` on both runs |
-| group power on the power-virus workload at SS | | 134.7 mW (partition 15.55 mW) | sign-off runs |
+| group power on the power-virus workload at SS | no limit | 134.7 mW (partition 15.55 mW) | sign-off runs |
 | group cells, all levels | about 220,000 | 279,991 synthesized, 317,215 placed | sign-off run 2 of the group |
 | scan shift, BIST, four-state on the final netlists | pass | pass, every chain | `make dft` (dft-2) |
 | line and branch coverage of the bench | 90% | 98.9% and 98.8% over both levels' RTL | sign-off run 2 of the group |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, group 26 and 17 | `--only` mutant runs on the final bench (mutants-2) |
 
 Left open: the partition keeps 6.8 ps of hold at FF, on a path into a scan
-input; the group's mutant score stands at the bar (26 of 30); DRC runs on the windows that
-sign-off draws, not the whole die. See `runs/rtl_freeze.rst`.
+input; the group's mutant score stands at the bar (26 of 30); DRC runs on the
+windows that sign-off draws, not the whole die. See `runs/rtl_freeze.rst`.
 
 ## Use
 
@@ -65,7 +66,7 @@ which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS is
 signed off.
 
     make unit        # unit tests against the reference model
-    make bench       # sign-off lock, design, bench and mutants on both levels
+    make bench       # sign-off lock, design, bench and mutants on both levels, coverage at the group
     make -j3 ci      # the test command of continuous integration
     make signoff     # both levels to GDS, the whole sign-off, and the own checks
 
