@@ -61,3 +61,8 @@ min = 8.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 472.93 x 236.52 um, 2:1
+min = 111800
+max = 111900

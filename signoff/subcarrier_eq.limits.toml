@@ -27,3 +27,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 103.14 x 103.14 um, 54% starting utilization
+min = 10630
+max = 10645
