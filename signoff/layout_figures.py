@@ -221,8 +221,10 @@ def main():
             if stage == "start":
                 partition_size = (width, height)
                 lines.append(f"partition_die_um {width:.3f} x {height:.3f}")
-                if abs(percent - args.start_utilization) > args.start_tolerance:
-                    misses.append(f"starting utilization {percent:.1f}% against {args.start_utilization}%")
+                if percent > args.start_utilization + args.start_tolerance:
+                    bound = args.start_utilization + args.start_tolerance
+                    misses.append(f"starting utilization {percent:.1f}% of the fixed core is over {bound:.1f}%, "
+                                  "so the netlist no longer fits the frozen outline")
                 if abs(width - height) > 0.01 * max(width, height):
                     misses.append(f"partition {width:.2f} x {height:.2f} um is not near-square")
 

@@ -46,42 +46,27 @@ foreach inst [$block getInsts] {
 puts "scan flops swapped: $swapped"
 
 # OUTLINE
-# Partitions in two rows of four with the spine between them and an end column at each side:
-# W = 4P + 3c + 2e and H = 2P + s, where 3c + 2e = 2s keeps the group at 2:1. P comes from the partition's view.
-# The spine is about 30 um, for some 470 east-west wires on M4 and M6 beside its cells, and an even number of rows, so
-# the north row starts on a row of the same orientation as the south row.
-# The channel makes P + c a whole number of top straps (5.4 um), so every partition sees the same M7 straps.
+# Partitions in two rows of four with the spine between them and an end column at each side, fixed at RTL freeze at
+# 472.93 x 236.52 um (specification, group floorplan, which derives W = 4P + 3c + 2e and H = 2P + s). The channel
+# puts every partition on the same M7 straps and the spine is about 30 um. All sizes are whole sites and rows, and
+# the partition's view must still have the frozen side.
 
 set site_width 0.054
 set row_height 0.270
-set strap_pitch 5.4
+set side_sites 1910
+set side_rows 382
+set channel_sites 90
+set spine_rows 112
+set end_sites 424
 
 set partition [$db findMaster subcarrier_eq]
-set side [ord::dbu_to_microns [$partition getWidth]]
-if {abs([ord::dbu_to_microns [$partition getHeight]] - $side) > 1e-6} {
-    error "partition is not square"
+set side [expr {$side_sites * $site_width}]
+foreach edge [list [$partition getWidth] [$partition getHeight]] {
+    if {abs([ord::dbu_to_microns $edge] - $side) > 1e-6} {
+        error "partition view is [ord::dbu_to_microns [$partition getWidth]] x\
+            [ord::dbu_to_microns [$partition getHeight]] um, not the frozen $side um"
+    }
 }
-set side_rows [expr {int(round($side / $row_height))}]
-set side_sites [expr {int(round($side / $site_width))}]
-if {abs($side_rows * $row_height - $side) > 1e-6 || abs($side_sites * $site_width - $side) > 1e-6} {
-    error "partition side $side is off the row and site grid"
-}
-
-set spine_rows [expr {2 * int(round(30.0 / $row_height / 2))}]
-set strap_sites [expr {int(round($strap_pitch / $site_width))}]
-# Partitions start on a multiple of 8 sites (0.432 um, nine M5 tracks), so that their pins lie on the top's tracks,
-# and P + c is a whole number of strap pairs (10.8 um), which is on that grid too. The end columns are rounded down to
-# the grid, which leaves the group off 2:1 by less than 0.2%.
-set pair_sites [expr {2 * $strap_sites}]
-set channel_sites [expr {$pair_sites - $side_sites % $pair_sites}]
-while {$channel_sites * $site_width < 4.0} {
-    incr channel_sites $pair_sites
-}
-if {$channel_sites * $site_width > 12.0} {
-    error "no channel of 4 to 12 um puts the partitions on the strap pitch"
-}
-set spine_sites [expr {int(round($spine_rows * $row_height / $site_width))}]
-set end_sites [expr {8 * ((2 * $spine_sites - 3 * $channel_sites) / 16)}]
 
 set spine [expr {$spine_rows * $row_height}]
 set channel [expr {$channel_sites * $site_width}]

@@ -44,13 +44,15 @@ foreach inst [$block getInsts] {
 puts "scan flops swapped: $swapped"
 
 # OUTLINE
-# A square core at 54% utilization, counting standard cells with the scan flops and the macros. Sides are whole rows and
-# sites, and the margin to the die edge leaves room for the pins.
+# The outline was fixed at RTL freeze: a square core of 374 rows and 1870 sites (100.98 um), sized for 54% starting
+# utilization of the frozen netlist (specification, partition floorplan). The margin to the die edge leaves room for
+# the pins. The starting utilization is printed here and judged by the own layout check.
 
-set utilization 0.54
 set site_width 0.054
 set row_height 0.270
 set margin 1.08
+set rows 374
+set sites 1870
 
 set cell_area 0.0
 set macro_area 0.0
@@ -63,13 +65,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set rows [expr {2 * int(ceil($side / $row_height / 2))}]
-set sites [expr {int(round($rows * $row_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+puts [format "starting utilization %.1f%% of %.2f x %.2f um" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -185,8 +185,8 @@ def netlist(module, instances):
     return "\n".join(lines)
 
 
-def layout_case(folder, channel=10, slvt=10, statement=None, final_side=100000):
-    cells = [(f"c{index}", "BIG_ASAP7_75t_SL" if index < slvt else "BIG_ASAP7_75t_R") for index in range(52)]
+def layout_case(folder, channel=10, slvt=10, statement=None, final_side=100000, count=52):
+    cells = [(f"c{index}", "BIG_ASAP7_75t_SL" if index < slvt else "BIG_ASAP7_75t_R") for index in range(count)]
     macros = [("u_window", "fakeram7_128x64"), ("u_corr", "fakeregfile_64x64"), ("u_taps", "fakeregfile_32x46")]
     write(f"{folder}/cells.lef", LEF)
     components = [(name, master, 0, 0, "N") for name, master in cells + macros]
@@ -215,6 +215,9 @@ def layout_command(folder):
 def test_layout(folder):
     layout_case(f"{folder}/good")
     expect("layout, 54% with 10 um channels", layout_command(f"{folder}/good"), True, "PASS")
+    layout_case(f"{folder}/grown", count=55)
+    expect("layout, netlist grown to 56% of the fixed core", layout_command(f"{folder}/grown"), False,
+           "no longer fits")
     layout_case(f"{folder}/wide_channel", channel=13)
     expect("layout, 13 um channel", layout_command(f"{folder}/wide_channel"), False, "channel u_sc0 to u_sc1")
     layout_case(f"{folder}/slvt", slvt=20)
