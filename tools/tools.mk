@@ -67,6 +67,11 @@ simulate_unit = $(SIM) sim -F $(1) --top $(2) $(addprefix -G ,$(3)) $(4) > $(5) 
 # $(call simulate_run,FILE_LIST,TOP,PLUSARGS,LOG): one run without specify blocks, so a netlist runs at zero delay.
 simulate_run = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(TOOL_THREADS) $(3) > $(4) 2>&1
 
+# REPAIR
+# The router's own repair settings, sourced by the group's stages before each repair.
+
+LAYOUT_REPAIR_HOOK := tools/hooks/repair.tcl
+
 # CLOCK TREE
 # $(call layout_cts_options,SKEW): the router's own tree builder spends skew on timing unless -max_skew bounds it.
 
