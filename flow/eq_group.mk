@@ -51,7 +51,7 @@ PYTHON_EXE ?= python3
 # Detailed routing alone takes more threads than the other stages, always the same count.
 ROUTE_THREADS ?= 8
 
-EQ_LAYOUT_ENV = FLOW_BUILD=$(EQ_BUILD) FLOW_MACROS="" FLOW_BLOCK_VIEWS=$(SC_VIEWS) FLOW_BLOCK_CHAINS=$(SC_BUILD)/scan_chains.txt \
+EQ_LAYOUT_ENV = FLOW_BUILD=$(EQ_BUILD) FLOW_MACROS="" FLOW_REPAIR_HOOK=$(LAYOUT_REPAIR_HOOK) FLOW_BLOCK_VIEWS=$(SC_VIEWS) FLOW_BLOCK_CHAINS=$(SC_BUILD)/scan_chains.txt \
     FLOW_THREADS=$(TOOL_THREADS) ROUTE_THREADS=$(ROUTE_THREADS)
 
 floorplan-eq_group: $(EQ_BUILD)/floorplan.odb
@@ -79,7 +79,7 @@ $(EQ_BUILD)/bumps.tsv: $(EQ_BUILD)/bumps.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/bumps.tcl,$(EQ_BUILD)/bumps.log)
 
 $(EQ_BUILD)/place.hash: $(EQ_BUILD)/pdn.odb content-check
-	$(call stamp,$@,$(EQ_BUILD)/pdn.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_BUILD)/scan_chains.txt flow/libraries.tcl flow/scan_stitch.tcl flow/eq_group/place.tcl,)
+	$(call stamp,$@,$(EQ_BUILD)/pdn.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_BUILD)/scan_chains.txt flow/libraries.tcl flow/scan_stitch.tcl flow/eq_group/place.tcl $(LAYOUT_REPAIR_HOOK),)
 
 $(EQ_BUILD)/place.odb: $(EQ_BUILD)/place.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/place.tcl,$(EQ_BUILD)/place.log)
@@ -91,13 +91,13 @@ groute-eq_group: $(EQ_BUILD)/groute.odb
 route-eq_group: $(EQ_BUILD)/route.odb
 
 $(EQ_BUILD)/cts.hash: $(EQ_BUILD)/place.odb $(SC_VIEWS)/subcarrier_eq_FF.lib content-check
-	$(call stamp,$@,$(EQ_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_VIEWS)/subcarrier_eq_FF.lib flow/eq_group/corners.tcl flow/eq_group/clock_report.tcl flow/eq_group/cts.tcl,)
+	$(call stamp,$@,$(EQ_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_VIEWS)/subcarrier_eq_FF.lib flow/eq_group/corners.tcl flow/eq_group/clock_report.tcl flow/eq_group/cts.tcl $(LAYOUT_REPAIR_HOOK),)
 
 $(EQ_BUILD)/cts.odb: $(EQ_BUILD)/cts.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/cts.tcl,$(EQ_BUILD)/cts.log)
 
 $(EQ_BUILD)/groute.hash: $(EQ_BUILD)/cts.odb content-check
-	$(call stamp,$@,$(EQ_BUILD)/cts.odb flow/eq_group/corners.tcl flow/eq_group/groute.tcl,)
+	$(call stamp,$@,$(EQ_BUILD)/cts.odb flow/eq_group/corners.tcl flow/eq_group/groute.tcl $(LAYOUT_REPAIR_HOOK),)
 
 $(EQ_BUILD)/groute.odb: $(EQ_BUILD)/groute.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/groute.tcl,$(EQ_BUILD)/groute.log)

@@ -83,6 +83,40 @@ close $spine_report
 # register port's clk_reg paths. Cells that the repair adds or moves get their routes again.
 
 global_route -start_incremental
+
+# The router's own settings for repair, as at placement: no crosstalk cures on nets into and over the partitions and
+# on long nets, which no limit asks for and which took 6,941 buffers here.
+source $::env(FLOW_REPAIR_HOOK)
+
+# PORT BUFFERS
+# Every port that meets logic gets a buffer at its pin, as sign-off asks of every port that switches. The tree stage
+# buffers the inputs, but its repair can put gates back on their nets, and the symbol outputs leave their registers
+# through inverters. The port nets then stay as they are, so that no repair below takes these buffers out again.
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk clk_reg}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+            set logic 1
+        }
+    }
+    if {$logic} {
+        set box [$bterm getBBox]
+        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+            -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+            -buffer_name port_buffer -net_name port_buffer
+        incr port_buffers
+    }
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+}
+puts "port buffers: $port_buffers"
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 20

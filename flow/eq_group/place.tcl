@@ -74,6 +74,8 @@ source flow/scan_stitch.tcl
 # timing is read.
 
 estimate_parasitics -placement
+# The router's own settings for repair (no crosstalk cures, which no limit asks for).
+source $::env(FLOW_REPAIR_HOOK)
 repair_design
 detailed_placement
 check_placement

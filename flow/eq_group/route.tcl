@@ -32,7 +32,11 @@ write_def $build/final/eq_group.def
 
 # TIMING ON EXTRACTED WIRES
 
+# The extraction is read back for both corners, since timing uses no wires without it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef -corner SS $build/route.spef
+read_spef -corner FF $build/route.spef
 set timing_report $build/route_timing.rpt
 report_worst_slack -max -digits 1 > $timing_report
 report_wns -digits 1 >> $timing_report
