@@ -67,8 +67,10 @@ set_flatten_separator .
 set_keep_hierarchy -all -across
 link_design
 
-# The clock gates hold their cell even where an enable is constant.
+# The clock gates hold their cell even where an enable is constant, and the reset bypasses keep the cells that they
+# are built from, so that no consensus term joins the reset pins to the tree.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ INVx1_* || ref_name =~ AO22x2_*"]
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
