@@ -18,6 +18,7 @@
     "rtl/sc_sram_corr.sv",
     "rtl/sc_sram_taps.sv",
     "rtl/subcarrier_eq.sv",
+    "rtl/reset_bypass.sv",
     "rtl/grp_reset.sv",
     "rtl/grp_reg_port_host.sv",
     "rtl/grp_reg_port_core.sv",

@@ -85,24 +85,19 @@ set_output_delay {*}$outside_reg -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
-# Both resets are asynchronous at the pins and enter their synchronizers only. One clk period bounds the skew between
-# the synchronizers' first stages, and their second stages take the hold risk.
+# Both resets are asynchronous at the pins and, in func, enter their synchronizers only. One clk period bounds the
+# skew between the synchronizers' first stages, and their second stages take the hold risk. In shift the pins are
+# held high for the whole test, so they have no hold check in either mode.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] 941
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # RESET BYPASS
+# In shift, test_mode passes both reset pins straight to every register that they reset, and one period of that mode
+# bounds them. In func the bypass cells take only the synchronized tree, and case analysis on test_mode cuts the pins'
+# arcs through them, so the bound above reaches the synchronizers alone.
 
 if {$sdc_mode eq "shift"} {
-    # In shift, test_mode passes both reset pins straight to every register that they reset, and one clk period of
-    # that mode bounds them.
     set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] $clk_period
-} else {
-    # In func the multiplexer passes only the reset tree to the partitions, but synthesis keeps its consensus term
-    # (rst_n and the tree), so a path from the pin stays in the graph though it cannot change the output: with
-    # test_mode at 0 the output is tree | (rst_n & tree), which equals the tree. It gets two periods, which keeps it
-    # bounded. The bound names the path through the partitions' rst_n pins, so that it holds where a partition is a
-    # block (it ends there) and where it is read flat (it goes on to the partition's registers).
-    set_max_delay -ignore_clock_latency -from [get_ports rst_n] -through [get_pins u_sc*/rst_n] [expr {2 * $clk_period}]
 }
 
 # REGISTER PORT CROSSINGS

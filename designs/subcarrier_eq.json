@@ -35,6 +35,7 @@
   "bench": {
     "top": "eq_group_tb",
     "files": [
+      "rtl/reset_bypass.sv",
       "rtl/grp_reset.sv",
       "rtl/grp_reg_port_host.sv",
       "rtl/grp_reg_port_core.sv",

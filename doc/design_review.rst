@@ -163,3 +163,31 @@ Second review
        new position. The partitions see one irregular marker interval, treat
        it as a grid fault and acquire lock again.
      - bench ``pilot_faults``; unit test pilot timing
+
+Changes after RTL freeze
+------------------------
+
+A change to the frozen RTL is entered here, with the result that called for
+it, before it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - Synthesis builds the test-mode reset bypass with a consensus term
+       (pin and tree), so in functional mode ``rst_n`` still reaches the
+       partitions' ``rst_n`` pins. Timing and the crossing check then need an
+       exception for a path that cannot change the output.
+     - low
+     - The bypass is a wrapper of kit cells, as the clock gates are, and
+       synthesis keeps them. Case analysis on ``test_mode`` cuts the pin's
+       path, and the crossing entry and the functional-mode bound on it are
+       removed.
+     - sign-off equivalence, crossings and timing in both modes; bench
+       ``resets``; scan shift and four-state simulations

@@ -169,8 +169,16 @@ are fixed with it:
   eight placements in two rows, 4.86 um channels, a 30.24 um spine and 22.90 um
   end columns, with signals on M2 to M7.
 
+Both floorplan stages set these sizes directly, and the group's stops if the
+partition's view has another side. The own layout check reports the starting
+utilization of the fixed core and fails above 55%, where the netlist would no
+longer fit the outline that 54% gave.
+
 A later RTL change needs a reason from a report, a review or a failing test,
-and enters the design review with that reason before it is made.
+and enters the design review with that reason before it is made. One such
+change followed (design review, changes after RTL freeze): the test-mode reset
+bypass is built from kit cells, so that functional timing sees no path from
+``rst_n`` through it.
 
 Unit sections
 -------------

@@ -1,10 +1,10 @@
 EQ_BUILD ?= build/eq_group
-EQ_RTL := rtl/eq_group.sv $(sort $(wildcard rtl/grp_*.sv)) $(SC_RTL)
+EQ_RTL := rtl/eq_group.sv $(sort $(wildcard rtl/grp_*.sv)) rtl/reset_bypass.sv $(SC_RTL)
 EQ_SDC := constraints/eq_group.sdc
 
-# Database of the partition that its views are written from: final once the partition is routed, else place, as in
-# a checkout that builds the partition only through placement.
-SC_ABSTRACT_STAGE ?= $(if $(wildcard $(SC_BUILD)/final.odb),final,place)
+# Database of the partition that its views are written from: the routed one, or place where a run builds the
+# partition only through placement (CI).
+SC_ABSTRACT_STAGE ?= final
 SC_VIEWS := $(SC_BUILD)/views
 SC_CORNERS := SS TT FF
 
@@ -17,7 +17,7 @@ SC_CORNERS := SS TT FF
 abstract-subcarrier_eq: $(foreach corner,$(SC_CORNERS),$(SC_VIEWS)/subcarrier_eq_$(corner).lib) $(SC_VIEWS)/subcarrier_eq.lef
 
 $(SC_BUILD)/abstract.hash: $(SC_BUILD)/$(SC_ABSTRACT_STAGE).odb content-check
-	$(call stamp,$@,$(SC_BUILD)/$(SC_ABSTRACT_STAGE).odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/subcarrier_eq/abstract.tcl,STAGE=$(SC_ABSTRACT_STAGE))
+	$(call stamp,$@,$(SC_BUILD)/$(SC_ABSTRACT_STAGE).odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/subcarrier_eq/abstract.tcl flow/cell_libraries.tcl,STAGE=$(SC_ABSTRACT_STAGE))
 
 $(SC_VIEWS)/subcarrier_eq_%.lib: $(SC_BUILD)/abstract.hash
 	@mkdir -p $(SC_VIEWS)
@@ -60,7 +60,7 @@ bumps-eq_group: $(EQ_BUILD)/bumps.tsv
 place-eq_group: $(EQ_BUILD)/place.odb
 
 $(EQ_BUILD)/floorplan.hash: $(EQ_BUILD)/synth/eq_group.v content-check
-	$(call stamp,$@,$(EQ_BUILD)/synth/eq_group.v $(SC_VIEWS)/subcarrier_eq.lef flow/libraries.tcl flow/eq_group/floorplan.tcl,)
+	$(call stamp,$@,$(EQ_BUILD)/synth/eq_group.v $(SC_VIEWS)/subcarrier_eq.lef flow/libraries.tcl flow/cell_libraries.tcl flow/eq_group/floorplan.tcl,)
 
 $(EQ_BUILD)/floorplan.odb: $(EQ_BUILD)/floorplan.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/floorplan.tcl,$(EQ_BUILD)/floorplan.log)
@@ -79,7 +79,7 @@ $(EQ_BUILD)/bumps.tsv: $(EQ_BUILD)/bumps.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/bumps.tcl,$(EQ_BUILD)/bumps.log)
 
 $(EQ_BUILD)/place.hash: $(EQ_BUILD)/pdn.odb content-check
-	$(call stamp,$@,$(EQ_BUILD)/pdn.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_BUILD)/scan_chains.txt flow/libraries.tcl flow/scan_stitch.tcl flow/eq_group/place.tcl,)
+	$(call stamp,$@,$(EQ_BUILD)/pdn.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_BUILD)/scan_chains.txt flow/libraries.tcl flow/cell_libraries.tcl flow/scan_stitch.tcl flow/eq_group/place.tcl,)
 
 $(EQ_BUILD)/place.odb: $(EQ_BUILD)/place.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/place.tcl,$(EQ_BUILD)/place.log)
@@ -91,13 +91,13 @@ groute-eq_group: $(EQ_BUILD)/groute.odb
 route-eq_group: $(EQ_BUILD)/route.odb
 
 $(EQ_BUILD)/cts.hash: $(EQ_BUILD)/place.odb $(SC_VIEWS)/subcarrier_eq_FF.lib content-check
-	$(call stamp,$@,$(EQ_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_VIEWS)/subcarrier_eq_FF.lib flow/eq_group/corners.tcl flow/eq_group/clock_report.tcl flow/eq_group/cts.tcl,)
+	$(call stamp,$@,$(EQ_BUILD)/place.odb $(EQ_BUILD)/synth/eq_group.sdc $(SC_VIEWS)/subcarrier_eq_SS.lib $(SC_VIEWS)/subcarrier_eq_FF.lib flow/eq_group/corners.tcl flow/cell_libraries.tcl flow/eq_group/clock_report.tcl flow/eq_group/cts.tcl,)
 
 $(EQ_BUILD)/cts.odb: $(EQ_BUILD)/cts.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/cts.tcl,$(EQ_BUILD)/cts.log)
 
 $(EQ_BUILD)/groute.hash: $(EQ_BUILD)/cts.odb content-check
-	$(call stamp,$@,$(EQ_BUILD)/cts.odb flow/eq_group/corners.tcl flow/eq_group/groute.tcl,)
+	$(call stamp,$@,$(EQ_BUILD)/cts.odb flow/eq_group/corners.tcl flow/cell_libraries.tcl flow/eq_group/groute.tcl,)
 
 $(EQ_BUILD)/groute.odb: $(EQ_BUILD)/groute.hash
 	$(EQ_LAYOUT_ENV) $(call layout,flow/eq_group/groute.tcl,$(EQ_BUILD)/groute.log)

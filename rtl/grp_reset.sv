@@ -70,10 +70,45 @@ module grp_reset (
   // TEST MODE
   // Scan takes each domain's reset straight from its own pin.
 
-  assign partition_rst_n = test_mode ? {8{rst_n}} : partition_stage;
-  assign clk_rst_n       = test_mode ? rst_n : top_stage;
-  assign core_rst_n      = test_mode ? rst_n : core_stage;
-  assign clk_reg_rst_n   = test_mode ? rst_reg_n : host_pin_seen;
-  assign host_rst_n      = test_mode ? rst_reg_n : (host_pin_seen & host_core_pin_seen);
+  for (genvar p = 0; p < 8; p++) begin : g_partition
+    reset_bypass u_bypass (
+      .test_mode  (test_mode),
+      .pin_rst_n  (rst_n),
+      .tree_rst_n (partition_stage[p]),
+      .rst_n      (partition_rst_n[p])
+    );
+  end
+
+  reset_bypass u_bypass_clk (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_n),
+    .tree_rst_n (top_stage),
+    .rst_n      (clk_rst_n)
+  );
+
+  reset_bypass u_bypass_core (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_n),
+    .tree_rst_n (core_stage),
+    .rst_n      (core_rst_n)
+  );
+
+  reset_bypass u_bypass_clk_reg (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_reg_n),
+    .tree_rst_n (host_pin_seen),
+    .rst_n      (clk_reg_rst_n)
+  );
+
+  logic host_both_seen;
+
+  assign host_both_seen = host_pin_seen & host_core_pin_seen;
+
+  reset_bypass u_bypass_host (
+    .test_mode  (test_mode),
+    .pin_rst_n  (rst_reg_n),
+    .tree_rst_n (host_both_seen),
+    .rst_n      (host_rst_n)
+  );
 
 endmodule

@@ -62,16 +62,6 @@ names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "reg_addr is a byte address of 32-bit registers, so its two low bits select nothing"
 
 # CROSSINGS
-# In func the reset bypass multiplexer passes only the synchronized reset tree to the partitions, but synthesis keeps
-# its consensus term (rst_n and the tree), so the netlist still joins rst_n to their rst_n pins. That join cannot
-# change the output while test_mode is 0, so it is listed on its own, ahead of the reset's synchronizers.
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_sc*.rst_n"]
-modes = ["func"]
-reason = "consensus term of the test-mode reset bypass, which cannot change the partitions' reset while test_mode is 0"
 
 [[crossing]]
 scheme = "synchroniser"

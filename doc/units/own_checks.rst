@@ -141,10 +141,10 @@ about 25 seconds with four threads for the group's 342,000 cells. The four
 sessions of run flat-2 all pass (see the run record "RTL freeze and second
 pass").
 
-In the flat netlist the partitions' pins are hierarchical pins. The top's
-bound on the reset bypass names the path through ``u_sc*/rst_n``, so it ends
-at the block's pin in the command's run and goes on to the partition's
-registers here, with the same two periods (+448.2 ps at SS in run flat-2).
+In the flat netlist the partitions' pins are hierarchical pins. The reset
+bypass is built from kit cells, so case analysis on ``test_mode`` cuts the
+reset pins' paths through it in ``func``, at the block's pin in the command's
+run and at the partition's registers here alike.
 
 In the ``func`` sessions it also measures the arrival of ``clk`` at the clock
 pin of every register of the group, the top's and all eight partitions',

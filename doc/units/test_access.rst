@@ -9,6 +9,12 @@ of the two register port synchronizers stay off them. In ``shift`` mode
 ``scan_en`` and ``test_mode`` are high, ``clk`` and ``clk_reg`` run at 10 ns,
 the clock gates are open and each domain takes its reset from its own pin.
 
+The reset bypass of each of the twelve reset outputs of ``grp_reset`` is a
+wrapper of two kit cells (an inverter on ``test_mode`` and an AND-OR), which
+synthesis keeps, so it has no consensus term. A change of ``test_mode`` can
+then pulse a reset output, which is harmless because ``test_mode`` only
+changes while both resets are held.
+
 Chains
 ^^^^^^
 

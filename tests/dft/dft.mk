@@ -57,6 +57,7 @@ bist-eq_group: $(DFT_NETLISTS)
 	$(call dft_run,bist_eq_group,bist_group_tb,$(DFT_NETLISTS) tests/dft/bist_group_tb.sv,)
 
 four-state-eq_group: $(DFT_NETLISTS)
-	$(call dft_run,four_state_rtl,four_state_group_tb,models/ICGx1_ASAP7_75t_R.v $(DFT_MODELS) $(EQ_RTL) \
+	$(call dft_run,four_state_rtl,four_state_group_tb,models/ICGx1_ASAP7_75t_R.v models/INVx1_ASAP7_75t_R.v \
+	    models/AO22x2_ASAP7_75t_R.v $(DFT_MODELS) $(EQ_RTL) \
 	    tests/dft/four_state_group_tb.sv,)
 	$(call dft_run,four_state_netlist,four_state_group_tb,$(DFT_NETLISTS) tests/dft/four_state_group_tb.sv,)

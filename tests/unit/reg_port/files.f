@@ -1,4 +1,7 @@
 ../../../rtl/sync_cell.sv
+../../../models/INVx1_ASAP7_75t_R.v
+../../../models/AO22x2_ASAP7_75t_R.v
+../../../rtl/reset_bypass.sv
 ../../../rtl/grp_reset.sv
 ../../../rtl/grp_reg_port_host.sv
 ../../../rtl/grp_reg_port_core.sv
