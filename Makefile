@@ -77,8 +77,13 @@ early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v
 # Unit tests, the own checks' tests on made-up inputs, the bench checks, the partition through global placement with
 # its floorplan check, the placed netlist proved equal to the RTL, and the early checks of both levels.
 
-ci: macro-power-views unit own-checks-test bench-subcarrier_eq place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq bench-eq_group early
+ci: macro-power-views unit own-checks-test bench-subcarrier_eq place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
 	@echo "ci: all stages passed"
+
+# The group's checks in CI read partition views written from the placed partition.
+.PHONY: ci-group
+ci-group: place-subcarrier_eq
+	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group early
 
 # SIGN-OFF, WHOLE
 # Both levels from a clean checkout to GDS, the whole sign-off of each (the partition first, since the group's
@@ -88,11 +93,14 @@ ci: macro-power-views unit own-checks-test bench-subcarrier_eq place-subcarrier_
 
 signoff: signoff-subcarrier_eq signoff-eq_group clock-eq_group own-checks dft
 
+# A release run adds --release --record.
+SIGNOFF_FLAGS ?= -j 4
+
 signoff-subcarrier_eq: macro-power-views gds-subcarrier_eq handoff-subcarrier_eq
-	signoff run signoff/subcarrier_eq.toml
+	signoff run signoff/subcarrier_eq.toml $(SIGNOFF_FLAGS)
 
 signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ_BUILD)/bumps.tsv
-	signoff run signoff/eq_group.toml
+	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft

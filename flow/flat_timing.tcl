@@ -21,19 +21,13 @@ file mkdir $out
 set prefix $out/$mode.$corner
 
 # LIBRARIES
-# One corner a session. The SRAMs have a typical view only, which every corner reads. Where the kit has two
-# releases of a view (SIMPLE RVT at FF), the earlier one is read, as in sign-off.
+# One corner a session. The SRAMs have a typical view only, which every corner reads.
 
 suppress_msg 1212
 set lib_dir $platform/lib/NLDM
-foreach vt {L SL R} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]]
-        if {[llength $found] == 0} {
-            error "no $group $vt library at corner $corner"
-        }
-        read_liberty [lindex $found 0]
-    }
+source flow/cell_libraries.tcl
+foreach library [cell_libraries $lib_dir $corner] {
+    read_liberty $library
 }
 foreach macro $macros {
     read_liberty $lib_dir/$macro.lib

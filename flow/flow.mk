@@ -64,7 +64,7 @@ pdn-subcarrier_eq: $(SC_BUILD)/pdn.odb
 place-subcarrier_eq: $(SC_BUILD)/place.odb
 
 $(SC_BUILD)/floorplan.hash: $(SC_BUILD)/synth/subcarrier_eq.v content-check
-	$(call stamp,$@,$(SC_BUILD)/synth/subcarrier_eq.v flow/libraries.tcl flow/subcarrier_eq/floorplan.tcl,)
+	$(call stamp,$@,$(SC_BUILD)/synth/subcarrier_eq.v flow/libraries.tcl flow/cell_libraries.tcl flow/subcarrier_eq/floorplan.tcl,)
 
 $(SC_BUILD)/floorplan.odb: $(SC_BUILD)/floorplan.hash
 	$(SC_LAYOUT_ENV) $(call layout,flow/subcarrier_eq/floorplan.tcl,$(SC_BUILD)/floorplan.log)
@@ -76,7 +76,7 @@ $(SC_BUILD)/pdn.odb: $(SC_BUILD)/pdn.hash
 	$(SC_LAYOUT_ENV) $(call layout,flow/subcarrier_eq/pdn.tcl,$(SC_BUILD)/pdn.log)
 
 $(SC_BUILD)/place.hash: $(SC_BUILD)/pdn.odb content-check
-	$(call stamp,$@,$(SC_BUILD)/pdn.odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/libraries.tcl flow/scan_stitch.tcl flow/subcarrier_eq/place.tcl,)
+	$(call stamp,$@,$(SC_BUILD)/pdn.odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/libraries.tcl flow/cell_libraries.tcl flow/scan_stitch.tcl flow/subcarrier_eq/place.tcl,)
 
 $(SC_BUILD)/place.odb: $(SC_BUILD)/place.hash
 	$(SC_LAYOUT_ENV) $(call layout,flow/subcarrier_eq/place.tcl,$(SC_BUILD)/place.log)
@@ -117,7 +117,7 @@ final-subcarrier_eq: $(SC_BUILD)/final.odb
 gds-subcarrier_eq: $(SC_FINAL)/subcarrier_eq.gds
 picture-subcarrier_eq: $(SC_FINAL)/subcarrier_eq.png
 
-SC_STAGE_SCRIPTS := flow/subcarrier_eq/corners.tcl flow/subcarrier_eq/reports.tcl
+SC_STAGE_SCRIPTS := flow/subcarrier_eq/corners.tcl flow/cell_libraries.tcl flow/subcarrier_eq/reports.tcl
 
 $(SC_BUILD)/cts.hash: $(SC_BUILD)/place.odb content-check
 	$(call stamp,$@,$(SC_BUILD)/place.odb $(SC_BUILD)/synth/subcarrier_eq.sdc $(SC_STAGE_SCRIPTS) flow/subcarrier_eq/cts.tcl,SKEW=$(SC_CLOCK_SKEW))
@@ -133,7 +133,7 @@ $(SC_BUILD)/groute.odb: $(SC_BUILD)/groute.hash
 	$(SC_STAGE_ENV) $(call layout,flow/subcarrier_eq/groute.tcl,$(SC_BUILD)/groute.log)
 
 $(SC_BUILD)/route.hash: $(SC_BUILD)/groute.odb content-check
-	$(call stamp,$@,$(SC_BUILD)/groute.odb flow/subcarrier_eq/corners.tcl flow/subcarrier_eq/route.tcl,THREADS=$(ROUTE_THREADS))
+	$(call stamp,$@,$(SC_BUILD)/groute.odb flow/subcarrier_eq/corners.tcl flow/cell_libraries.tcl flow/subcarrier_eq/route.tcl,THREADS=$(ROUTE_THREADS))
 
 $(SC_BUILD)/route.odb: $(SC_BUILD)/route.hash
 	$(SC_STAGE_ENV) $(call layout,flow/subcarrier_eq/route.tcl,$(SC_BUILD)/route.log)
@@ -176,7 +176,7 @@ SC_HANDOFF_VIEWS := $(SC_HANDOFF)/subcarrier_eq.gds $(SC_HANDOFF)/subcarrier_eq.
 handoff-subcarrier_eq: $(SC_HANDOFF_VIEWS)
 
 $(SC_BUILD)/handoff.hash: $(SC_BUILD)/final.odb content-check
-	$(call stamp,$@,$(SC_BUILD)/final.odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/subcarrier_eq/abstract.tcl,)
+	$(call stamp,$@,$(SC_BUILD)/final.odb $(SC_BUILD)/synth/subcarrier_eq.sdc flow/subcarrier_eq/abstract.tcl flow/cell_libraries.tcl,)
 
 $(SC_HANDOFF)/subcarrier_eq_%.lib: $(SC_BUILD)/handoff.hash
 	@mkdir -p $(SC_HANDOFF)

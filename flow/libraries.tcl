@@ -2,10 +2,9 @@
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-foreach vt {L SL R} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] 0]
-    }
+source flow/cell_libraries.tcl
+foreach library [cell_libraries $lib_dir SS] {
+    read_liberty $library
 }
 foreach macro $::env(FLOW_MACROS) {
     read_liberty $lib_dir/$macro.lib

@@ -6,8 +6,9 @@ the edge that faces the spine. The samples come in there, pass the input stage
 and the FIR near that edge, and leave as symbols on the same edge. The tap SRAM
 and the blind update sit in the middle band, and the correlation engine, the LS
 solver and the two SRAMs that only they use sit in the band farthest from the
-pins. The floorplan stage builds all of this from the synthesized netlist, so
-the side follows the netlist at any ``TAPS``.
+pins. The floorplan stage builds all of this from the synthesized netlist. The
+side was derived from the netlist as below until RTL freeze, and the
+floorplan has set the frozen outline directly since then.
 
 Outline
 ^^^^^^^

@@ -10,10 +10,9 @@ file mkdir $views
 # hide hold misses at the top.
 
 set lib_dir $platform/lib/NLDM
-foreach vt {L SL R} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] 0]
-    }
+source flow/cell_libraries.tcl
+foreach library [cell_libraries $lib_dir $corner] {
+    read_liberty $library
 }
 foreach macro $::env(FLOW_MACROS) {
     read_liberty $lib_dir/$macro.lib
