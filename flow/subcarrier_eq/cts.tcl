@@ -124,7 +124,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL -sin
     {*}$::env(CTS_OPTIONS)
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the leaf net whose driver stands nearest to it, so it arrives with the flops around it.
+# Each SRAM clock pin gets a leaf buffer of its own, beside the leaf driver nearest to it and fed from the same net,
+# so it arrives with the flops around it. A clock pin is 25 fF, as much as 40 flops: hung on a leaf with its flops it
+# had slowed that leaf by 27 ps.
 
 set leaf_drivers {}
 set nets [list $clock_net]
@@ -169,10 +171,15 @@ foreach iterm $macro_clock_pins {
             set best_distance $distance
         }
     }
-    set leaf_net [[$nearest findITerm Y] getNet]
-    $iterm connect $leaf_net
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$leaf_net getName] [ord::dbu_to_microns $best_distance]]
+    set feed_net [[$nearest findITerm A] getNet]
+    $iterm connect $feed_net
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set location [$nearest getLocation]
+    insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $pin_name] \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name sram_clock_leaf -net_name sram_clock
+    puts [format "%s on a leaf of its own beside %s, %.1f um away" $pin_name [$nearest getName] \
+        [ord::dbu_to_microns $best_distance]]
 }
 
 # CONSTRAINTS AGAIN
