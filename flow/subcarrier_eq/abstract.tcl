@@ -45,7 +45,9 @@ read_sdc $views/subcarrier_eq_views.sdc
 source $platform/setRC.tcl
 if {$stage in {route final}} {
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/subcarrier_eq_$corner.spef
+    read_spef $views/subcarrier_eq_$corner.spef
 } elseif {$stage eq "cts"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
