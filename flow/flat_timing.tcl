@@ -134,17 +134,31 @@ puts $report "unloaded_drivers_without_parasitics $unloaded"
 
 # CLOCK ARRIVALS
 # Insertion is the latest arrival of clk at a register's clock pin, counted from the corner pin, and skew is the spread
-# of arrivals over every register of the group, top and partitions alike: the flops and the SRAMs' clock pins, which
-# all_registers lists too (5,859 a partition: 5,856 flops and 3 SRAMs). Clock gates are not counted.
+# of arrivals over every register of the group, top and partitions alike: the flops and every clock pin of the SRAMs.
+# The register list holds one clock pin of each SRAM (the read clock of a register file), so the write clocks are
+# added. Clock gates are not counted.
 
-set arrivals {}
+set sinks {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+}
+foreach macro $macros {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                dict set sinks [get_full_name $pin] $pin
+            }
+        }
+    }
+}
+set arrivals {}
+dict for {name pin} $sinks {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {$late eq "" || $early eq ""} {
-        error "no clock arrival at [get_full_name $pin]"
+        error "no clock arrival at $name"
     }
-    lappend arrivals [list $late $early [get_full_name $pin]]
+    lappend arrivals [list $late $early $name]
 }
 if {[llength $arrivals] == 0} {
     error "no flop is clocked by clk"

@@ -32,7 +32,11 @@ section that it needs.
    * - starting utilization, channels, SLVT share
      - ``signoff/layout_figures.py``
      - ``own-layout``
-     - 54% (within one point), 12 um, 35% of cells
+     - at most 55% of the fixed core, 12 um, 35% of cells
+   * - skew by part of the clock tree
+     - ``flow/skew_parts.tcl``
+     - ``own-skew``
+     - reported (the limit is judged by ``own-flat``)
 
 ``make own-checks`` runs all of them, and ``make -k own-checks`` goes on past
 a failure. ``make own-checks-test`` runs each script on small inputs that it
@@ -151,8 +155,9 @@ pin of every register of the group, the top's and all eight partitions',
 counted from the clock pin at the southwest corner. Insertion is the latest late
 arrival, and skew is the latest late arrival less the earliest early arrival
 over all registers, which is stricter than the skew between launch and capture
-of each path. The registers are the flops and the SRAMs' clock pins (5,859 a
-partition). Clock gates are left out. A table with
+of each path. The registers are the flops and every clock pin of the SRAMs
+(5,861 a partition: the pilot window's clock and both clocks of each register
+file). Clock gates are left out. A table with
 the earliest and latest arrival for the top and each placement goes beside the
 report.
 
@@ -161,8 +166,10 @@ Utilization, channels and SLVT share
 
 The starting utilization is that of the partition's floorplan, standard cells
 with the scan flops swapped in and the three SRAMs over the core, with the
-core taken as the extent of the rows. It must be within one point of 54%, and
-the partition's outline must be square within 1%. The final utilization is
+core taken as the extent of the rows. The core is fixed at the frozen outline,
+so the figure follows the netlist. It must be at most 55%, one point above the
+54% that sized the outline, or the netlist no longer fits it. The partition's
+outline must be square within 1%. The final utilization is
 taken the same way from the partition's final DEF and is reported, as is the
 top's cell area over the top region. Taps, fill and decap cells count in
 neither. The outline is fixed at RTL freeze, so the final DEF, the floorplan
@@ -178,6 +185,31 @@ the partition, for the top, and for the group (the top's cells and eight times
 the partition's). Each must be at most 35%. A netlist statement that is not a
 declaration or an instance of a kit cell, an SRAM or the partition fails the
 count.
+
+Skew by part of the tree
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``own-skew`` reads the same netlists and SPEF as the ``func`` session at SS
+and splits the spread of ``clk`` arrivals into its parts: the top's trunk up
+to each partition's ``clk`` pin, the partition's own tree below that pin, the
+SRAM clock pins and the top's registers. For each class it gives the earliest
+and latest arrivals and the five earliest and latest sinks, once with the
+constraints' derates and once with every derate at 1.0. The script fails on a
+missing input, a class without sinks, a partition without its ``clk`` pin or
+a derate that changes nothing.
+
+Worst paths and the IR report
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two generators write committed files from the sign-off runs.
+``make worst-paths`` writes the worst setup path at SS, the worst hold path at
+FF and the worst paths in ``shift`` of each level to ``runs/excerpts``, with
+their start, end, logic depth and where they run, and marks a slack that rests
+on an SRAM's typical-only view or on the partition's timing view as an
+estimate. ``make ir-report`` writes the hand-off's IR report (the document
+"Static IR drop at each placement") and its two maps. Both fail on a missing
+or unreadable report, and on figures that disagree with the run's
+``report.json``.
 
 Status
 ^^^^^^
