@@ -8,6 +8,7 @@ include flow/flow.mk
 -include flow/eq_group.mk
 include flow/own_checks.mk
 include tests/dft/dft.mk
+include flow/handoff.mk
 
 PYTHON ?= python3
 

@@ -9,35 +9,100 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
+``build/handoff/``, the group's from its routed database and the partition's
+from its final one. ``MANIFEST.txt`` lists every file with its size and
+SHA-256, under the commit that built it (with ``-dirty`` when the work tree had
+changes).
 
-.. list-table::
+.. list-table:: Group views, in ``build/handoff/``
    :header-rows: 1
 
    * - view
      - file
-     - notes
+     - how it is written
    * - GDS
      - ``eq_group.gds``
-     - the group with the partition merged at its eight placements
+     - the group's own stream, with the partition's GDS merged at its eight
+       placements (four in R0 on the south row, four in MX on the north row)
    * - LEF
      - ``eq_group.lef``
-     - abstract with pins, and obstructions on M1 to M9
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed group, in
+       the SS session. Every layer in use (M1 to M9 and the threshold
+       implants) is an obstruction over the whole outline. VDD and VSS each
+       have their 47 M9 straps as pin shapes, and the rule fails if the
+       abstract lacks any of them.
    * - Liberty
-     - ``eq_group_SS.lib``, ``_TT``, ``_FF``
-     - one timing view per corner, each written in a session of its own
+     - ``eq_group_SS.lib``, ``eq_group_TT.lib``, ``eq_group_FF.lib``
+     - ``write_timing_model`` on the routed group with the SPEF below and
+       clocks propagated, one session a corner. Each session reads only its own
+       corner's cells and the partition's view of the same corner, and the
+       functional constraints without their ``set_driving_cell`` lines.
    * - netlist
-     - ``eq_group.v``, ``subcarrier_eq.v``
-     - the group instantiates the partition eight times
-   * - parasitics
-     - ``eq_group.spef``, ``subcarrier_eq.spef``
-     - the partition's SPEF is read once per instance
-   * - constraints
-     - ``eq_group.sdc``
-     - both modes, chosen by ``SIGNOFF_MODE``
+     - ``eq_group.v``
+     - the routed database without fill and tap cells. The eight partitions
+       are instances of ``subcarrier_eq``.
+   * - SPEF
+     - ``eq_group_SS.spef``, ``eq_group_TT.spef``, ``eq_group_FF.spef``
+     - the top's nets with couplings, extracted from the routed database.
+       ASAP7 has one set of extraction rules, so the three files are one
+       extraction.
+   * - SDC
+     - ``eq_group_func.sdc``, ``eq_group_shift.sdc``
+     - ``write_sdc`` from a session on the routed group with the SPEF above,
+       one a mode, so that every variable and port budget stands as a number.
+       The driving cells are named without their library, so that the files
+       serve every corner.
 
-The partition's own views (GDS, LEF, Liberty, netlist, SPEF, SDC) are built
-beside them, since the partition is also its own hardened block.
+.. list-table:: Partition views, in ``build/handoff/subcarrier_eq/``
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is written
+   * - GDS
+     - ``subcarrier_eq.gds``
+     - streamed from the final DEF. The SRAMs are empty cells, since the kit
+       has no layout for them.
+   * - LEF
+     - ``subcarrier_eq.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       with M1 to M6 blocked and the supply pins on M6
+   * - Liberty
+     - ``subcarrier_eq_SS.lib``, ``subcarrier_eq_TT.lib``,
+       ``subcarrier_eq_FF.lib``
+     - as for the group, from the final database
+   * - netlist
+     - ``subcarrier_eq.v``
+     - the final stage's netlist, without fill and tap cells
+   * - SPEF
+     - ``subcarrier_eq_SS.spef``, ``subcarrier_eq_TT.spef``,
+       ``subcarrier_eq_FF.spef``
+     - the final stage's extraction, the same file under each corner's name
+   * - SDC
+     - ``subcarrier_eq.sdc``
+     - the constraints as synthesis wrote them, with both modes chosen by
+       ``SIGNOFF_MODE`` (``func`` when unset). They source the sign-off
+       command's port budget helper (``/opt/signoff/sdc.tcl``).
+
+A few points need care when the views are used:
+
+- The timing views leave out the exceptions that use ``-through`` or
+  ``-to``, which are the bounds on the register port's crossings between
+  ``clk`` and ``clk_reg``. These paths are timed from the SDC with the
+  netlist.
+- The group's SDC counts the port budgets from one register's clock pin
+  (``-reference_pin``), the one that stood for the mean arrival when the file
+  was written. We timed the group's netlist and SPEF with these files and with the
+  source constraints, which find that pin afresh in each session. Over the 50
+  worst paths of each path group, port slacks differed by up to 1.3 ps at SS
+  and 12 ps at FF, where the two pins share different lengths of the clock
+  tree with the launching registers.
+- The SPEF files come from the router's extraction, not from the sign-off
+  run's. On them the group's clock insertion reads 462 ps at SS and 282 ps at
+  FF, against 445 ps and 290 ps on the sign-off parasitics.
+- Supply shapes reach up to 23 nm beyond the north and south edges of the
+  outline (the M9 straps 9 nm), and the LEF's pins and obstructions show them
+  as they are.
 
 Placement in the chip
 ---------------------
