@@ -82,7 +82,7 @@ changes).
      - ``subcarrier_eq.sdc``
      - the constraints as synthesis wrote them, with both modes chosen by
        ``SIGNOFF_MODE`` (``func`` when unset). They source the sign-off
-       command's port budget helper (``/opt/signoff/sdc.tcl``).
+       command's port budget procedures (``/opt/signoff/sdc.tcl``).
 
 A few points need care when the views are used:
 
@@ -98,33 +98,285 @@ A few points need care when the views are used:
   and 12 ps at FF, where the two pins share different lengths of the clock
   tree with the launching registers.
 - The SPEF files come from the router's extraction, not from the sign-off
-  run's. On them the group's clock insertion reads 462 ps at SS and 282 ps at
-  FF, against 445 ps and 290 ps on the sign-off parasitics.
+  run's. On them the clock reaches the top's registers at up to 462 ps at SS
+  and 264 ps at FF, against 445 ps and 272 ps on the sign-off parasitics.
 - Supply shapes reach up to 23 nm beyond the north and south edges of the
   outline (the M9 straps 9 nm), and the LEF's pins and obstructions show them
   as they are.
 
-Placement in the chip
----------------------
+The measured figures below come from the sign-off runs of the last whole pass
+of both levels, and from the flat timing and the own checks on the same runs.
 
-The samples enter on the west edge and the symbols leave on the east edge. The
-clock, both resets, the register port and the scan pins sit at the southwest
-corner, next to the clock generator. The block is a 2:1 rectangle whose size
-follows the partition (see the group floorplan section of the specification).
-Signals use M1 to M7. M8 and M9 carry power only, and the block expects the
-chip's bump array at a 50 um pitch, VDD and VSS alternating, landing on its M9
-straps.
-
-Clock and timing
+Outline and pins
 ----------------
 
-The clock's insertion from the corner pin is budgeted at 600 ps to every
-register, to match the neighbouring blocks, with at most 100 ps of skew over
-the group. The port budgets at the top are 420 ps of input delay on ``smp_*``,
-380 ps of output delay on ``sym_*`` and 4.0 ns each way on ``reg_*``, counted
-from the mean clock arrival at the port registers. ``clk_reg`` is asynchronous
-to ``clk``. The chip's constraints must keep ``rst_n`` and ``rst_reg_n`` as
-asynchronous inputs, which the group synchronizes itself.
+The block is 472.932 x 236.52 um, with its origin at the southwest corner. Its
+815 signal pins are 24 x 84 nm shapes on the edge, on every second routing
+track (96 nm), and the chip's wires reach them from outside the outline on
+the pin's own layer.
+
+.. list-table:: Signal pins in ``eq_group.lef``
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - count
+     - position along the edge (um)
+   * - ``smp_data[383:0]``, ``smp_valid``, ``smp_pilot``
+     - W
+     - M4
+     - 386
+     - y 99.756 to 136.716
+   * - ``sym_data[319:0]``, ``sym_valid``, ``sym_pilot``
+     - E
+     - M4
+     - 322
+     - y 102.828 to 133.644
+   * - ``reg_req``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - S
+     - M5
+     - 83
+     - x 3.180 to 11.052
+   * - ``rst_reg_n``, ``clk_reg``, ``clk``, ``rst_n``
+     - S
+     - M5
+     - 4
+     - x 11.148, 11.244, 11.436, 11.628
+   * - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - S
+     - M5
+     - 20
+     - x 11.724 to 13.548
+
+On the west and east edges the subcarriers of the south row take the lower
+half of the bits (``smp_data[191:0]``, ``sym_data[159:0]``) and those of the
+north row the upper half, with the strobes between them. The memory BIST bus
+stays inside the block, so the group has no ``bist_`` pins. Its controller is
+reached through the register port.
+
+Layers and obstructions
+-----------------------
+
+The group routes signals on M2 to M7 and clocks on M4 to M7. Inside it the
+partition keeps to M2 to M6 for signals and M4 to M6 for clocks, and its LEF
+blocks M1 to M6. M8 and M9 carry the supply alone. The group's grid has rails
+on M1 and M2, M5 and M6 straps in the spine and end columns, M7 straps over
+the whole group that land on the partitions' M6 supply pins, and wide M8 and
+M9 straps. The widths and pitches are in the specification
+(group floorplan, power grid and bumps).
+
+The group's LEF blocks M1 to M9 and the six threshold implant layers over the
+whole outline, from 23 nm below the south edge to 23 nm above the north edge.
+The chip can therefore route nothing over the block, and it connects to the
+block only at the signal pins and the M9 straps. The supply pins also carry
+the block's shapes on M1, M2 and M6 to M8, which lie under the obstructions
+and need no connection.
+
+Supply and bumps
+----------------
+
+VDD and VSS each have 47 straps on M9, 4.0 um wide, running north to south
+over the full height. The straps of one net repeat every 10.0 um, and a VSS
+strap lies 1.0 um east of each VDD strap. The first VDD strap spans x = 1.966
+to 5.966 um and the first VSS strap x = 6.966 to 10.966 um. The straps end
+9 nm beyond the north and south edges.
+
+The block expects the chip's bump array at a 50 um pitch, VDD and VSS
+alternating along rows and columns, landing on these straps. The sign-off runs
+assume exactly the grid that the bump stage writes: 9 columns by 4 rows
+centred on the block, with a VDD bump at (36.466, 43.26 um) from the block's
+origin, so 18 bumps on each rail. Each bump column falls midway between a VDD
+and a VSS strap, and each 16 um pad covers two straps of its own net. The IR
+analysis feeds each bump at three points on each of those two straps, 108
+ideal sources on each rail. A chip bump grid that lands elsewhere on the block
+needs a new IR run.
+
+The supply current is the group's power on the power-virus run
+(``test=workload``) of the group's sign-off run of the last whole pass, at SS
+in mode ``func``, over the SS supply of 0.63 V. VDD carries it in and VSS
+carries it out.
+
+.. list-table:: Power and current at SS, 0.63 V
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - current per rail (mA)
+   * - eight partitions, 15.55 mW each, SRAMs included
+     - 124.40
+     - 197.5
+   * - top cells
+     - 10.27
+     - 16.3
+   * - whole group
+     - 134.67
+     - 213.8
+   * - whole group at 1.25 times, as the IR limit counts it
+     - 168.34
+     - 267.2
+
+Each of the 18 bumps of a rail carries 11.9 mA on average, or 14.8 mA at 1.25
+times. The static drop at each of the eight placements, with its worst node and
+instance, is given in "Static IR drop at each placement".
+
+Clock insertion
+---------------
+
+The specification allows an insertion of at most 600 ps from the corner pin to
+every register, to match the neighbouring blocks, and at most 100 ps of skew
+over the group. The table gives the arrivals at the registers and SRAM clock
+pins of both levels, from the clock pin driven by the constraints' ``BUFx4``,
+early with the 0.95 derate and late with 1.05. The ``clk`` figures
+come from the flat timing on the sign-off netlists and parasitics of both
+levels (``make own-flat``), and the ``clk_reg`` figures from a timing session
+on the same inputs. The mean at the port registers is the sign-off run's.
+
+.. list-table:: Clock arrival from the clock pin
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest early (ps)
+     - latest late (ps)
+     - mean at port registers (ps)
+     - hand-off Liberty, min and max at 20 ps slew (ps)
+   * - ``clk``
+     - SS
+     - 353.5
+     - 449.3
+     - 400.5
+     - 389.0, 435.5
+   * - ``clk``
+     - FF
+     - 218.5
+     - 294.3
+     - 244.5
+     - 225.0, 263.9
+   * - ``clk_reg``
+     - SS
+     - 137.7
+     - 161.0
+     - 149.0
+     - 138.2, 145.5
+   * - ``clk_reg``
+     - FF
+     - 76.6
+     - 90.8
+     - 83.8
+     - 80.3, 85.6
+
+The skew of ``clk`` over the group is 95.8 ps at SS and 75.8 ps at FF. At SS
+the latest arrival is at an SRAM clock pin of ``u_sc1`` and the earliest at a
+register of ``u_sc7``. The hand-off Liberty
+gives the latency as min and max clock tree paths over the slew at the pin,
+measured on the hand-off extraction without a driving cell. Its range is
+narrower than the flat figures at both ends, so the chip's clock balancing
+should use the table's arrivals.
+
+Port budgets
+------------
+
+The constraints of both modes give every data and scan port a budget against
+a clock, and count it from the mean arrival of that clock at the group's port
+registers (``at_mean_arrival`` of the sign-off command). The chip's register
+at the other end of a port should therefore see its clock edge at that mean
+arrival. The sign-off run finds the port registers of ``clk`` within 11.2 ps
+of the mean at SS, and those of ``clk_reg`` within 1.1 ps.
+
+.. list-table:: Port budgets in ``constraints/eq_group.sdc``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - late (ps)
+     - early (ps)
+   * - ``smp_data``, ``smp_valid``, ``smp_pilot``, ``scan_in[7:0]``
+     - ``clk``
+     - input delay 420
+     - input delay 0
+   * - ``sym_data``, ``sym_valid``, ``sym_pilot``, ``scan_out[7:0]``
+     - ``clk``
+     - output delay 380
+     - output delay 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``scan_in[8]``
+     - ``clk_reg``
+     - input delay 4000
+     - input delay 0
+   * - ``reg_ack``, ``reg_rdata``, ``scan_out[8]``
+     - ``clk_reg``
+     - output delay 4000
+     - output delay 0
+
+The chip's side of a sample path, from its clock edge to the pin, must
+therefore fit in 420 ps at SS, and its side of a symbol path, from the pin to
+the setup of its register, in 380 ps.
+
+In ``func`` the clocks run at 941 ps and 8 ns, and in ``shift`` both run at
+10 ns with the same budgets. Setup uncertainty is 30 ps and hold uncertainty
+10 ps. Every input is driven by a ``BUFx4`` and every output loads 10 fF. The
+paths between ``clk`` and ``clk_reg`` are bounded at 941 ps without clock
+latency and have no hold check, since the register port's handshake crosses
+through synchronizers. The reset pins are bounded at 941 ps to their
+synchronizers in ``func`` and at one shift period to every register in
+``shift``, also without a hold check. ``scan_en`` and ``test_mode`` are
+constants in each mode.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. Both pins are
+asynchronous inputs, but every register of the design has a synchronous reset,
+so assertion and release both pass the reset synchronizers, and both clocks
+must run while a reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - what it resets
+     - in effect
+     - released
+   * - ``rst_n``
+     - all ``clk`` logic of the top and the partitions, the register map, and
+       both halves of the register port
+     - 4 ``clk`` cycles after the pin falls (the register port's ``clk_reg``
+       half 2 ``clk_reg`` cycles after)
+     - 4 ``clk`` cycles after the pin rises, all ``clk`` logic in the same
+       cycle
+   * - ``rst_reg_n``
+     - both halves of the register port only
+     - 2 ``clk_reg`` cycles after the pin falls (the ``clk`` half 4 ``clk``
+       cycles after)
+     - alike, after the pin rises
+
+The interface specification (resets, and resets of the register port) gives
+the full rules. In short:
+
+- A reset must be held low for at least six cycles of the slower clock.
+- No port accepts a transfer while the logic behind it is in reset.
+  ``sym_valid`` stays low, samples are ignored and ``reg_ack`` does not rise.
+- A reset of ``rst_n`` alone restarts the datapath. Every register returns to
+  its reset value, and each partition writes its start taps, clears its
+  correlation sums and acquires the pilots again. A register access in flight
+  runs again once both domains are out of reset, so a write may take effect
+  twice.
+- A reset of ``rst_reg_n`` alone clears the register port and nothing else.
+  The registers keep their values and the symbols keep flowing. An access in
+  flight is dropped, may or may not take effect, and is never acknowledged.
+- A request raised in the first cycle after a reset ends waits until both
+  halves of the register port are out of reset, and then runs normally.
+
+In ``test_mode`` each domain takes its reset straight from its own pin
+(``rst_n`` for the ``clk`` logic, including the register port's ``clk`` half,
+and ``rst_reg_n`` for the ``clk_reg`` half), past the synchronizers. The
+bypass is a fixed pair of cells without a consensus term, so a change of
+``test_mode`` can pulse a reset output. ``test_mode`` must therefore change
+only while both reset pins are held low and have been low for the six cycles
+above, so that the pin and the synchronized reset agree. In ``shift`` both
+reset pins are held high for the whole test.
 
 Register map and bring-up
 -------------------------
@@ -145,7 +397,67 @@ inputs need LS taps beyond the range of the tap word.
 Test
 ----
 
-Scan shift runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` high.
-The nine chains, their lengths and their inversion count are listed in the
-test access section of the specification. ``test_mode`` opens every clock gate
-and takes the resets straight from the pins.
+Both levels are full scan. Scan shift runs both clocks at 10 ns with
+``scan_en`` and ``test_mode`` high, which opens every clock gate. The group
+has nine chains, stitched through the partitions' own chains of 1,464 flops.
+
+.. list-table:: Scan chains of the routed group
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+     - length (flops)
+     - ``scan_out`` gives
+   * - 0 to 7
+     - ``clk``
+     - chain i of ``u_sc0`` to ``u_sc3`` (chains 0 to 3) or chain i - 4 of
+       ``u_sc4`` to ``u_sc7`` (chains 4 to 7), then 232 top flops
+     - 6,088 each
+     - ``scan_in`` as shifted in
+   * - 8
+     - ``clk_reg``
+     - the register port's ``clk_reg`` flops
+     - 83
+     - the complement of ``scan_in``
+
+Every flop inverts the shifted bit once, so a chain of odd length delivers the
+complement of what entered. The chain description that the stitch writes
+(``scan_chains.txt``) gives each flop's position and polarity. The shift
+simulation of the final netlists passes on all nine chains (``make dft``). The
+test access section of the specification describes the stitch.
+
+Memory BIST runs at speed on ``clk`` and is driven through the register port,
+with both domains out of reset. A write of 1 to bit 0 of ``BIST_CTRL`` (byte
+address 0x030) starts one March C- run over all 24 SRAMs, which takes 1,288
+``clk`` cycles. ``BIST_STATUS`` (0x034) then shows busy in bit 0, done in bit 1
+and a fail in any macro in bit 2, and bit 8 + 3n + m is the fail flag of macro
+m of partition n. A clean run reads 0x00000002. While BIST runs the symbols
+keep flowing on the FIR copies held at its start and the adaptation stops, and
+at its end every partition restarts with its start taps and acquires the pilots
+again. Tap words written during BIST are lost.
+
+Estimates and unchecked items
+-----------------------------
+
+- The SRAMs have typical timing views only. The constraints derate their cell
+  delays by 10% at every corner (0.90 early, 1.10 late), and every slack
+  through an SRAM is an estimate.
+- The SRAM power is the specification's figure at full access rate (1.2, 1.0
+  and 0.6 mW for the window, correlation and tap SRAMs), not a characterized
+  one. Power and IR drop rest on it and are estimates.
+- The cell power is averaged over the whole power-virus run, not its sustained
+  window alone, and the activity comes from a simulation without cell delays,
+  so glitch power is left out.
+- DRC ran on the windows that sign-off draws (231 of the group's 1,152 and 36
+  of the partition's 121), not on the whole die. ASAP7 has no LVS deck, so the
+  GDS's metal and vias were traced to the cells' pins and no device was
+  extracted. The SRAMs have no layout and count as their LEF pins.
+- ASAP7 has one set of extraction rules, so a single extraction serves SS, TT
+  and FF, at the same wire capacitance.
+- The hand-off timing views leave out the bounds on the ``clk`` and
+  ``clk_reg`` crossings, as noted under the hand-off views.
+- ``scan_en`` and ``test_mode`` are constants in each mode, so no path from
+  them is timed.
+- The sign-off runs of the last whole pass passed at both levels, and no miss
+  stands open in the pending list.

@@ -103,3 +103,11 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.sv"]
+
+# POWER
+# Activity is counted over the workload run's sustained window, in which every partition takes a sample each cycle.
+# Averaged over the whole run, which includes reset, acquisition and the restart, power read 8% lower.
+
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

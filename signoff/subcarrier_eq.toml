@@ -79,3 +79,11 @@ input_ns = [-0.010, 0.170]
 output_ns = [-0.015, 0.090]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# POWER
+# Activity is counted over the workload run's sustained window, in which every partition takes a sample each cycle.
+# Averaged over the whole run, which includes reset, acquisition and the restart, power read 8% lower.
+
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
