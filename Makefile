@@ -104,4 +104,4 @@ signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ
 	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/own

@@ -36,17 +36,17 @@ alone, so no chain mixes the two domains.
      - 0 to 3
      - ``clk``
      - own flops
-     - 1,847 each
+     - 1,464 each
    * - ``eq_group``
      - 0 to 3
      - ``clk``
      - ``u_sc0`` to ``u_sc3``, then 232 top flops
-     - 7,620 each
+     - 6,088 each
    * - ``eq_group``
      - 4 to 7
      - ``clk``
      - ``u_sc4`` to ``u_sc7``, then 232 top flops
-     - 7,620 each
+     - 6,088 each
    * - ``eq_group``
      - 8
      - ``clk_reg``
