@@ -88,11 +88,13 @@ ci-group: place-subcarrier_eq
 
 # SIGN-OFF, WHOLE
 # Both levels from a clean checkout to GDS, the whole sign-off of each (the partition first, since the group's
-# levels check reads its run), then the own checks and the DFT simulations. Run with -k to see every miss.
+# levels check reads its run), then the own checks, the DFT simulations and the hand-off views, which read the
+# sign-off runs. With -j2 the group's layout goes on beside the partition's sign-off.
 
 .PHONY: signoff signoff-subcarrier_eq signoff-eq_group
 
-signoff: signoff-subcarrier_eq signoff-eq_group clock-eq_group own-checks dft
+signoff: signoff-eq_group
+	$(MAKE) --no-print-directory -k clock-eq_group own-checks dft handoff
 
 # A release run adds --release --record.
 SIGNOFF_FLAGS ?= -j 4
