@@ -92,11 +92,12 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] 941
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 
 # RESET BYPASS
-# In shift, test_mode passes both reset pins straight to every register that they reset, and one period of that mode
-# bounds them. In func the bypass cells take only the synchronized tree, and case analysis on test_mode cuts the pins'
-# arcs through them, so the bound above reaches the synchronizers alone.
+# In func the bypass cells take only the synchronized tree, and case analysis on test_mode cuts the pins' arcs
+# through them, so the bound above reaches the synchronizers alone.
 
 if {$sdc_mode eq "shift"} {
+    # In shift, test_mode passes both reset pins straight to every register that they reset, and one period of that
+    # mode bounds them.
     set_max_delay -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}] $clk_period
 }
 
