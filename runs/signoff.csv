@@ -32,10 +32,10 @@ subcarrier_eq,core_area_um2,10197
 subcarrier_eq,die_area_um2,10637.9
 subcarrier_eq,excepted_endpoints,0
 subcarrier_eq,exceptions,4
-subcarrier_eq,hold_slack_ns,0.006847
+subcarrier_eq,hold_slack_ns,0.006869
 subcarrier_eq,period_ns,0.941
-subcarrier_eq,power_mw,15.5501
-subcarrier_eq,setup_slack_ns,0.034897
+subcarrier_eq,power_mw,16.757
+subcarrier_eq,setup_slack_ns,0.023059
 subcarrier_eq,synth_cells,34424
 subcarrier_eq,timed_endpoints,24084
-subcarrier_eq,wire_length_um,163286
+subcarrier_eq,wire_length_um,163539
