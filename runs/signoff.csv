@@ -6,20 +6,20 @@ eq_group,bench_latency_cycles,11
 eq_group,bench_symbols_per_cycle,8
 eq_group,bench_workload_end_ns,18342.4
 eq_group,bench_workload_start_ns,14522.9
-eq_group,cell_area_um2,1866.28
+eq_group,cell_area_um2,1342.64
 eq_group,core_area_um2,111858
 eq_group,die_area_um2,111858
-eq_group,excepted_endpoints,1420
-eq_group,exceptions,12
+eq_group,excepted_endpoints,1396
+eq_group,exceptions,11
 eq_group,group_gbaud,8.50159
-eq_group,hold_slack_ns,0.016166
-eq_group,max_delays_ns,12.823
+eq_group,hold_slack_ns,0.012257
+eq_group,max_delays_ns,10.941
 eq_group,period_ns,0.941
-eq_group,power_mw,134.668
-eq_group,setup_slack_ns,0.065759
-eq_group,synth_cells,4649
+eq_group,power_mw,142.86
+eq_group,setup_slack_ns,0.0825
+eq_group,synth_cells,4635
 eq_group,timed_endpoints,10248
-eq_group,wire_length_um,294314
+eq_group,wire_length_um,287537
 subcarrier_eq,bench_converge_bpsk_errors,0
 subcarrier_eq,bench_converge_qpsk_errors,0
 subcarrier_eq,bench_cycles,32233
@@ -27,7 +27,7 @@ subcarrier_eq,bench_latency_cycles,11
 subcarrier_eq,bench_symbols_per_cycle,8
 subcarrier_eq,bench_workload_end_ns,18342.4
 subcarrier_eq,bench_workload_start_ns,14522.9
-subcarrier_eq,cell_area_um2,5086.79
+subcarrier_eq,cell_area_um2,5087.66
 subcarrier_eq,core_area_um2,10197
 subcarrier_eq,die_area_um2,10637.9
 subcarrier_eq,excepted_endpoints,0
