@@ -477,13 +477,34 @@ The survivors that remain, and why no test reaches them:
      - Reached only when the frequency register saturates, at half a turn
        per pilot interval, far outside the pilot section's range.
    * - ``subcarrier_eq``, ``eq_group``
-     - solver stall on a busy word (two mutants)
-     - No exact LS check at ``TAPS`` = 2 shows a difference. We take it that
-       the ``TAPS`` = 2 schedule never puts an operation behind a pending
-       write of its word. Not proved.
+     - solver stall on a busy word: the whole check, and its scale term
+     - Equivalent at the ports, not proved. The order of the solver's
+       operations and their waits depend on ``TAPS`` alone, and an abort, a
+       failed pivot or a reset empties the pipeline. In that schedule the
+       word check holds only in the last one or two steps, while the scale
+       operation of a row waits for the reciprocal of its pivot, which came
+       from the same update of that row that wrote the word. The reciprocal
+       arrives after the update's last write, so the check never delays an
+       operation by itself, and the writer it finds is never a scale
+       operation. An instrumented copy of the solver showed this in every
+       solve of its unit test at ``TAPS`` = 2, 3 and 4, and the unit test
+       checks the length of every solve against the model's schedule. Each
+       mutated solver also ran beside the original for 20 million cycles at
+       each ``TAPS``, with random snapshots, gaps, overlaps, aborts, failed
+       pivots and resets, and no output differed. The instrumented copy and
+       the side-by-side runs were made outside the repository and are not
+       kept. The equivalence checker, run on the solver from reset, gave no
+       answer in 77 minutes, nor on a caught mutant of the same unit.
    * - ``subcarrier_eq``
      - clock gate enable of factor 0 inverted
-     - No exact LS check shows a difference. Not explained.
+     - Equivalent at the ports, not proved. A step's U row starts at column
+       step + 1, so factor register 0 never holds a U value. It takes the
+       solved P_Y tap of row 0, which is the last operation of a solve, and
+       the output reads it after that. The mutant also loads it at every
+       scale operation, always before that last write. The lanes take it with
+       the scale operations of step 0 and the start operations of row 0, which
+       do not use it. The same side-by-side run showed no difference, and the
+       equivalence checker again gave no answer.
    * - ``eq_group``
      - normalization of S, constant -1 changed for the I part of Y
      - Equivalent. Each differential product is turned so that its real part
