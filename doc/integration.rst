@@ -98,13 +98,14 @@ A few points need care when the views are used:
   and 12 ps at FF, where the two pins share different lengths of the clock
   tree with the launching registers.
 - The SPEF files come from the router's extraction, not from the sign-off
-  run's. On them the clock reaches the top's registers at up to 462 ps at SS
-  and 264 ps at FF, against 445 ps and 272 ps on the sign-off parasitics.
+  run's. On an earlier build of this layout the clock reached the top's registers
+  up to 17 ps later at SS on them than on the sign-off parasitics, and 8 ps
+  earlier at FF.
 - Supply shapes reach up to 23 nm beyond the north and south edges of the
   outline (the M9 straps 9 nm), and the LEF's pins and obstructions show them
   as they are.
 
-The measured figures below come from the sign-off runs of the last whole pass
+The measured figures below come from the release 1.0 sign-off runs (commit ``b7a4a83``)
 of both levels, and from the flat timing and the own checks on the same runs.
 
 Outline and pins
@@ -194,7 +195,7 @@ ideal sources on each rail. A chip bump grid that lands elsewhere on the block
 needs a new IR run.
 
 The supply current is the group's power on the power-virus run
-(``test=workload``) of the group's sign-off run of the last whole pass, at SS
+(``test=workload``) of the group's release 1.0 sign-off run, at SS
 in mode ``func``, over the SS supply of 0.63 V. VDD carries it in and VSS
 carries it out.
 
@@ -204,20 +205,20 @@ carries it out.
    * - part
      - power (mW)
      - current per rail (mA)
-   * - eight partitions, 15.55 mW each, SRAMs included
-     - 124.40
-     - 197.5
+   * - eight partitions, 16.76 mW each, SRAMs included
+     - 134.06
+     - 212.8
    * - top cells
-     - 10.27
-     - 16.3
+     - 8.80
+     - 14.0
    * - whole group
-     - 134.67
-     - 213.8
+     - 142.86
+     - 226.8
    * - whole group at 1.25 times, as the IR limit counts it
-     - 168.34
-     - 267.2
+     - 178.58
+     - 283.5
 
-Each of the 18 bumps of a rail carries 11.9 mA on average, or 14.8 mA at 1.25
+Each of the 18 bumps of a rail carries 12.6 mA on average, or 15.7 mA at 1.25
 times. The static drop at each of the eight placements, with its worst node and
 instance, is given in "Static IR drop at each placement".
 
@@ -244,30 +245,30 @@ on the same inputs. The mean at the port registers is the sign-off run's.
      - hand-off Liberty, min and max at 20 ps slew (ps)
    * - ``clk``
      - SS
-     - 353.5
-     - 449.3
-     - 400.5
-     - 389.0, 435.5
+     - 358.7
+     - 439.4
+     - 398.7
+     - 392.1, 429.2
    * - ``clk``
      - FF
-     - 218.5
-     - 294.3
-     - 244.5
-     - 225.0, 263.9
+     - 222.5
+     - 290.4
+     - 245.0
+     - 228.6, 268.4
    * - ``clk_reg``
      - SS
-     - 137.7
-     - 161.0
-     - 149.0
-     - 138.2, 145.5
+     - 144.5
+     - 171.3
+     - 158.8
+     - 125.6, 136.7
    * - ``clk_reg``
      - FF
-     - 76.6
-     - 90.8
-     - 83.8
-     - 80.3, 85.6
+     - 81.7
+     - 97.3
+     - 89.8
+     - 76.1, 83.2
 
-The skew of ``clk`` over the group is 95.8 ps at SS and 75.8 ps at FF. At SS
+The skew of ``clk`` over the group is 80.7 ps at SS and 67.9 ps at FF. At SS
 the latest arrival is at an SRAM clock pin of ``u_sc1`` and the earliest at a
 register of ``u_sc7``. The hand-off Liberty
 gives the latency as min and max clock tree paths over the slew at the pin,
@@ -282,8 +283,8 @@ The constraints of both modes give every data and scan port a budget against
 a clock, and count it from the mean arrival of that clock at the group's port
 registers (``at_mean_arrival`` of the sign-off command). The chip's register
 at the other end of a port should therefore see its clock edge at that mean
-arrival. The sign-off run finds the port registers of ``clk`` within 11.2 ps
-of the mean at SS, and those of ``clk_reg`` within 1.1 ps.
+arrival. The release run finds the port registers of ``clk`` within 9.1 ps of
+the mean at SS.
 
 .. list-table:: Port budgets in ``constraints/eq_group.sdc``
    :header-rows: 1
@@ -459,5 +460,5 @@ Estimates and unchecked items
   ``clk_reg`` crossings, as noted under the hand-off views.
 - ``scan_en`` and ``test_mode`` are constants in each mode, so no path from
   them is timed.
-- The sign-off runs of the last whole pass passed at both levels, and no miss
+- The release 1.0 sign-off runs passed at both levels, and no miss
   stands open in the pending list.

@@ -26,3 +26,10 @@ flat-2,both,signoff,30.9,0,6.8,,,,four sessions pass: func SS +30.9/+20.6 ps; fu
 own-2,both,signoff,,,,,,,per-placement IR worst 8.89 mV VDD u_sc0 and 10.28 mV VSS u_sc7 against 18.9 mV; layout figures as own-1
 dft-2,both,final,,,,,,,make dft on the final databases (the default now): every chain shifts clean; BIST clean then planted; four-state 0 unknown
 mutants-2,both,bench,,,,,,,--only bench and mutants on the bench with the restart check: partition 28/30 and 17/20 (take_first caught); group 26/30 and 17/20; gatesim 22/22; coverage 99.0%/98.9%
+record-1,subcarrier_eq,signoff,23.1,0,6.9,,,5088,--only runs with --record at 7eb8a93 on the closure rebuild: the partition's figures written to the record (power 16.76 mW over the sustained window)
+record-1,eq_group,signoff,82.5,0,12.3,0,,1343,--only runs with --record at 7eb8a93 and 799669c: the group's figures written to the record (power 142.86 mW with each partition at its own run's 16.76 mW)
+release-1,subcarrier_eq,signoff,23.1,0,6.9,0,0,5088,release run at 799669c in a fresh clone from an empty build folder: SIGNOFF PASS with --release (29 pass; record 21 of 21); IR 3.16 mV (0.50%); power 16.76 mW; 63 min
+release-1,eq_group,signoff,82.5,0,12.3,0,0,1343,release run at b7a4a83 in the same clone: SIGNOFF PASS with --release (30 pass; levels and record 23 of 23); IR 6.06 mV (0.96%); power 142.86 mW; 92 min
+flat-3,both,signoff,21.5,0,6.9,,,,four sessions pass on the release runs: func SS +21.5/+21.0 ps; func FF +290.5/+6.9 ps; insertion 439.4 ps; skew 80.7 ps (40.9 ps without derates)
+own-3,both,signoff,,,,,,,per-placement IR worst 8.92 mV VDD u_sc0 and 10.54 mV VSS u_sc7 against 18.9 mV; starting utilization 53.8%; channels 4.86 um; SLVT 12.1%/11.8%
+dft-3,both,final,,,,,,,make dft on the release build: every chain shifts clean; BIST clean then planted; four-state 0 unknown; make handoff 21 views at b7a4a83

@@ -11,51 +11,62 @@ of 64 pilots.
 
 ![eq_group layout](doc/eq_group.png)
 
-**Signed off: SIGNOFF PASS at both levels.** The partition's whole sign-off
-(run 3) and the group's (run 2, whose levels check reads the partition's run)
-both end in SIGNOFF PASS, on a build made from an empty build folder. The own
-checks that sign-off does not make pass too: flat timing across both levels in
-func and shift at SS and FF, clock insertion and skew over every register of
-the group, static IR at each of the eight placements, utilization, channels and
-SLVT share, and scan shift, memory BIST and four-state simulations on the final
-netlists. `signoff/pending` is empty. The run record is
-`runs/rtl_freeze.rst`. The bench gained one exact LS check after those runs,
-and its bench, mutant, gate-level and coverage checks were run again on it.
+**Release 1.0.** **SIGNOFF PASS at both levels, with `--release`.** The release run rebuilt both levels from an empty
+build folder in a fresh clone and ran `signoff run --release` on each, at
+commit `b7a4a83` (the run record "Closure and release 1.0" says how the
+release record was written first). The own checks that sign-off does not make
+pass on the same runs: flat timing across both levels in func and shift at SS
+and FF, clock insertion and skew over every register of the group, static IR
+at each of the eight placements, utilization, channels and SLVT share, and
+scan shift, memory BIST and four-state simulations on the final netlists.
+`make handoff` builds every view that chip integration receives (the
+integration notes list them). `signoff/pending` is empty.
 
 **RTL frozen** (see the specification, section "RTL freeze"). The outlines are
-fixed with it: the partition's die is 103.14 x 103.14 um (10,638 um2), its core
-filled to 53.8% at the floorplan; the group's die is 472.93 x 236.52 um
-(111,857 um2). A later RTL change needs a reason from a report, a review or a
-failing test.
+fixed with it and held by sign-off as die-area goals: the partition's die is
+103.14 x 103.14 um (10,638 um2), its core filled to 53.8% at the floorplan; the
+group's die is 472.93 x 236.52 um (111,857 um2). One change followed the
+freeze, entered in the design review first: the test-mode reset bypass is
+built from kit cells, so that functional timing sees no path from `rst_n`
+through it.
 
 ## Targets and results
 
-Figures name the run that gave them; the run records are in `runs/`.
+Every figure comes from the release run at `b7a4a83` unless the row names
+another; the run records are in `runs/`. Slack through an SRAM rests on the
+kit's typical-only view with a 10% derate and is an estimate; no worst path of
+either level runs through an SRAM. The group's slack counts the partitions
+through their timing views, and flat timing covers the paths across them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 8.5 GBd | 8.5016 GBd (8.000 symbols a cycle at 941 ps) | bench `workload`, goal of group sign-off run 2 |
+| throughput | 8.5 GBd | 8.5016 GBd (8.000 symbols a cycle at 941 ps) | bench `workload`, goal of the group release run |
 | latency, `smp_data` to `sym_data` | at most 15 cycles | 11 cycles | bench `workload` |
-| partition cells | about 26,000 (ceiling 52,000) | 34,427 synthesized, 37,535 routed, `TAPS` = 2 | sign-off run 3 of the partition |
-| partition setup at SS, hold at FF | 0 ps | +34.9 ps, +6.8 ps | sign-off run 3 of the partition |
-| group setup at SS, hold at FF | 0 ps | +65.8 ps, +16.2 ps | sign-off run 2 of the group |
-| flat timing across both levels, func and shift at SS and FF | 0 ps | func SS +30.9 ps setup, +20.6 ps hold; func FF +6.8 ps hold; all four sessions pass | `make own-flat` (flat-2) |
-| clock insertion from the corner pin | at most 600 ps | 449.3 ps at SS over every register (444.9 ps over the flops) | `make own-flat`; `make clock-eq_group` |
-| clock skew over the group | at most 100 ps | 95.8 ps at SS over every register (85.5 ps over the flops) | `make own-flat`; `make clock-eq_group` |
-| SLVT share | at most 35% of cells | 13.0% in the partition, 13.1% over the group | `make own-layout` |
-| channels between partitions | at most 12 um | 4.86 um | `make own-layout` |
-| partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.542% (3.42 mV) | sign-off run 3 of the partition |
-| group static IR at 1.0 x power | 1.8% (11.3 mV) | 0.894% (5.63 mV) | sign-off run 2 of the group |
-| static IR at 1.25 x, every placement | 19 mV per rail | worst 8.89 mV VDD (u_sc0), 10.28 mV VSS (u_sc7) | `make own-ir` on both runs |
-| group power on the power-virus workload at SS | no limit | 134.7 mW (partition 15.55 mW) | sign-off runs |
-| group cells, all levels | about 220,000 | 279,991 synthesized, 317,215 placed | sign-off run 2 of the group |
-| scan shift, BIST, four-state on the final netlists | pass | pass, every chain | `make dft` (dft-2) |
-| line and branch coverage of the bench | 90% | 98.9% and 98.8% over both levels' RTL | sign-off run 2 of the group |
-| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, group 26 and 17 | `--only` mutant runs on the final bench (mutants-2) |
+| partition cells | about 26,000 (ceiling 52,000) | 34,424 synthesized, 37,674 routed, `TAPS` = 2 | partition release run |
+| partition setup at SS, hold at FF | 0 ps | +23.1 ps, +6.9 ps | partition release run |
+| group setup at SS, hold at FF | 0 ps | +82.5 ps, +12.3 ps | group release run |
+| flat timing across both levels, func and shift at SS and FF | 0 ps | func SS +21.5 ps setup, +21.0 ps hold; func FF +6.9 ps hold; shift SS +609.8/+21.0 ps, shift FF +784.8/+6.9 ps; all four pass | `make own-flat` on the release runs |
+| clock insertion from the corner pin | at most 600 ps | 439.4 ps at SS over every register and SRAM clock pin | `make own-flat` |
+| clock skew over the group | at most 100 ps | 80.7 ps at SS (40.9 ps without the derates) | `make own-flat`, `make own-skew` |
+| SLVT share | at most 35% of cells | 12.1% in the partition, 11.8% over the group | `make own-layout` |
+| channels between partitions | at most 12 um | 4.860 um | `make own-layout` |
+| outline | die-area goals (specification, RTL freeze) | partition 10,638 um2, group 111,858 um2; partition starting utilization 53.8% | goals of both release runs; `make own-layout` |
+| partition static IR at 1.0 x power | 0.6% (3.8 mV) | 0.502% (3.16 mV) | partition release run |
+| group static IR at 1.0 x power | 1.8% (11.3 mV) | 0.961% (6.06 mV) | group release run |
+| static IR at 1.25 x, every placement | 19 mV per rail | worst 8.92 mV at u_sc0 VDD, 10.54 mV at u_sc7 VSS | `make own-ir`; the IR report |
+| group power on the power-virus workload at SS | no limit | 142.86 mW (partition 16.76 mW, top 8.80 mW), over the workload's sustained window | release runs |
+| group cells, all levels | about 220,000 | 279,977 synthesized, the top 10,012 cells routed (16,935 before repair lost its crosstalk cures) | group release run |
+| scan shift, BIST, four-state on the final netlists | pass | pass, every chain of both levels | `make dft` on the release build |
+| line and branch coverage of the bench | 90% | 99.0% and 98.9% over both levels' RTL | group release run |
+| mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, group 26 and 17 | release runs |
 
-Left open: the partition keeps 6.8 ps of hold at FF, on a path into a scan
-input; the group's mutant score stands at the bar (26 of 30); DRC runs on the
-windows that sign-off draws, not the whole die. See `runs/rtl_freeze.rst`.
+Left open: the partition keeps 6.9 ps of hold at FF, on a scan path
+(`u_input_stage.out_regr[45]` to `out_regr[44]`); three control mutants of the
+LS solver survive at one level or both and look equivalent at the ports, but
+the equivalence checker gave no answer on them (specification, verification
+section); DRC runs on the windows that sign-off draws, not the whole die; SRAM
+timing and power rest on the kit's typical-only views and the specification's
+figures. See `runs/release_1_0.rst`.
 
 ## Use
 
@@ -68,19 +79,29 @@ signed off.
     make unit        # unit tests against the reference model
     make bench       # sign-off lock, design, bench and mutants on both levels, coverage at the group
     make -j3 ci      # the test command of continuous integration
-    make signoff     # both levels to GDS, the whole sign-off, and the own checks
+    make -j2 signoff # both levels to GDS, the whole sign-off, the own checks, DFT and hand-off views
+    make handoff     # the views for chip integration, into build/handoff
+    make worst-paths ir-report  # regenerate the committed worst-path excerpts and the IR report
 
-`.ci/run` calls `make -j3 ci` (three targets at a time: 12 minutes on a clean
-clone, against 22 one at a time), which also takes the partition through global
+`.ci/run` calls `make -j3 ci` (three targets at a time: 14.5 minutes on a
+clean clone with an empty HOME), which also takes the partition through global
 placement, checks it against the floorplan and scan targets, proves the
 placed netlist equal to the RTL and runs the early sign-off of both levels.
+The group's checks in CI read partition views written from the placed
+partition.
+
+The release procedure: `make -j2 -k signoff` once with `--record` added to
+the sign-off flags (or `--only` runs with `--record` for the figures that
+moved), commit `runs/signoff.csv`, then `make -j2 -k signoff
+SIGNOFF_FLAGS="-j 4 --release"` in a fresh clone of that commit. A release
+compares its figures with the record, which it can't write itself.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `models/` | simulation models of the SRAM macros and the clock gate cell |
+| `models/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
 | `model/` | the bit-exact reference model |
 | `tb/` | the group testbench |
 | `tests/` | unit tests, DFT simulations, own-check tests and test inputs |
@@ -88,5 +109,5 @@ placed netlist equal to the RTL and runs the early sign-off of both levels.
 | `flow/` | floorplan, power grid, placement, clock, routing and GDS scripts per level |
 | `tools/` | the tool layer: make include, synthesis script, versions |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, the IR report of the hand-off |
 | `runs/` | run table and run records |
