@@ -83,7 +83,7 @@ signed off.
     make handoff     # the views for chip integration, into build/handoff
     make worst-paths ir-report  # regenerate the committed worst-path excerpts and the IR report
 
-`.ci/run` calls `make -j3 ci` (three targets at a time: 14.5 minutes on a
+`.ci/run` calls `make -j3 ci` (three targets at a time: 11 minutes on a
 clean clone with an empty HOME), which also takes the partition through global
 placement, checks it against the floorplan and scan targets, proves the
 placed netlist equal to the RTL and runs the early sign-off of both levels.
