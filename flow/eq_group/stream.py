@@ -73,7 +73,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
 
-    layout.write(args.out)
+    # No write time in the file: two builds of one commit then give the same bytes, and the hand-off manifest's
+    # hashes compare between builds.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: top {top.name}, {len(placed)} cells")
     return 0
 
