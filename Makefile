@@ -89,14 +89,14 @@ ci-group: place-subcarrier_eq
 # SIGN-OFF, WHOLE
 # Both levels from a clean checkout to GDS, the whole sign-off of each (the partition first, since the group's
 # levels check reads its run), then the own checks, the DFT simulations and the hand-off views, which read the
-# sign-off runs. With -j2 the group's layout goes on beside the partition's sign-off.
+# sign-off runs, and their stand-alone timing. With -j2 the group's layout goes on beside the partition's sign-off.
 
 .PHONY: signoff signoff-subcarrier_eq signoff-eq_group
 
 signoff: signoff-eq_group
-	$(MAKE) --no-print-directory -k clock-eq_group own-checks dft handoff
+	$(MAKE) --no-print-directory -k clock-eq_group own-checks dft handoff-timing
 
-# A release run adds --release --record.
+# A release run adds --release; sign-off records figures only in a run of its own (--only ... --record).
 SIGNOFF_FLAGS ?= -j 4
 
 signoff-subcarrier_eq: macro-power-views gds-subcarrier_eq handoff-subcarrier_eq
@@ -106,4 +106,4 @@ signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ
 	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/own
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/own

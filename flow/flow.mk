@@ -169,9 +169,11 @@ $(SC_FINAL)/subcarrier_eq.png: $(SC_FINAL)/subcarrier_eq.def flow/subcarrier_eq/
 # come from the final database with extracted wires, one session a corner.
 
 SC_HANDOFF_CORNERS := SS TT FF
+SC_HANDOFF_MODES := func shift
 SC_HANDOFF_VIEWS := $(SC_HANDOFF)/subcarrier_eq.gds $(SC_HANDOFF)/subcarrier_eq.lef \
     $(foreach corner,$(SC_HANDOFF_CORNERS),$(SC_HANDOFF)/subcarrier_eq_$(corner).lib) \
-    $(SC_HANDOFF)/subcarrier_eq.v $(SC_HANDOFF)/subcarrier_eq.spef $(SC_HANDOFF)/subcarrier_eq.sdc
+    $(SC_HANDOFF)/subcarrier_eq.v $(SC_HANDOFF)/subcarrier_eq.spef \
+    $(foreach mode,$(SC_HANDOFF_MODES),$(SC_HANDOFF)/subcarrier_eq_$(mode).sdc)
 
 handoff-subcarrier_eq: $(SC_HANDOFF_VIEWS)
 
@@ -199,6 +201,13 @@ $(SC_HANDOFF)/subcarrier_eq.spef: $(SC_FINAL)/subcarrier_eq.spef
 	@mkdir -p $(SC_HANDOFF)
 	cp $< $@
 
-$(SC_HANDOFF)/subcarrier_eq.sdc: $(SC_BUILD)/synth/subcarrier_eq.sdc
+# Each mode's constraints as the timer reads them on the routed partition, in a session of their own, with the port
+# budgets' reference pins worked out. The source constraints stay as they are.
+
+$(SC_BUILD)/modes.hash: $(SC_BUILD)/final.odb $(SC_FINAL)/subcarrier_eq.spef content-check
+	$(call stamp,$@,$(SC_BUILD)/final.odb $(SC_FINAL)/subcarrier_eq.spef $(SC_BUILD)/synth/subcarrier_eq.sdc flow/subcarrier_eq/corners.tcl flow/cell_libraries.tcl flow/subcarrier_eq/modes.tcl,)
+
+$(SC_HANDOFF)/subcarrier_eq_%.sdc: $(SC_BUILD)/modes.hash
 	@mkdir -p $(SC_HANDOFF)
-	cp $< $@
+	$(SC_LAYOUT_ENV) SIGNOFF_MODE=$* VIEWS_PARASITICS=$(SC_FINAL)/subcarrier_eq.spef VIEWS_OUT=$(SC_HANDOFF) \
+	$(call layout,flow/subcarrier_eq/modes.tcl,$(SC_HANDOFF)/modes_$*.log)

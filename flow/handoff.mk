@@ -13,8 +13,9 @@ EQ_HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/eq_group_$(mode).s
 EQ_HANDOFF_VIEWS := $(HANDOFF)/eq_group.gds $(HANDOFF)/eq_group.lef $(EQ_HANDOFF_LIBS) $(HANDOFF)/eq_group.v \
     $(EQ_HANDOFF_SPEFS) $(EQ_HANDOFF_SDCS)
 
-SC_HANDOFF_COPIES := $(foreach view,gds lef v sdc,$(HANDOFF_PARTITION)/subcarrier_eq.$(view)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/subcarrier_eq_$(corner).lib)
+SC_HANDOFF_COPIES := $(foreach view,gds lef v,$(HANDOFF_PARTITION)/subcarrier_eq.$(view)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/subcarrier_eq_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PARTITION)/subcarrier_eq_$(mode).sdc)
 SC_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/subcarrier_eq_$(corner).spef)
 
 HANDOFF_FILES := $(EQ_HANDOFF_VIEWS) $(SC_HANDOFF_COPIES) $(SC_HANDOFF_SPEFS)
@@ -95,3 +96,31 @@ $(SC_HANDOFF_COPIES): $(HANDOFF_PARTITION)/%: $(SC_HANDOFF)/%
 $(SC_HANDOFF_SPEFS): $(SC_HANDOFF)/subcarrier_eq.spef
 	@mkdir -p $(HANDOFF_PARTITION)
 	cp $< $@
+
+# STAND-ALONE TIMING
+# One timing session a level, mode and corner, reading only the hand-off folder and the kit's libraries, shows that
+# the views stand alone. The check fails on a missing view, a view that no session read, a file read from elsewhere,
+# and any warning of a session. Sign-off times a corner at a time, and so do the sessions.
+
+HANDOFF_TIMING ?= build/handoff_timing
+HANDOFF_SESSIONS := $(foreach level,subcarrier_eq eq_group,$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+
+.PHONY: handoff-timing handoff-timing-sessions
+
+handoff-timing: handoff
+	rm -rf $(HANDOFF_TIMING)
+	$(MAKE) --no-print-directory handoff-timing-sessions
+	python3 flow/handoff_timing_check.py --handoff $(HANDOFF) --sessions $(HANDOFF_TIMING) --names $(HANDOFF_SESSIONS) \
+	    --signoff build/signoff --report $(HANDOFF_TIMING)/summary.txt
+
+handoff-timing-sessions: $(addprefix handoff-timing-,$(HANDOFF_SESSIONS))
+
+handoff-timing-%:
+	@mkdir -p $(HANDOFF_TIMING)
+	HANDOFF=$(HANDOFF) TIMING_LEVEL=$(word 1,$(subst ., ,$*)) TIMING_MODE=$(word 2,$(subst ., ,$*)) \
+	TIMING_CORNER=$(word 3,$(subst ., ,$*)) TIMING_OUT=$(HANDOFF_TIMING)/$* \
+	TIMING_MACROS="$(if $(filter subcarrier_eq.%,$*),$(SC_MACROS))" \
+	sta -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl > $(HANDOFF_TIMING)/$*.log 2>&1 \
+	    || { tail -5 $(HANDOFF_TIMING)/$*.log; exit 1; }
+	@grep "^handoff-timing: .* setup" $(HANDOFF_TIMING)/$*.log

@@ -244,6 +244,62 @@ def test_flat(folder):
     print(f"{'PASS' if good else 'FAIL'} flat timing, missing netlist: exit {run.returncode}")
 
 
+# STAND-ALONE TIMING OF THE HAND-OFF
+# The sessions' logs and results are written here as the sessions would write them, so that only the check runs.
+
+HANDOFF_VIEWS = ["eq_group.v", "eq_group_SS.spef", "eq_group_func.sdc", "eq_group_SS.lib",
+                 "subcarrier_eq/subcarrier_eq.v", "subcarrier_eq/subcarrier_eq_SS.lib",
+                 "subcarrier_eq/subcarrier_eq_SS.spef", "subcarrier_eq/subcarrier_eq_func.sdc", "eq_group.gds"]
+HANDOFF_SESSIONS = {"subcarrier_eq.func.SS": ["subcarrier_eq/subcarrier_eq.v", "subcarrier_eq/subcarrier_eq_SS.spef",
+                                              "subcarrier_eq/subcarrier_eq_func.sdc"],
+                    "eq_group.func.SS": ["subcarrier_eq/subcarrier_eq_SS.lib", "eq_group.v", "eq_group_SS.spef",
+                                         "eq_group_func.sdc", "eq_group_SS.lib"]}
+
+
+def handoff_case(folder, drop_view=None, drop_read=None, extra_line=None, outside=False, drop_session=None):
+    manifest = ["commit 0123456789abcdef", "", f"{'bytes':>12}  {'sha256':64}  file"]
+    for view in HANDOFF_VIEWS:
+        if view != drop_view:
+            write(f"{folder}/handoff/{view}", "x\n")
+        manifest.append(f"{2:12d}  {'0' * 64}  {view}")
+    write(f"{folder}/handoff/MANIFEST.txt", "\n".join(manifest) + "\n")
+    for session, reads in HANDOFF_SESSIONS.items():
+        if session == drop_session:
+            continue
+        level, mode, corner = session.split(".")
+        lines = [f"handoff-timing: reads {folder}/handoff/{view}" for view in reads if view != drop_read]
+        if outside and level == "eq_group":
+            write(f"{folder}/elsewhere/eq_group.sdc", "x\n")
+            lines.append(f"handoff-timing: reads {folder}/elsewhere/eq_group.sdc")
+        if extra_line and level == "eq_group":
+            lines.append(extra_line)
+        lines.append(f"handoff-timing: {level} {mode} {corner} setup 10.0 ps hold 5.0 ps")
+        write(f"{folder}/sessions/{session}.log", "\n".join(lines) + "\n")
+        write(f"{folder}/sessions/{session}.txt", f"{level} {mode} {corner} setup_ps 10.0 hold_ps 5.0\n")
+
+
+def handoff_command(folder):
+    return ["python3", "flow/handoff_timing_check.py", "--handoff", f"{folder}/handoff", "--sessions",
+            f"{folder}/sessions", "--names", *HANDOFF_SESSIONS, "--signoff",
+            f"{folder}/signoff", "--report", f"{folder}/summary.txt"]
+
+
+def test_handoff_timing(folder):
+    handoff_case(f"{folder}/good")
+    expect("hand-off timing, every view read", handoff_command(f"{folder}/good"), True, "PASS")
+    handoff_case(f"{folder}/missing_view", drop_view="subcarrier_eq/subcarrier_eq_func.sdc")
+    expect("hand-off timing, missing view", handoff_command(f"{folder}/missing_view"), False, "missing view")
+    handoff_case(f"{folder}/unread", drop_read="eq_group_SS.lib")
+    expect("hand-off timing, unread view", handoff_command(f"{folder}/unread"), False, "no session read")
+    handoff_case(f"{folder}/outside", outside=True)
+    expect("hand-off timing, file from elsewhere", handoff_command(f"{folder}/outside"), False,
+           "outside the hand-off folder")
+    handoff_case(f"{folder}/warning", extra_line="Warning 2: eq_group_func.sdc line 4, port 'x' not found.")
+    expect("hand-off timing, warning in a session", handoff_command(f"{folder}/warning"), False, "Warning 2")
+    handoff_case(f"{folder}/no_session", drop_session="eq_group.func.SS")
+    expect("hand-off timing, session not run", handoff_command(f"{folder}/no_session"), False, "did not run")
+
+
 def main():
     folder = os.path.abspath(sys.argv[1])
     shutil.rmtree(folder, ignore_errors=True)
@@ -251,6 +307,7 @@ def main():
     test_ir(f"{folder}/ir")
     test_layout(f"{folder}/layout")
     test_flat(f"{folder}/flat")
+    test_handoff_timing(f"{folder}/handoff_timing")
     print(f"own checks: {results.count(True)} of {len(results)} cases as expected")
     return 0 if all(results) else 1
 
