@@ -172,8 +172,22 @@ puts $report [format "clock_insertion_ps %.1f %s" $insertion [lindex $latest 2]]
 puts $report [format "clock_earliest_ps %.1f %s" [lindex $earliest 1] [lindex $earliest 2]]
 puts $report [format "clock_skew_ps %.1f" $skew]
 
+# The clock table: for each clock and level, the earliest early and the latest late arrival, and the mean of each
+# register's early and late arrival (the port budgets' reference is taken at the register nearest that mean). The
+# register port's clock clk_reg reaches the top's registers only.
+
+proc arrival_row {clock level arrivals} {
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + ([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+    }
+    format "%s\t%s\t%d\t%.1f\t%.1f\t%.1f" $clock $level [llength $arrivals] \
+        [lindex [lsort -real -index 1 $arrivals] 0 1] [lindex [lsort -real -index 0 $arrivals] end 0] \
+        [expr {$total / [llength $arrivals]}]
+}
+
 set by_level [open $prefix.clock.tsv w]
-puts $by_level "level\tflops\tearliest_ps\tlatest_ps"
+puts $by_level "clock\tlevel\tsinks\tearliest_early_ps\tlatest_late_ps\tmean_ps"
 foreach level [concat top $instances] {
     set level_arrivals {}
     foreach arrival $arrivals {
@@ -185,9 +199,30 @@ foreach level [concat top $instances] {
     if {[llength $level_arrivals] == 0} {
         error "no flop of $level is clocked by clk"
     }
-    puts $by_level [format "%s\t%d\t%.1f\t%.1f" $level [llength $level_arrivals] \
-        [lindex [lsort -real -index 1 $level_arrivals] 0 1] [lindex [lsort -real -index 0 $level_arrivals] end 0]]
+    puts $by_level [arrival_row clk $level $level_arrivals]
 }
+set register_arrivals {}
+foreach pin [all_registers -clock clk_reg -edge_triggered -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    if {[lindex [split [get_full_name $pin] /] 0] in $instances} {
+        error "a register of clk_reg inside a partition: [get_full_name $pin]"
+    }
+    lappend register_arrivals [list $late $early [get_full_name $pin]]
+}
+if {[llength $register_arrivals] == 0} {
+    error "no flop is clocked by clk_reg"
+}
+set row [arrival_row clk_reg top $register_arrivals]
+puts $by_level $row
+lassign [split $row \t] - - count earliest latest mean
+puts $report "clk_reg_flops $count"
+puts $report "clk_reg_earliest_early_ps $earliest"
+puts $report "clk_reg_latest_late_ps $latest"
+puts $report "clk_reg_mean_ps $mean"
 close $by_level
 
 # PATHS
