@@ -196,6 +196,19 @@ def power_run(report, level):
     raise InputError(f"{level} report: the power check names no run, mode and corner")
 
 
+def activity_window(report, level):
+    """The stretch of the power run over which sign-off counted the activity: (from_ns, to_ns, run_ns)."""
+    found = []
+    for note in report["checks"]["power"].get("notes", []):
+        match = re.fullmatch(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's ([\d.]+)", note)
+        if match:
+            found.append(tuple(float(value) for value in match.groups()))
+    if len(found) != 1:
+        raise InputError(f"{level} report: {len(found)} notes of the power check say where the activity was counted,"
+                         " not one")
+    return found[0]
+
+
 def check_figure(report, check, figure, level):
     try:
         return float(report["checks"][check]["figures"][figure]["value"])
@@ -491,13 +504,26 @@ def collect(args):
         if corner != args.corner:
             raise InputError(f"{level} report: power at {corner}, not {args.corner}")
         workload[level] = {"test": test, "mode": mode, "corner": corner,
-                           "run_ns": check_figure(report, "power", "workload_ns", level),
+                           "window_ns": check_figure(report, "power", "workload_ns", level),
+                           "counted": activity_window(report, level),
                            "macro_mw": check_figure(report, "power", "macro_power_mw", level),
                            "notes": report["checks"]["power"].get("notes", [])}
     figures = top_report["figures"]
     for figure in ("bench_workload_start_ns", "bench_workload_end_ns", "bench_symbols_per_cycle"):
         if figure not in figures:
             raise InputError(f"top report: no figure {figure}")
+    # Both levels count over the same stretch of the same run, the bench's sustained window.
+    for level in ("top", "partition"):
+        start, end, run = workload[level]["counted"]
+        window = (float(figures["bench_workload_start_ns"]), float(figures["bench_workload_end_ns"]))
+        if abs(start - window[0]) > 0.05 or abs(end - window[1]) > 0.05:
+            raise InputError(f"{level} report: activity counted from {start} to {end} ns, not over the sustained "
+                             f"window {window[0]} to {window[1]} ns")
+        if abs((end - start) - workload[level]["window_ns"]) > 0.05:
+            raise InputError(f"{level} report: workload of {workload[level]['window_ns']} ns, not the counted "
+                             f"{end - start:.1f} ns")
+    if workload["top"]["counted"] != workload["partition"]["counted"]:
+        raise InputError("the two levels counted their activity over different stretches of the run")
     activity = read_activity(f"{args.top}/activity/activity.tcl", ["clk", "smp_valid"])
     partition_activity = read_activity(f"{args.partition}/activity/activity.tcl", ["clk", "smp_valid"])
 
@@ -707,15 +733,16 @@ def write_report(args, result):
                      f"``{workload['top']['test']}``. That run drives full-scale uncorrelated samples into all eight "
                      "subcarriers, loads full-scale taps of alternating sign into the FIR copies and holds them "
                      "there, forces the pilot least-squares sweeps and re-solves, and sets the largest blind step.")
-    out += paragraph(f"The activity is counted over the whole run, {workload['top']['run_ns']:.1f} ns with the clock "
-                     f"at {clock_ghz:.4f} GHz. The run's sustained window ({figures['bench_workload_start_ns']:.1f} "
-                     f"to {figures['bench_workload_end_ns']:.1f} ns, {window_ns:.1f} ns) carries "
-                     f"{figures['bench_symbols_per_cycle']:g} symbols a cycle, but the samples are valid in "
-                     f"{activity['smp_valid'][1] * 100.0:.1f}% of the cycles of the whole run at the top "
-                     f"({partition_activity['smp_valid'][1] * 100.0:.1f}% at the partition). The cell power is "
-                     "therefore an average over the run, likely lower than that of the sustained window alone. The "
-                     "activity comes "
-                     "from a simulation without cell delays, so glitch power is left out.")
+    start_ns, end_ns, run_ns = workload["top"]["counted"]
+    out += paragraph(f"Sign-off counts the activity over the run's sustained window only, from {start_ns:.1f} to "
+                     f"{end_ns:.1f} ns of the {run_ns:.1f} ns run ({window_ns:.1f} ns, about "
+                     f"{window_ns * clock_ghz:.0f} cycles of the clock at {clock_ghz:.4f} GHz), at both levels. Over "
+                     f"that window the run carries {figures['bench_symbols_per_cycle']:g} symbols a cycle, and the "
+                     f"samples are valid in {activity['smp_valid'][1] * 100.0:.1f}% of the cycles at the top "
+                     f"({partition_activity['smp_valid'][1] * 100.0:.1f}% at the partition). The cell power is the "
+                     "average over the sustained window, so the quieter start and end of the run do not dilute it. "
+                     "The activity comes from a simulation without cell "
+                     "delays, so glitch power is left out.")
     out += paragraph(f"The partition draws {result['partition_mw']:.2f} mW, of which {sram_mw:.1f} mW are its SRAMs. "
                      f"The top draws {result['top_mw']:.2f} mW, the eight partitions at {result['partition_mw']:.2f} "
                      f"mW each and {result['top_cells_mw']:.2f} mW of its own cells. At {scale} times these are "
@@ -750,7 +777,8 @@ def write_report(args, result):
         "The SRAM power is the specification's figure at full access rate, not that of a characterized view.",
         "The SRAMs have a typical view only, so the pin power of their views is a typical figure, and the "
         "specification's figure does not change with the corner.",
-        "The cell power is averaged over the whole power-virus run, and glitch power is left out.",
+        f"The cell power is averaged over the power-virus run's sustained window ({start_ns:.1f} to {end_ns:.1f} "
+        "ns), and glitch power is left out.",
         "The top's figure is the voltage at one node of each placement's pin, not the worst over the pin's whole "
         "extent, and the partition's worst point is added to it as if it lay under that node. The second "
         "overstates the sum, while a point of the pin between bumps may sit a little lower than the node.",
