@@ -300,6 +300,61 @@ def test_handoff_timing(folder):
     expect("hand-off timing, session not run", handoff_command(f"{folder}/no_session"), False, "did not run")
 
 
+# DRC WINDOW COVERAGE
+# Window files drawn here: the die's outline on 235/0 and a few V1 vias in the window's grid cell.
+
+KLAYOUT_PYTHON = os.environ.get("PYTHON_EXE", "/opt/eda/bin/python3")
+
+DRAW_WINDOW = """
+import sys
+import klayout.db as db
+path, x, y, vias = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), int(sys.argv[4])
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("test")
+top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, 103.14, 103.14))
+for index in range(vias):
+    top.shapes(layout.layer(21, 0)).insert(db.DBox(x + index, y + index, x + index + 0.072, y + index + 0.072))
+layout.write(path)
+"""
+
+
+def drc_run(folder, windows, ran=None, drc=True):
+    os.makedirs(f"{folder}/drc", exist_ok=True)
+    for index, (x, y, vias) in enumerate(windows):
+        subprocess.run([KLAYOUT_PYTHON, "-c", DRAW_WINDOW, f"{folder}/drc/window{index}.gds", str(x), str(y),
+                        str(vias)], check=True)
+    checks = {}
+    if drc:
+        checks["drc"] = {"status": "pass", "figures": {"drc_violations": {"value": 0}},
+                         "notes": [f"the deck ran on {len(windows) if ran is None else ran} of the die's 121 windows;"
+                                   " --seed draws others"]}
+    write(f"{folder}/report.json", json.dumps({"checks": checks}))
+
+
+def coverage_command(folder, runs):
+    return [KLAYOUT_PYTHON, "signoff/drc_coverage.py", "--level", "test",
+            *[f"--run={label}:{index}:{folder}/{label}" for index, label in enumerate(runs)],
+            "--out", f"{folder}/coverage.txt"]
+
+
+def test_drc_coverage(folder):
+    # Cells of 103.14 / 11 = 9.376 um: (10, 85) lies in cell (1, 9), (20, 10) in (2, 1), (50, 50) in (5, 5).
+    drc_run(f"{folder}/good/a", [(10.0, 85.0, 3), (20.0, 10.0, 3)])
+    drc_run(f"{folder}/good/b", [(20.0, 10.0, 2), (50.0, 50.0, 3)])
+    expect("DRC coverage, two runs", coverage_command(f"{folder}/good", ["a", "b"]), True, "union: 3 of 121")
+    drc_run(f"{folder}/no_vias/a", [(10.0, 85.0, 0)])
+    expect("DRC coverage, window without vias", coverage_command(f"{folder}/no_vias", ["a"]), False, "no via")
+    drc_run(f"{folder}/spread/a", [(10.0, 85.0, 12)])
+    expect("DRC coverage, vias over two cells", coverage_command(f"{folder}/spread", ["a"]), False,
+           "fit no one window")
+    drc_run(f"{folder}/count/a", [(10.0, 85.0, 3)], ran=36)
+    expect("DRC coverage, fewer windows than the run says", coverage_command(f"{folder}/count", ["a"]), False,
+           "the run says 36")
+    drc_run(f"{folder}/no_check/a", [(10.0, 85.0, 3)], drc=False)
+    expect("DRC coverage, report without drc", coverage_command(f"{folder}/no_check", ["a"]), False, "no drc check")
+
+
 def main():
     folder = os.path.abspath(sys.argv[1])
     shutil.rmtree(folder, ignore_errors=True)
@@ -308,6 +363,7 @@ def main():
     test_layout(f"{folder}/layout")
     test_flat(f"{folder}/flat")
     test_handoff_timing(f"{folder}/handoff_timing")
+    test_drc_coverage(f"{folder}/drc_coverage")
     print(f"own checks: {results.count(True)} of {len(results)} cases as expected")
     return 0 if all(results) else 1
 

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Counts the DRC windows that sign-off runs checked on one die, alone and in union, from the windows each run wrote.
+
+Sign-off runs its deck on a draw of windows, each streamed to drc/windowN.gds with the die's outline on layer
+235/0 and the layout clipped to the window and a small halo. A window is known by the cell of the die's grid
+(ceil(side / 10 um) cells a side) whose area, with 1 um of halo, holds all of the window's V1 to V3 vias.
+
+    drc_coverage.py --level NAME --run LABEL:SEED:FOLDER [...] --out FILE
+
+FOLDER is a run's output folder (report.json and drc/). The table also gives each run's drc verdict and its count
+of markers outside the stock classes. Any window that can't be placed, a run without windows or without a drc
+check in its report, stops the script with an error.
+"""
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import sys
+
+import klayout.db as db
+
+OUTLINE = (235, 0)
+WINDOW_UM = 10.0
+HALO_UM = 1.0
+VIAS = {(21, 0), (25, 0), (35, 0)}  # V1, V2 and V3 of the platform's layer map
+
+
+class CoverageError(Exception):
+    pass
+
+
+def window_cell(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    outline = None
+    vias = db.DBox()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        if (info.layer, info.datatype) == OUTLINE:
+            outline = region.bbox().to_dtype(layout.dbu)
+        elif (info.layer, info.datatype) in VIAS:
+            vias += region.bbox().to_dtype(layout.dbu)
+    if outline is None:
+        raise CoverageError(f"{path}: no die outline on layer {OUTLINE[0]}/{OUTLINE[1]}")
+    if vias.empty():
+        raise CoverageError(f"{path}: no via to place the window by")
+    # Wires, straps and cells that cross the window's edge may keep their length; vias are small and lie inside the
+    # window and its halo, so they place it.
+    columns = math.ceil(round(outline.width(), 6) / WINDOW_UM)
+    rows = math.ceil(round(outline.height(), 6) / WINDOW_UM)
+    width = outline.width() / columns
+    height = outline.height() / rows
+    x = int((vias.center().x - outline.left) // width)
+    y = int((vias.center().y - outline.bottom) // height)
+    cell = db.DBox(outline.left + x * width, outline.bottom + y * height, outline.left + (x + 1) * width,
+                   outline.bottom + (y + 1) * height).enlarged(HALO_UM, HALO_UM)
+    if not (0 <= x < columns and 0 <= y < rows) or not cell.contains(vias.p1) or not cell.contains(vias.p2):
+        raise CoverageError(f"{path}: vias from {vias} fit no one window of the grid")
+    return (x, y), columns * rows
+
+
+def drc_result(folder):
+    path = os.path.join(folder, "report.json")
+    with open(path) as handle:
+        report = json.load(handle)
+    check = report.get("checks", {}).get("drc")
+    if not check:
+        raise CoverageError(f"{path}: no drc check")
+    figures = check.get("figures", {})
+    if "drc_violations" not in figures:
+        raise CoverageError(f"{path}: no drc_violations figure")
+    notes = " ".join(check.get("notes", []))
+    match = re.search(r"the deck ran on (\d+) of the die's (\d+) windows", notes)
+    if not match:
+        raise CoverageError(f"{path}: no note of the windows that the deck ran on")
+    return check["status"], int(figures["drc_violations"]["value"]), int(match.group(1)), int(match.group(2))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--run", action="append", required=True, help="LABEL:SEED:FOLDER")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    try:
+        seen = set()
+        rows = []
+        total = None
+        for entry in args.run:
+            label, seed, folder = entry.split(":", 2)
+            status, markers, ran, windows = drc_result(folder)
+            paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+            if not paths:
+                raise CoverageError(f"{folder}/drc: no window written")
+            cells = set()
+            for path in paths:
+                cell, count = window_cell(path)
+                if total not in (None, count) or count != windows:
+                    raise CoverageError(f"{path}: a die of {count} windows, the run says {windows}")
+                total = count
+                cells.add(cell)
+            if len(cells) != ran or len(paths) != ran:
+                raise CoverageError(f"{folder}: {len(paths)} window files in {len(cells)} cells, the run says {ran}")
+            new = len(cells - seen)
+            seen |= cells
+            rows.append((label, seed, status, markers, len(cells), new, len(seen)))
+    except (CoverageError, OSError, ValueError, KeyError) as error:
+        print(f"drc-coverage: FAIL: {error}", file=sys.stderr)
+        return 1
+    lines = [f"DRC windows of {args.level}: {total} windows of the die, its sides cut into parts of at most {WINDOW_UM:g} um",
+             "Generated by signoff/drc_coverage.py from each run's drc/window*.gds and report.json.", "",
+             f"{'run':28} {'seed':>4} {'drc':>5} {'markers':>7} {'windows':>7} {'new':>4} {'union':>5}"]
+    for label, seed, status, markers, count, new, union in rows:
+        lines.append(f"{label:28} {seed:>4} {status:>5} {markers:7d} {count:7d} {new:4d} {union:5d}")
+    lines += ["", f"union: {len(seen)} of {total} windows ({100.0 * len(seen) / total:.1f}%)"]
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
