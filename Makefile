@@ -94,7 +94,7 @@ ci-group: place-subcarrier_eq
 .PHONY: signoff signoff-subcarrier_eq signoff-eq_group
 
 signoff: signoff-eq_group
-	$(MAKE) --no-print-directory -k clock-eq_group own-checks dft handoff-timing
+	$(MAKE) --no-print-directory -k clock-eq_group own-checks dft handoff-timing handoff-timing-extraction
 
 # A release run adds --release; sign-off records figures only in a run of its own (--only ... --record).
 SIGNOFF_FLAGS ?= -j 4
@@ -106,4 +106,4 @@ signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ
 	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/own
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own

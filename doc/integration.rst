@@ -12,7 +12,9 @@ Hand-off views
 ``build/handoff/``, the group's from its routed database and the partition's
 from its final one. ``MANIFEST.txt`` lists every file with its size and
 SHA-256, under the commit that built it (with ``-dirty`` when the work tree had
-changes).
+changes). Both GDS files are streamed without a write time, so two builds of
+one commit give the same bytes for every view and their manifests compare
+line by line (see "Reproducible views" below).
 
 .. list-table:: Group views, in ``build/handoff/``
    :header-rows: 1
@@ -79,10 +81,12 @@ changes).
        ``subcarrier_eq_FF.spef``
      - the final stage's extraction, the same file under each corner's name
    * - SDC
-     - ``subcarrier_eq.sdc``
-     - the constraints as synthesis wrote them, with both modes chosen by
-       ``SIGNOFF_MODE`` (``func`` when unset). They source the sign-off
-       command's port budget procedures (``/opt/signoff/sdc.tcl``).
+     - ``subcarrier_eq_func.sdc``, ``subcarrier_eq_shift.sdc``
+     - ``write_sdc`` from a session on the final database with the SPEF
+       above, one a mode, as for the group: every variable and port budget
+       stands as a number, each budget counted from one register's clock pin
+       (``-reference_pin``). They source no file; the stage stops if a written
+       line sources one or a budget lacks its reference pin.
 
 A few points need care when the views are used:
 

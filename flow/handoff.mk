@@ -112,7 +112,7 @@ handoff-timing: handoff
 	rm -rf $(HANDOFF_TIMING)
 	$(MAKE) --no-print-directory handoff-timing-sessions
 	python3 flow/handoff_timing_check.py --handoff $(HANDOFF) --sessions $(HANDOFF_TIMING) --names $(HANDOFF_SESSIONS) \
-	    --signoff build/signoff --report $(HANDOFF_TIMING)/summary.txt
+	    --signoff $(SIGNOFF_OUT) --report $(HANDOFF_TIMING)/summary.txt
 
 handoff-timing-sessions: $(addprefix handoff-timing-,$(HANDOFF_SESSIONS))
 
@@ -124,3 +124,23 @@ handoff-timing-%:
 	sta -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl > $(HANDOFF_TIMING)/$*.log 2>&1 \
 	    || { tail -5 $(HANDOFF_TIMING)/$*.log; exit 1; }
 	@grep "^handoff-timing: .* setup" $(HANDOFF_TIMING)/$*.log
+
+# The same sessions on a copy of the hand-off folder whose SPEF files are the sign-off runs' own extractions, to
+# show how much of the difference from sign-off comes from the extraction. This one reads the sign-off runs.
+
+HANDOFF_EXTRACTION ?= build/handoff_extraction
+
+.PHONY: handoff-timing-extraction
+
+handoff-timing-extraction: handoff
+	rm -rf $(HANDOFF_EXTRACTION)
+	mkdir -p $(HANDOFF_EXTRACTION)/views/subcarrier_eq
+	cp -r $(HANDOFF)/. $(HANDOFF_EXTRACTION)/views/
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(SC_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_EXTRACTION)/views/subcarrier_eq/subcarrier_eq_$$corner.spef && \
+	    cp $(EQ_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_EXTRACTION)/views/eq_group_$$corner.spef || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-timing-sessions HANDOFF=$(HANDOFF_EXTRACTION)/views \
+	    HANDOFF_TIMING=$(HANDOFF_EXTRACTION)/timing
+	python3 flow/handoff_timing_check.py --handoff $(HANDOFF_EXTRACTION)/views --sessions $(HANDOFF_EXTRACTION)/timing \
+	    --names $(HANDOFF_SESSIONS) --signoff $(SIGNOFF_OUT) --report $(HANDOFF_EXTRACTION)/summary.txt
