@@ -72,6 +72,9 @@ simulate_run = $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(TOOL_THREADS
 
 LAYOUT_REPAIR_HOOK := tools/hooks/repair.tcl
 
+# A timing session without LEF (the stand-alone timing of the hand-off views) takes this hook first.
+TIMING_SESSION_HOOK := tools/hooks/timing_session.tcl
+
 # CLOCK TREE
 # $(call layout_cts_options,SKEW): the router's own tree builder spends skew on timing unless -max_skew bounds it.
 
