@@ -121,8 +121,7 @@ handoff-timing-%:
 	HANDOFF=$(HANDOFF) TIMING_LEVEL=$(word 1,$(subst ., ,$*)) TIMING_MODE=$(word 2,$(subst ., ,$*)) \
 	TIMING_CORNER=$(word 3,$(subst ., ,$*)) TIMING_OUT=$(HANDOFF_TIMING)/$* \
 	TIMING_MACROS="$(if $(filter subcarrier_eq.%,$*),$(SC_MACROS))" \
-	sta -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/handoff_timing.tcl > $(HANDOFF_TIMING)/$*.log 2>&1 \
-	    || { tail -5 $(HANDOFF_TIMING)/$*.log; exit 1; }
+	TIMING_HOOK=$(TIMING_SESSION_HOOK) $(call layout,flow/handoff_timing.tcl,$(HANDOFF_TIMING)/$*.log)
 	@grep "^handoff-timing: .* setup" $(HANDOFF_TIMING)/$*.log
 
 # The same sessions on a copy of the hand-off folder whose SPEF files are the sign-off runs' own extractions, to

@@ -24,8 +24,11 @@ proc view {path} {
 # corner under the constraints' doubled derate.
 
 # The kit's cell libraries put timing groups on some output pins (message 1212); they are the kit's and harmless.
-# Every other warning of the session fails the make target.
-suppress_msg 1212
+# The timer's own hook for a session without LEF comes first. Every other warning fails the make target.
+suppress_message STA 1212
+if {[info exists ::env(TIMING_HOOK)] && $::env(TIMING_HOOK) ne ""} {
+    source $::env(TIMING_HOOK)
+}
 source flow/cell_libraries.tcl
 foreach library [cell_libraries $lib_dir $corner] {
     read_liberty $library
@@ -51,8 +54,11 @@ read_sdc [view $folder/${level}_$mode.sdc]
 
 # Every net that drives a load must have its wires from the SPEF. A driver without wires passes only where its net
 # reaches no load (an unused input port, an adder's unused carry).
-set annotation [report_parasitic_annotation -report_unannotated]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts $annotation
+if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
+    error "handoff-timing: the parasitic annotation report was not understood"
+}
 set missing {}
 foreach line [split $annotation \n] {
     set name [string trim $line]
@@ -60,19 +66,15 @@ foreach line [split $annotation \n] {
         continue
     }
     set driver [get_pins -quiet $name]
-    if {![llength $driver]} {
-        set driver [get_ports -quiet $name]
-    }
-    if {![llength $driver]} {
+    if {$driver ne ""} {
+        set net [$driver net]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet [string map {[ \[ ] \]} $name]]
+    } else {
         error "handoff-timing: unparsed line of the annotation report: $line"
     }
-    set net [get_nets -quiet -of_objects $driver]
-    if {[llength $net]} {
-        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-        if {$loads > 0} {
-            lappend missing $name
-        }
+    if {$net ne "" && $net ne "NULL" && [llength [sta::net_load_pins $net]] > 0} {
+        lappend missing $name
     }
 }
 if {[llength $missing]} {

@@ -53,7 +53,7 @@ def read_session(folder, session, handoff):
     with open(log) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
-            if re.match(r"^\s*(Warning|Error)\b", line):
+            if re.match(r"^\s*(Warning|Error)\b|^\s*\[(WARNING|ERROR)\b", line, re.IGNORECASE):
                 raise CheckError(f"{log}:{number}: {line}")
             match = READS.match(line)
             if match:

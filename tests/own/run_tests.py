@@ -296,6 +296,9 @@ def test_handoff_timing(folder):
            "outside the hand-off folder")
     handoff_case(f"{folder}/warning", extra_line="Warning 2: eq_group_func.sdc line 4, port 'x' not found.")
     expect("hand-off timing, warning in a session", handoff_command(f"{folder}/warning"), False, "Warning 2")
+    handoff_case(f"{folder}/bracketed", extra_line="[WARNING STA-0001] eq_group_SS.spef line 9, net n1 not found.")
+    expect("hand-off timing, bracketed warning in a session", handoff_command(f"{folder}/bracketed"), False,
+           "STA-0001")
     handoff_case(f"{folder}/no_session", drop_session="eq_group.func.SS")
     expect("hand-off timing, session not run", handoff_command(f"{folder}/no_session"), False, "did not run")
 
