@@ -3,7 +3,7 @@
 
 Sign-off runs its deck on a draw of windows, each streamed to drc/windowN.gds with the die's outline on layer
 235/0 and the layout clipped to the window and a small halo. A window is known by the cell of the die's grid
-(ceil(side / 10 um) cells a side) whose area, with 1 um of halo, holds all of the window's V1 to V3 vias.
+(ceil(side / 10 um) cells a side) whose area, with 1 um of halo, holds all of the window's vias (V1 to V8).
 
     drc_coverage.py --level NAME --run LABEL:SEED:FOLDER [...] --out FILE
 
@@ -24,7 +24,7 @@ import klayout.db as db
 OUTLINE = (235, 0)
 WINDOW_UM = 10.0
 HALO_UM = 1.0
-VIAS = {(21, 0), (25, 0), (35, 0)}  # V1, V2 and V3 of the platform's layer map
+VIAS = {(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)}  # V1 to V8 in the layer map
 
 
 class CoverageError(Exception):
