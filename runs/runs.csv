@@ -33,3 +33,9 @@ release-1,eq_group,signoff,82.5,0,12.3,0,0,1343,release run at b7a4a83 in the sa
 flat-3,both,signoff,21.5,0,6.9,,,,four sessions pass on the release runs: func SS +21.5/+21.0 ps; func FF +290.5/+6.9 ps; insertion 439.4 ps; skew 80.7 ps (40.9 ps without derates)
 own-3,both,signoff,,,,,,,per-placement IR worst 8.92 mV VDD u_sc0 and 10.54 mV VSS u_sc7 against 18.9 mV; starting utilization 53.8%; channels 4.86 um; SLVT 12.1%/11.8%
 dft-3,both,final,,,,,,,make dft on the release build: every chain shifts clean; BIST clean then planted; four-state 0 unknown; make handoff 21 views at b7a4a83
+release-2,subcarrier_eq,signoff,23.1,0,6.9,0,0,5088,release 1.0.1 run at 3baae1b in a fresh clone from an empty build folder: SIGNOFF PASS with --release (29 pass; record 21 of 21); every figure as in release 1.0; 42 min
+release-2,eq_group,signoff,82.5,0,12.3,0,0,1343,release 1.0.1 run in the same make: SIGNOFF PASS with --release (30 pass; levels and record 23 of 23); every figure as in release 1.0; 75 min; whole make 2 h 3 min
+flat-4,both,signoff,21.5,0,6.9,,,,four sessions pass on the release 1.0.1 runs as on 1.0; clock table with clk_reg rows: 144.5/171.3/158.8 ps at SS and 81.7/97.3/89.8 ps at FF
+own-4,both,signoff,,,,,,,release 1.0.1: per-placement IR, layout figures and skew by part pass with the figures of 1.0
+dft-4,both,final,,,,,,,make dft on the release 1.0.1 build: every chain shifts clean; BIST; four-state; all pass
+handoff-2,both,final,,,,,,,release 1.0.1: make handoff 22 views at 3baae1b (clean); handoff-timing 12 sessions pass (within 4.6 ps of sign-off at the partition and 10.7 ps at the group); with sign-off's extraction within 1.1 ps
