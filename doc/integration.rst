@@ -102,15 +102,133 @@ A few points need care when the views are used:
   and 12 ps at FF, where the two pins share different lengths of the clock
   tree with the launching registers.
 - The SPEF files come from the router's extraction, not from the sign-off
-  run's. On an earlier build of this layout the clock reached the top's registers
-  up to 17 ps later at SS on them than on the sign-off parasitics, and 8 ps
-  earlier at FF.
+  run's. The router's extraction gives the partition's nets a median 15% more
+  capacitance than sign-off's (2% less resistance), so timing on the hand-off
+  SPEF differs from sign-off by a few picoseconds (see "Stand-alone timing").
 - Supply shapes reach up to 23 nm beyond the north and south edges of the
   outline (the M9 straps 9 nm), and the LEF's pins and obstructions show them
   as they are.
 
-The measured figures below come from the release 1.0 sign-off runs (commit ``b7a4a83``)
-of both levels, and from the flat timing and the own checks on the same runs.
+The measured figures below come from the release 1.0.1 sign-off runs (commit
+``3baae1b``) of both levels, and from the flat timing and the own checks on the
+same runs. The layout is that of release 1.0 (commit ``b7a4a83``), and every
+sign-off figure is the same.
+
+Stand-alone timing
+------------------
+
+``make handoff-timing`` shows that the views stand alone. It runs one timing
+session for each level, mode and corner, as sign-off times them, in the
+router's timer. Each session reads only the files in ``build/handoff``
+(netlist, SPEF and SDC of its level; at the group the partition's Liberty view
+of the corner, and the group's own Liberty view, whose pins it holds to the
+netlist's ports) and the kit's cell and SRAM libraries: no file of
+``constraints/`` and nothing of the sign-off command. The target fails on a
+missing view, on a timing view of the manifest that no session read, on a
+file read from outside the folder, on a driver with loads but no parasitics,
+and on any warning of a session.
+
+.. list-table:: Worst slack of the stand-alone sessions and of the sign-off runs (ps), release 1.0.1 run
+   :header-rows: 1
+
+   * - level
+     - mode, corner
+     - setup, stand-alone
+     - setup, sign-off
+     - hold, stand-alone
+     - hold, sign-off
+   * - ``subcarrier_eq``
+     - func, SS
+     - 18.5
+     - 23.1
+     - 21.2
+     - 21.0
+   * - ``subcarrier_eq``
+     - func, TT
+     - 248.3
+     - 251.1
+     - 12.1
+     - 12.0
+   * - ``subcarrier_eq``
+     - func, FF
+     - 355.7
+     - 357.0
+     - 6.9
+     - 6.9
+   * - ``subcarrier_eq``
+     - shift, SS
+     - 9,077.5
+     - 9,082.1
+     - 21.2
+     - 21.0
+   * - ``subcarrier_eq``
+     - shift, FF
+     - 9,414.7
+     - 9,416.0
+     - 6.9
+     - 6.9
+   * - ``eq_group``
+     - func, SS
+     - 80.8
+     - 82.5
+     - 43.1
+     - 36.9
+   * - ``eq_group``
+     - func, TT
+     - 241.2
+     - 236.3
+     - 26.1
+     - 22.4
+   * - ``eq_group``
+     - func, FF
+     - 316.6
+     - 305.9
+     - 17.8
+     - 12.3
+   * - ``eq_group``
+     - shift, SS
+     - 609.8
+     - 609.8
+     - 43.1
+     - 36.9
+   * - ``eq_group``
+     - shift, FF
+     - 785.1
+     - 784.7
+     - 17.8
+     - 12.3
+
+TT in shift mode differs from sign-off as in func mode. Every difference over
+1.1 ps comes from the SPEF. ``make handoff-timing-extraction`` runs the
+same sessions on a copy of the folder in which each SPEF is replaced by the
+sign-off run's own extraction of the same level and corner, and there every
+slack of both levels, modes and corners lies within 1.1 ps of sign-off's (the
+group's setup at SS, 83.6 against 82.5 ps). That last picosecond is the
+timer: a scratch run of the same script in OpenSTA, sign-off's timer, gave
+82.5 ps on the same files. It is not a make target.
+
+The router's extraction counts more capacitance (a median 15% more on the
+partition's nets, and 2% less resistance), which slows the partition's long
+adder paths (setup 4.6 ps worse at SS). At the group the worst setup paths
+at TT and FF start at the scan input ports, whose budgets count from a
+register's clock arrival, and that arrival moves with the extraction (setup
+up to 10.7 ps better on the hand-off SPEF). The group's worst hold path
+differs too: on the hand-off SPEF it is a scan hop inside
+``u_sample_fanout`` (17.8 ps at FF), while sign-off's path from
+``u_reset.partition_stage[6]`` to ``u_sample_fanout.out_data[137]`` (12.3 ps)
+reads 19.9 ps there (a scratch OpenSTA session on the same files). A chip
+team that times the group on the hand-off SPEF should therefore keep 8 ps of
+hold margin beyond sign-off's.
+
+Reproducible views
+------------------
+
+The views carry no time stamp, so two builds of one commit from empty build
+folders give the same bytes. Two such builds of ``3baae1b``, the release run's
+clone and a second fresh clone with ``make handoff``, gave identical SHA-256
+for all 22 views of the manifest (run record "Release 1.0.1"). Apart from the
+two GDS files, which lost their time stamps, and the partition's two new
+constraint files, every view has the same bytes as in release 1.0.
 
 Outline and pins
 ----------------
@@ -199,7 +317,7 @@ ideal sources on each rail. A chip bump grid that lands elsewhere on the block
 needs a new IR run.
 
 The supply current is the group's power on the power-virus run
-(``test=workload``) of the group's release 1.0 sign-off run, at SS
+(``test=workload``) of the group's release 1.0.1 sign-off run, at SS
 in mode ``func``, over the SS supply of 0.63 V. VDD carries it in and VSS
 carries it out.
 
@@ -233,10 +351,15 @@ The specification allows an insertion of at most 600 ps from the corner pin to
 every register, to match the neighbouring blocks, and at most 100 ps of skew
 over the group. The table gives the arrivals at the registers and SRAM clock
 pins of both levels, from the clock pin driven by the constraints' ``BUFx4``,
-early with the 0.95 derate and late with 1.05. The ``clk`` figures
-come from the flat timing on the sign-off netlists and parasitics of both
-levels (``make own-flat``), and the ``clk_reg`` figures from a timing session
-on the same inputs. The mean at the port registers is the sign-off run's.
+early with the 0.95 derate and late with 1.05. Every figure comes from the
+flat timing on the sign-off netlists and parasitics of both levels (``make
+own-flat``) of the release 1.0.1 runs, from its clock tables
+(``func.SS.clock.tsv`` and ``func.FF.clock.tsv`` in ``build/own/flat``, quoted
+in ``runs/excerpts/release_1_0_1_own_checks.txt``). For ``clk`` the earliest
+early and latest late arrival are taken over the rows of every level, and
+the mean, of each register's early and late arrival, is the top row's: the
+port registers from which the port budgets are counted. ``clk_reg`` has one
+row, the register port's 88 flops, all in the top.
 
 .. list-table:: Clock arrival from the clock pin
    :header-rows: 1
@@ -257,7 +380,7 @@ on the same inputs. The mean at the port registers is the sign-off run's.
      - FF
      - 222.5
      - 290.4
-     - 245.0
+     - 245.1
      - 228.6, 268.4
    * - ``clk_reg``
      - SS
@@ -451,11 +574,17 @@ Estimates and unchecked items
 - The SRAM power is the specification's figure at full access rate (1.2, 1.0
   and 0.6 mW for the window, correlation and tap SRAMs), not a characterized
   one. Power and IR drop rest on it and are estimates.
-- The cell power is averaged over the whole power-virus run, not its sustained
-  window alone, and the activity comes from a simulation without cell delays,
-  so glitch power is left out.
-- DRC ran on the windows that sign-off draws (231 of the group's 1,152 and 36
-  of the partition's 121), not on the whole die. ASAP7 has no LVS deck, so the
+- The cell power is averaged over the power-virus run's sustained window
+  (14,522.9 to 18,342.4 ns of the 41,780.9 ns run, where sign-off counts the
+  activity), and the activity comes from a simulation without cell delays, so
+  glitch power is left out.
+- DRC runs on the windows that sign-off draws (231 of the group's 1,152 and
+  36 of the partition's 121 a run). With the release runs and review runs of
+  seeds 1 to 10 on the partition and 1 to 5 on the group, 107 of the
+  partition's windows (88.4%) and 673 of the group's (58.4%) have been
+  checked, none with a marker outside the stock classes; the rest of each die
+  has not. The group's windows over a partition hold only the top's shapes,
+  since the partition's own runs check its inside. ASAP7 has no LVS deck, so the
   GDS's metal and vias were traced to the cells' pins and no device was
   extracted. The SRAMs have no layout and count as their LEF pins.
 - ASAP7 has one set of extraction rules, so a single extraction serves SS, TT
@@ -464,5 +593,5 @@ Estimates and unchecked items
   ``clk_reg`` crossings, as noted under the hand-off views.
 - ``scan_en`` and ``test_mode`` are constants in each mode, so no path from
   them is timed.
-- The release 1.0 sign-off runs passed at both levels, and no miss
+- The release 1.0.1 sign-off runs passed at both levels, and no miss
   stands open in the pending list.

@@ -11,16 +11,37 @@ of 64 pilots.
 
 ![eq_group layout](doc/eq_group.png)
 
-**Release 1.0.** **SIGNOFF PASS at both levels, with `--release`.** The release run rebuilt both levels from an empty
-build folder in a fresh clone and ran `signoff run --release` on each, at
-commit `b7a4a83` (the run record "Closure and release 1.0" says how the
-release record was written first). The own checks that sign-off does not make
-pass on the same runs: flat timing across both levels in func and shift at SS
-and FF, clock insertion and skew over every register of the group, static IR
-at each of the eight placements, utilization, channels and SLVT share, and
-scan shift, memory BIST and four-state simulations on the final netlists.
-`make handoff` builds every view that chip integration receives (the
-integration notes list them). `signoff/pending` is empty.
+**Release 1.0.1.** **SIGNOFF PASS at both levels, with `--release`,** in one
+uninterrupted `make -j2 -k signoff SIGNOFF_FLAGS="-j 6 --release"` from a
+fresh clone of commit `3baae1b` with an empty build folder (run record
+"Release 1.0.1"). It corrects the hand-off of release 1.0 (`b7a4a83`); the
+RTL, floorplan and routed databases are those of 1.0, and every figure of the
+table below came out as in 1.0. What changed:
+
+- The partition's hand-off constraints are written from its routed database
+  for each mode, like the group's, with the port budgets' reference pins
+  resolved; they source nothing.
+- `make handoff-timing` times each level, mode and corner from the hand-off
+  folder alone and fails on a missing or unread view; `make
+  handoff-timing-extraction` shows that its differences from sign-off (up to
+  10.7 ps) come from the extraction: on sign-off's SPEF they fall within
+  1.1 ps (integration notes, "Stand-alone timing").
+- Flat timing's clock table has `clk_reg` rows, which the integration notes
+  cite; the IR report reads where sign-off counted the activity (the
+  workload's sustained window).
+- Both GDS files carry no write time: two builds from empty build folders gave
+  identical hashes for all 22 views of the manifest.
+- DRC ran with further seeds on the release databases, 10 on the partition
+  and 5 on the group: with the release runs' draws, 107 of the partition's
+  121 windows (88.4%) and 673 of the group's 1,152 (58.4%) have been checked,
+  with no marker outside the stock classes in any run.
+
+The own checks that sign-off does not make pass on the same runs: flat timing
+across both levels in func and shift at SS and FF, clock insertion and skew
+over every register of the group, static IR at each of the eight placements,
+utilization, channels and SLVT share, scan shift, memory BIST and four-state
+simulations on the final netlists, and the stand-alone timing of the hand-off
+views. `signoff/pending` is empty.
 
 **RTL frozen** (see the specification, section "RTL freeze"). The outlines are
 fixed with it and held by sign-off as die-area goals: the partition's die is
@@ -32,7 +53,7 @@ through it.
 
 ## Targets and results
 
-Every figure comes from the release run at `b7a4a83` unless the row names
+Every figure comes from the release 1.0.1 run at `3baae1b` unless the row names
 another; the run records are in `runs/`. Slack through an SRAM rests on the
 kit's typical-only view with a 10% derate and is an estimate; no worst path of
 either level runs through an SRAM. The group's slack counts the partitions
@@ -59,14 +80,19 @@ through their timing views, and flat timing covers the paths across them.
 | scan shift, BIST, four-state on the final netlists | pass | pass, every chain of both levels | `make dft` on the release build |
 | line and branch coverage of the bench | 90% | 99.0% and 98.9% over both levels' RTL | group release run |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, group 26 and 17 | release runs |
+| hand-off views timed alone | — | 12 sessions pass; worst slack within 4.6 ps of sign-off at the partition and 10.7 ps at the group, all from the extraction (within 1.1 ps on sign-off's) | `make handoff-timing`, `make handoff-timing-extraction` |
+| DRC windows checked, in union over all runs on record | — | partition 107 of 121 windows (88.4%, seeds 0 to 10), group 673 of 1,152 (58.4%, seeds 0 to 5); no marker outside the stock classes | release runs and DRC review runs (run record "Release 1.0.1") |
 
 Left open: the partition keeps 6.9 ps of hold at FF, on a scan path
 (`u_input_stage.out_regr[45]` to `out_regr[44]`); three control mutants of the
 LS solver survive at one level or both and look equivalent at the ports, but
 the equivalence checker gave no answer on them (specification, verification
-section); DRC runs on the windows that sign-off draws, not the whole die; SRAM
-timing and power rest on the kit's typical-only views and the specification's
-figures. See `runs/release_1_0.rst`.
+section); DRC has covered 107 of the partition's 121 windows and 673 of the group's
+1,152, not the whole of either die; the hand-off
+SPEF is the router's extraction, which reads hold at the group up to 8 ps more
+optimistic than sign-off's; SRAM timing and power rest on the kit's
+typical-only views and the specification's figures. See
+`runs/release_1_0_1.rst` and `runs/release_1_0.rst`.
 
 ## Use
 
@@ -81,20 +107,28 @@ signed off.
     make -j3 ci      # the test command of continuous integration
     make -j2 signoff # both levels to GDS, the whole sign-off, the own checks, DFT and hand-off views
     make handoff     # the views for chip integration, into build/handoff
+    make handoff-timing  # each level, mode and corner timed from build/handoff alone
     make worst-paths ir-report  # regenerate the committed worst-path excerpts and the IR report
 
-`.ci/run` calls `make -j3 ci` (three targets at a time: 11 minutes on a
-clean clone with an empty HOME), which also takes the partition through global
+`.ci/run` calls `make -j3 ci` (three targets at a time: 15 minutes on a
+clean clone of the release 1.0.1 record with an empty HOME, with DRC runs
+beside it; 11 minutes on an idle machine for 1.0), which also takes the partition through global
 placement, checks it against the floorplan and scan targets, proves the
 placed netlist equal to the RTL and runs the early sign-off of both levels.
 The group's checks in CI read partition views written from the placed
 partition.
 
-The release procedure: `make -j2 -k signoff` once with `--record` added to
-the sign-off flags (or `--only` runs with `--record` for the figures that
-moved), commit `runs/signoff.csv`, then `make -j2 -k signoff
-SIGNOFF_FLAGS="-j 4 --release"` in a fresh clone of that commit. A release
-compares its figures with the record, which it can't write itself.
+The release procedure, as run for 1.0.1: commit; in a fresh clone of that
+commit with an empty build folder, run `make -j2 -k signoff
+SIGNOFF_FLAGS="-j 6 --release"` once, without a stop. It builds both levels,
+signs off the partition and then the group with `--release`, and runs the own
+checks, the DFT simulations, `make handoff`, `make handoff-timing` and `make
+handoff-timing-extraction`. A release compares its figures with the record
+(`runs/signoff.csv`) and cannot write it; where a change moves a recorded
+figure, `signoff run ... --only CHECKS --record` on an identical build writes
+it first (as for 1.0), and the release starts from the commit that holds it.
+After the run: `make worst-paths ir-report` in the clone, and the run's
+figures go into `runs/`.
 
 ## Repository
 
