@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include tests/dft/dft.mk
 include flow/handoff.mk
+include flow/eco/eco.mk
 
 PYTHON ?= python3
 
@@ -19,7 +20,8 @@ PYTHON ?= python3
 
 UNIT_SIZED_TESTS := input_stage fir cma_error tap_control corr_engine ls_solver
 UNIT_VECTOR_TESTS := pilot_track pilot_timing
-UNIT_PLAIN_TESTS := reg_port sram_bist
+# Every other test folder holds a bench that needs no vectors.
+UNIT_PLAIN_TESTS := $(filter-out $(UNIT_SIZED_TESTS) $(UNIT_VECTOR_TESTS),$(notdir $(wildcard tests/unit/*)))
 UNIT_BUILD := build/unit
 
 # $(call unit_result,NAME,COMMAND): counts a test that passes when COMMAND succeeds and its log says BENCH PASS
@@ -68,32 +70,41 @@ bench-eq_group: $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/eq_group.toml --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF, EARLY
-# Constraints and taps of the placed partition, and constraints of the group's synthesized netlist.
+# Constraints and taps of the placed partition, and constraints of the group's synthesized netlist. The ECO
+# partition's configuration is checked on the patched RTL's netlist; the group's netlist is the same in both releases.
 
-early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv
+early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv eco-tree eco-synth
 	signoff run signoff/subcarrier_eq.toml --early $(SC_BUILD)/place.def
 	signoff run signoff/eq_group.toml --early $(EQ_BUILD)/synth/eq_group.v
+	signoff run signoff/subcarrier_eq_eco.toml --early $(ECO_SC)/synth/subcarrier_eq.v
 
 # CONTINUOUS INTEGRATION
-# Unit tests, the own checks' tests on made-up inputs, the bench checks, the partition through global placement with
-# its floorplan check, the placed netlist proved equal to the RTL, and the early checks of both levels.
+# What is released is release 1.1: the unit tests and the bench checks run on the patched copy of the tree, with
+# the ECO configurations. The frozen flow runs through global placement of the partition, with its floorplan check
+# and the placed netlist proved equal to the frozen RTL, and the early checks run on both levels.
 
-ci: macro-power-views unit own-checks-test bench-subcarrier_eq place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
+ci: macro-power-views eco-unit own-checks-test bench-subcarrier_eq_eco place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
 	@echo "ci: all stages passed"
 
 # The group's checks in CI read partition views written from the placed partition.
 .PHONY: ci-group
 ci-group: place-subcarrier_eq
-	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group early
+	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group_eco early
 
 # SIGN-OFF, WHOLE
-# Both levels from a clean checkout to GDS, the whole sign-off of each (the partition first, since the group's
-# levels check reads its run), then the own checks, the DFT simulations and the hand-off views, which read the
-# sign-off runs, and their stand-alone timing. With -j2 the group's layout goes on beside the partition's sign-off.
+# Release 1.1: both levels of 1.0.1 from a clean checkout to GDS, the ECO on them, the whole sign-off of each ECO
+# level (the partition first, since the group's levels check reads its run), then the own checks, the DFT
+# simulations and the hand-off views on the ECO design, which read the sign-off runs, and their stand-alone timing.
+# With -j2 the group's layout goes on beside the ECO.
 
-.PHONY: signoff signoff-subcarrier_eq signoff-eq_group
+.PHONY: signoff signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
 
-signoff: signoff-eq_group
+signoff: signoff-eq_group_eco
+	$(MAKE) --no-print-directory -k eco-except-check eco-equivalence eco-clock eco-own-checks eco-dft eco-handoff-timing \
+	    eco-handoff-timing-extraction eco-pictures
+
+# Release 1.0.1 as it was signed off, by its own configurations.
+signoff-1.0.1: signoff-eq_group
 	$(MAKE) --no-print-directory -k clock-eq_group own-checks dft handoff-timing handoff-timing-extraction
 
 # A release run adds --release; sign-off records figures only in a run of its own (--only ... --record).
@@ -106,4 +117,4 @@ signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ
 	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own build/eco

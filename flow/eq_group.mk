@@ -129,7 +129,7 @@ $(EQ_GDS): $(EQ_BUILD)/final/eq_group.def $(SC_GDS) $(SC_VIEWS)/subcarrier_eq.le
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	        $(SC_VIEWS)/subcarrier_eq.lef \
 	    --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) \
-	    --block subcarrier_eq=$(SC_GDS) --out $@ > $(EQ_BUILD)/final/stream.log 2>&1 || { tail -20 $(EQ_BUILD)/final/stream.log; exit 1; }
+	    --block subcarrier_eq=$(SC_GDS) --out $@ > $(dir $@)stream.log 2>&1 || { tail -20 $(dir $@)stream.log; exit 1; }
 
 # PICTURE
 # The group as placed and routed, for the README.

@@ -48,9 +48,19 @@ $(HANDOFF)/eq_group.v: $(HANDOFF_WORK)/eq_group.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Each corner's SPEF is either the router's one extraction under every corner's name, or, with
+# HANDOFF_PARASITICS = signoff, the extraction that sign-off's timing read at that corner.
+HANDOFF_PARASITICS ?= layout
+
+ifeq ($(HANDOFF_PARASITICS),signoff)
+$(EQ_HANDOFF_SPEFS): $(HANDOFF)/eq_group_%.spef: $(EQ_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+else
 $(EQ_HANDOFF_SPEFS): $(HANDOFF_WORK)/eq_group.spef
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+endif
 
 # GROUP TIMING VIEWS AND ABSTRACT
 # One session a corner, each with the partition's view of the same corner. The slow session writes the LEF.
@@ -93,9 +103,15 @@ $(SC_HANDOFF_COPIES): $(HANDOFF_PARTITION)/%: $(SC_HANDOFF)/%
 	@mkdir -p $(HANDOFF_PARTITION)
 	cp $< $@
 
+ifeq ($(HANDOFF_PARASITICS),signoff)
+$(SC_HANDOFF_SPEFS): $(HANDOFF_PARTITION)/subcarrier_eq_%.spef: $(SC_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(HANDOFF_PARTITION)
+	cp $< $@
+else
 $(SC_HANDOFF_SPEFS): $(SC_HANDOFF)/subcarrier_eq.spef
 	@mkdir -p $(HANDOFF_PARTITION)
 	cp $< $@
+endif
 
 # STAND-ALONE TIMING
 # One timing session a level, mode and corner, reading only the hand-off folder and the kit's libraries, shows that
@@ -112,7 +128,7 @@ handoff-timing: handoff
 	rm -rf $(HANDOFF_TIMING)
 	$(MAKE) --no-print-directory handoff-timing-sessions
 	python3 flow/handoff_timing_check.py --handoff $(HANDOFF) --sessions $(HANDOFF_TIMING) --names $(HANDOFF_SESSIONS) \
-	    --signoff $(SIGNOFF_OUT) --report $(HANDOFF_TIMING)/summary.txt
+	    --signoff $(SIGNOFF_OUT) --suffix "$(SIGNOFF_RUN_SUFFIX)" --report $(HANDOFF_TIMING)/summary.txt
 
 handoff-timing-sessions: $(addprefix handoff-timing-,$(HANDOFF_SESSIONS))
 
@@ -142,4 +158,5 @@ handoff-timing-extraction: handoff
 	$(MAKE) --no-print-directory handoff-timing-sessions HANDOFF=$(HANDOFF_EXTRACTION)/views \
 	    HANDOFF_TIMING=$(HANDOFF_EXTRACTION)/timing
 	python3 flow/handoff_timing_check.py --handoff $(HANDOFF_EXTRACTION)/views --sessions $(HANDOFF_EXTRACTION)/timing \
-	    --names $(HANDOFF_SESSIONS) --signoff $(SIGNOFF_OUT) --report $(HANDOFF_EXTRACTION)/summary.txt
+	    --names $(HANDOFF_SESSIONS) --signoff $(SIGNOFF_OUT) --suffix "$(SIGNOFF_RUN_SUFFIX)" \
+	    --report $(HANDOFF_EXTRACTION)/summary.txt

@@ -69,8 +69,8 @@ def read_session(folder, session, handoff):
     return reads, float(match.group(4)), float(match.group(5))
 
 
-def signoff_slack(signoff, level, mode, corner):
-    path = os.path.join(signoff, level, "report.json")
+def signoff_slack(signoff, level, mode, corner, suffix=""):
+    path = os.path.join(signoff, level + suffix, "report.json")
     if not os.path.isfile(path):
         return None
     with open(path) as handle:
@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--sessions", required=True, help="folder of the sessions' logs and results")
     parser.add_argument("--names", nargs="+", required=True, help="LEVEL.MODE.CORNER of each session")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
+    parser.add_argument("--suffix", default="", help="of the runs' names after the level's, as in subcarrier_eq_eco")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
@@ -112,7 +113,7 @@ def main():
                  f"{'level':14} {'mode':6} {'corner':6} {'setup':>8} {'sign-off':>8} {'diff':>6}"
                  f" {'hold':>8} {'sign-off':>8} {'diff':>6}"]
         for (level, mode, corner), setup, hold in rows:
-            reference = signoff_slack(args.signoff, level, mode, corner)
+            reference = signoff_slack(args.signoff, level, mode, corner, args.suffix)
             if reference is None:
                 lines.append(f"{level:14} {mode:6} {corner:6} {setup:8.1f} {'no run':>8} {'':>6} {hold:8.1f}"
                              f" {'no run':>8}")

@@ -22,6 +22,7 @@ own-checks: own-ir own-flat own-layout own-skew
 # each SRAM counts with the specification's power alone.
 
 SC_MACRO_VIEWS := $(SC_BUILD)/macro_views
+SC_FLOORPLAN_DEF ?= $(SC_BUILD)/floorplan.def
 
 macro-power-views: $(foreach macro,$(SC_MACROS),$(SC_MACRO_VIEWS)/$(macro).lib)
 
@@ -85,7 +86,7 @@ own-layout:
 	    --lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	        $(foreach vt,L SL R,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	        $(foreach macro,$(SC_MACROS),$(PLATFORM_LEF)/$(macro).lef) $(SC_VIEWS)/subcarrier_eq.lef \
-	    --partition-start $(SC_BUILD)/floorplan.def --partition-final $(SC_SIGNOFF)/layout/final.def \
+	    --partition-start $(SC_FLOORPLAN_DEF) --partition-final $(SC_SIGNOFF)/layout/final.def \
 	    --top-final $(EQ_SIGNOFF)/layout/final.def \
 	    --partition-netlist $(SC_SIGNOFF)/layout/final.v --top-netlist $(EQ_SIGNOFF)/layout/final.v \
 	    --report $(OWN_BUILD)/layout_figures.rpt
