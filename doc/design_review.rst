@@ -191,3 +191,68 @@ it, before it is made.
        removed.
      - sign-off equivalence, crossings and timing in both modes; bench
        ``resets``; scan shift and four-state simulations
+
+Release 1.1 ECO review
+----------------------
+
+The plan of the functional ECO that adds ``ERROR_PEAK`` was reviewed in the
+same way before the ECO stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-10
+     - The partition's worst hold at FF in 1.0.1 is a scan hop at +6.9 ps,
+       reached only by two rounds of hold repair with a 6 ps margin. An ECO
+       that places, stitches and routes with no repair gives a new hop from an
+       existing chain flop to a new flop on another leaf about -1 ps for a leaf
+       8 ps later. Hanging 14 clock pins on an existing leaf of up to 24 sinks
+       delays that leaf by several ps and raises its slew, so every hold path
+       captured there loses margin too.
+     - high
+     - The new flops get a leaf buffer of their own, fed from the input net of
+       the nearest leaf driver of the free-running clock. The ECO stage repairs
+       design rules, setup at SS and hold at FF with the flow's 6 ps margin on
+       the changed nets, with every start cell locked and kept out of the
+       repair, before it routes.
+     - ECO partition sign-off (slack, clocks, electrical); flat timing on the
+       ECO design; the release 1.1 run record's table of worst paths through
+       the new flops
+   * - DR-11
+     - Sign-off's frozen placement compares start cells with signal pins, so
+       fillers never count, and an ``except`` list of removed fillers matches
+       no change and fails as unused. The swept read-multiplexer cones are
+       removed start cells, which fail placement unless listed. The copied
+       cones come in whole, so ``cells_added`` is about twice the net
+       difference of the two syntheses, and a bound taken from that difference
+       fails.
+     - medium
+     - ``except`` lists exactly the start cells that the stage removes, as it
+       writes them out, and ``make eco-except-check`` holds the list to the
+       stage's output. ``cells_moved`` stays 0, and the bounds on
+       ``cells_added``, ``cells_removed`` and ``nets_rerouted`` are the first
+       ECO run's figures with about 10% to spare.
+     - ECO partition sign-off (frozen, goals); the run record gives the
+       figures and the bounds
+   * - DR-12
+     - All 14 new flops in the nearest chain make it 1,478 long against 1,464,
+       outside the stated balance of one flop. At the group, chains k and k+4
+       pass that chain in four partitions and grow by 56 to 6,144, but the
+       group's chain description is written only by its place stage, which the
+       ECO does not rerun, so the group's scan shift test shifts 56 cycles
+       short and fails.
+     - medium
+     - The new flops go to the four partition chains in turn, shortest first,
+       so the chains stay within one flop of each other (1,468, 1,468, 1,467,
+       1,467). The ECO stage writes the partition's chain description, and
+       the group's is rewritten from its frozen one with the new block
+       lengths (6,104 or 6,100 flops on each clock chain). The specification
+       states the balance rule after the ECO.
+     - ``make eco-dft``: scan shift through every chain of both levels at its
+       new length

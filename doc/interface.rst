@@ -313,7 +313,18 @@ Each shared resource has one rule. Where the order is free, the table says so.
      - Symbols keep flowing on the FIR copies held at the start of BIST. The
        blind update, the correlation engine and the solver stop. At the end
        of BIST each partition restarts as after ``CTRL.restart``.
-   * - any partition register
+   * - ``ERROR_PEAK``
+     - register write in the same cycle as an ``ERROR_LEVEL`` above the held
+       peak
+     - The write wins. The word holds 0 after that edge and takes the level
+       of the next cycle at the edge after. The level of the write's own
+       cycle is never taken.
+   * - ``ERROR_PEAK``
+     - register read in the same cycle as an ``ERROR_LEVEL`` above the held
+       peak
+     - The read returns the value held before the edge that takes it, so it
+       does not see the new level. The next read does.
+   * - any other partition register
      - a register access in the same cycle as a status event that changes it
      - A counter read returns the value before or after the event. The order
        is free. A write of ``CTRL`` takes effect in the cycle after the write.
@@ -329,3 +340,8 @@ register port, both halves of its handshake. Every register keeps its value. No 
 transfer while the logic behind it is in reset: ``sym_valid`` stays low, samples
 are ignored, and ``reg_ack`` does not rise. The register port's rules for an
 access in flight are in its section above.
+
+``ERROR_PEAK`` keeps to the same rules. ``rst_n`` clears it, and it takes
+``ERROR_LEVEL`` again from the first cycle after the partitions leave reset.
+``rst_reg_n`` alone leaves it unchanged, so a read after a register port reset
+still gives the peak from before that reset.

@@ -150,6 +150,16 @@ south row and chains 4 to 7 through the north row, each with a top-level
 segment, and chain 8 holds the ``clk_reg`` registers. Clock gates take their
 test enable from ``scan_en`` or ``test_mode``.
 
+Release 1.1 adds the 14 ``ERROR_PEAK`` flops to each partition by an ECO on
+the routed database, after the chains were stitched. They are spread over the
+partition's four chains, so those stay within one flop of each other. Each
+group chain on ``clk`` passes the same partition chain in four placements, so
+after the ECO the group's chains of one clock differ by up to four flops
+instead of one. The ECO writes the partition's chain description, and
+the group's is rewritten from its release 1.0.1 description with the new
+partition chain lengths. The shift tests of both levels read these
+descriptions.
+
 One March C- controller at the top tests all 24 macros at once, at speed, by
 broadcasting commands on the ``bist_`` bus. Each partition compares its own
 read data.

@@ -160,6 +160,12 @@ Each partition has its own copy. Addresses here are word addresses.
      - rw
      - 0
      - [0] enable, [2:1] macro (0 window, 1 correlation, 2 taps)
+   * - 0x011
+     - ``ERROR_PEAK``
+     - ro, a write clears
+     - 0
+     - [13:0] highest ``ERROR_LEVEL`` since ``rst_n`` or the last write,
+       [31:14] zero
    * - 0x100 + 2j
      - ``TAP_I``
      - rw
@@ -174,6 +180,14 @@ Each partition has its own copy. Addresses here are word addresses.
 The six counters are 32 bits wide, count every event from reset and wrap. The
 ``SHIFTS`` reset value is 10 for s, 6 for k, 4 for the phase loop gain and 8
 for the frequency loop gain.
+
+``ERROR_PEAK`` was added in release 1.1. It holds the highest value that
+``ERROR_LEVEL`` has taken since ``rst_n`` or since the word was last written. A
+write of any value clears it, and the peak follows the level again from the
+next cycle. The level never passes 8192, so the peak keeps 14 bits and bits
+[31:14] read as zero. Like every other register it is cleared by ``rst_n``
+and kept through ``rst_reg_n``. The outcome of a write or a read in the same
+cycle as a rise of the level is given under Where requests meet.
 
 ``BIST_INJECT`` inverts bit 0 of the selected macro's read data on its way to
 the BIST comparator, so the next BIST run reports that macro as failed. The
