@@ -10,7 +10,7 @@ patience = 4
 
 [files]
 synth = "build/eq_group/synth/eq_group.v"
-def = "build/eq_group/final/eq_group.def"
+def = "build/eco/eq_group/final/eq_group.def"
 gds = "build/eco/eq_group/final/eq_group.gds"
 
 [frozen]

@@ -117,8 +117,13 @@ $(ECO_EQ)/scan_chains.txt: $(EQ_BUILD)/route.odb $(SC_BUILD)/scan_chains.txt $(E
 	python3 flow/eco/group_chains.py --group $(EQ_BUILD)/scan_chains.txt \
 	    --partition-before $(SC_BUILD)/scan_chains.txt --partition-after $(ECO_SC)/scan_chains.txt --out $@
 
-eco-eq_group: eco-subcarrier_eq $(ECO_EQ)/scan_chains.txt
+# The group's layout of release 1.1 is its 1.0.1 DEF, copied so that sign-off's frozen check has a layout to compare
+# with its start.
+$(ECO_EQ)/final/eq_group.def: $(EQ_BUILD)/final/eq_group.def
 	@mkdir -p $(ECO_EQ)/final
+	cp $< $@
+
+eco-eq_group: eco-subcarrier_eq $(ECO_EQ)/scan_chains.txt $(ECO_EQ)/final/eq_group.def
 	$(ECO_EQ_MAKE) $(ECO_EQ)/final/eq_group.gds
 
 # SIGN-OFF
