@@ -117,13 +117,8 @@ $(ECO_EQ)/scan_chains.txt: $(EQ_BUILD)/route.odb $(SC_BUILD)/scan_chains.txt $(E
 	python3 flow/eco/group_chains.py --group $(EQ_BUILD)/scan_chains.txt \
 	    --partition-before $(SC_BUILD)/scan_chains.txt --partition-after $(ECO_SC)/scan_chains.txt --out $@
 
-# The group's layout of release 1.1 is its 1.0.1 DEF, copied so that sign-off's frozen check has a layout to compare
-# with its start.
-$(ECO_EQ)/final/eq_group.def: $(EQ_BUILD)/final/eq_group.def
+eco-eq_group: eco-subcarrier_eq $(ECO_EQ)/scan_chains.txt
 	@mkdir -p $(ECO_EQ)/final
-	cp $< $@
-
-eco-eq_group: eco-subcarrier_eq $(ECO_EQ)/scan_chains.txt $(ECO_EQ)/final/eq_group.def
 	$(ECO_EQ_MAKE) $(ECO_EQ)/final/eq_group.gds
 
 # SIGN-OFF
@@ -139,7 +134,8 @@ bench-eq_group_eco: eco-tree $(EQ_BUILD)/bumps.tsv
 signoff-subcarrier_eq_eco: eco-tree macro-power-views eco-subcarrier_eq
 	signoff run signoff/subcarrier_eq_eco.toml $(SIGNOFF_FLAGS)
 
-signoff-eq_group_eco: signoff-subcarrier_eq_eco eco-eq_group $(EQ_BUILD)/bumps.tsv
+# The group's frozen start is its routed 1.0.1 netlist.
+signoff-eq_group_eco: signoff-subcarrier_eq_eco eco-eq_group $(EQ_BUILD)/bumps.tsv $(HANDOFF_WORK)/eq_group.v
 	signoff run signoff/eq_group_eco.toml $(SIGNOFF_FLAGS)
 
 # CHECKS ON THE ECO DESIGN
@@ -216,3 +212,19 @@ eco-except-check: $(ECO_SC)/route.odb
 
 eco-handoff-timing-extraction: eco-eq_group
 	$(ECO_CHECK_MAKE) handoff-timing-extraction
+
+# PATHS THROUGH THE CHANGE
+# The worst setup and hold paths into the read-data registers before and after the ECO, and into the new flops, on
+# the router's extraction of each database, in the func mode.
+
+.PHONY: eco-paths
+ECO_PATH_GROUPS := read-data u_regs.cfg_rdata* D error-peak u_regs.error_peak* D error-peak-scan u_regs.error_peak* SI
+
+eco-paths:
+	@mkdir -p $(ECO_BUILD)/paths
+	$(SC_LAYOUT_ENV) SIGNOFF_MODE=func PATHS_GROUPS="$(ECO_PATH_GROUPS)" \
+	    PATHS_REPORT=$(ECO_BUILD)/paths/before.rpt $(call layout,flow/eco/paths.tcl,$(ECO_BUILD)/paths/before.log)
+	$(SC_LAYOUT_ENV) FLOW_BUILD=$(ECO_SC) SIGNOFF_MODE=func \
+	    PATHS_GROUPS="$(ECO_PATH_GROUPS)" PATHS_REPORT=$(ECO_BUILD)/paths/after.rpt \
+	    $(call layout,flow/eco/paths.tcl,$(ECO_BUILD)/paths/after.log)
+	@cat $(ECO_BUILD)/paths/before.rpt $(ECO_BUILD)/paths/after.rpt
