@@ -269,6 +269,14 @@ Runs
        conj of the other row, written before with -1.0 among its values,
        exactly. The FIR copies are held, so every symbol is checked.
      - R2-3
+   * - ``error_peak``
+     - Release 1.1. FIR copies on the start taps, so every symbol is checked.
+       Full-scale and then small samples leave every partition with a peak
+       above its level. A restart keeps the peak, and a write of
+       ``ERROR_PEAK`` clears the peak of its own partition alone. Then writes
+       and reads of one partition meet a strictly rising level at eleven
+       offsets, and a write that meets a new peak must win (see Release 1.1).
+     -
 
 Run times
 '''''''''
@@ -551,3 +559,165 @@ Not covered here
   because the interface leaves them meaningless then.
 - Scan shift and ``test_mode`` are held low. The scan chains are tested by the
   scan shift simulation.
+
+Release 1.1
+^^^^^^^^^^^
+
+Release 1.1 adds ``ERROR_PEAK`` (partition word 0x011) by a functional ECO.
+Its unit test and bench checks are part of the release 1.1 patch
+(``eco/error_peak.patch``), with the RTL and the reference model, so they exist
+only in the patched copy of the tree that make builds (``build/eco/tree``) and
+run there. ``make eco-unit`` runs the unit tests of the copy, the new one among
+them. The ECO sign-off configurations run the bench from the copy, with its
+``tests/cases`` and with ``error_peak`` added to the design file's runs. The
+bench then has 12 runs, the most that sign-off runs for one bench, so a further
+check must go into one of them.
+
+Unit test ``regs_peak``
+'''''''''''''''''''''''
+
+``tests/unit/regs_peak`` runs ``sc_regs`` alone against a cycle model in the
+testbench that holds every plain word and the peak. The inputs are set after a
+falling edge of ``clk``, and ``cfg_ready``, ``cfg_rdata`` and every control
+output are checked at the next one. In order, it covers:
+
+- every word at its reset value, with ``ERROR_PEAK`` read in the first cycle
+  after ``rst_n``
+- the peak following a rising level one cycle behind, and holding while the
+  level falls and climbs again below it
+- a clear by a write of any value (0, all ones, 0x00003FFF, 0x80000001), after
+  which the peak reads 0 once and then follows the level
+- a write that meets a higher level in the same cycle. The write wins, the
+  next read gives 0 and the one after it the level of the next cycle, and the
+  level of the write's own cycle is never taken.
+- a read that meets a rising level, a rise of one among them. It returns the
+  value held before the edge.
+- bits [31:14] reading zero, also while the level's bits [19:14] are driven
+  (the peak's low bits are not checked then)
+- writes to the one-bit address neighbours of 0x011 and to other words,
+  which leave the peak alone
+- ``rst_n`` in mid-traffic, a read and a write in the first cycle after it,
+  and a write during ``rst_n``, which must not be taken
+- a random phase of about 6,000 cycles with random levels, status and events,
+  requests in 60% of the cycles (30% of them writes, about a third of them to
+  ``ERROR_PEAK``) and an ``rst_n`` about every 500 cycles. The test fails
+  unless at least one write and one read met a rising level.
+
+On the patched copy it passed in 6,311 cycles, with 1,064 ``ERROR_PEAK`` reads,
+399 clears, 82 writes and 264 reads that met a rising level, and 16 resets.
+With the order reversed in a scratch copy of ``sc_regs`` (the level wins over a
+write) it failed at the first write against a rising level.
+
+Run ``error_peak``
+''''''''''''''''''
+
+The FIR copies stay on the start taps, so every symbol is checked as in the
+other runs.
+
+- 200 full-scale random symbols and then 100 small ones leave every partition
+  with a level above 0 and a peak above the level. The stream then stops, so
+  both hold still.
+- ``CTRL.restart`` of partition 4 zeroes its ``ERROR_LEVEL`` and keeps its
+  ``ERROR_PEAK``.
+- Each partition in turn is written with a different value (all ones, 0,
+  0x00003FFF, 0xFFFFC000, 0x55555555, 0xAAAAAAAA, 1, 0x80000000). After each
+  write all eight peaks are read. The partitions written so far give their held
+  level, the others their own peak, and the written partition's
+  ``ERROR_LEVEL`` is unchanged.
+- A sweep on partition 5, in which an access meets a rising level.
+
+Each trial of the sweep restarts the partition, so that its level starts from
+0, and clears the peak. It then waits for a ``clk_reg`` edge at a usable phase
+of ``clk``, one at which each of the next ten register edges comes after as
+many ``clk`` edges as it would at a quarter period, and none within 2% of a
+period of a ``clk`` edge. The access is raised so that the register edge six
+cycles later takes it. 40 symbols of constant full-scale samples, which drive
+the level up strictly, start a set offset of ``clk`` cycles after the first
+``clk`` edge that follows the chosen register edge. The access therefore meets
+the level at a point set by the offset alone. For each offset from 5 to 15 one
+trial reads ``ERROR_LEVEL``, which gives the level met, and another writes
+``ERROR_PEAK`` and reads the peak once the level has passed its top.
+
+A larger offset starts the samples later, so the access meets an earlier
+level. The levels read must rise, offset by offset, to a single top met at an
+offset from 6 to 13, and fall on its other side. The peak after each write must
+then be as follows:
+
+- A write that meets the rising level ends at the top.
+- A write that meets the top itself, a new peak, must win. The peak then takes
+  the level of the next edge, which is the level read at the next lower offset,
+  below the top.
+- A write on the falling side ends at the level of the next edge (at offset 5,
+  which has no lower neighbour, below the level met).
+
+In the present design the top is 7,565 and is met at offset 10. With the
+order of ``sc_regs`` reversed as for the unit test, the run failed with one
+error, at the write that met the top (7,565 read, 7,093 expected). The
+scratch copies were made outside the repository and are not kept.
+
+Checks added to other runs
+''''''''''''''''''''''''''
+
+- ``workload``. The generator also writes ``workload_levels.hex``, the
+  reference model's ``ERROR_LEVEL`` and ``ERROR_PEAK`` of every partition
+  after each symbol (from ``eqmodel.cma_error`` and ``eqmodel.error_peak``,
+  with the restart zeroing the level but not the peak), and
+  ``workload_limits.hex``, the 4,610 symbols sent before the restart. At each
+  of the three stream stops (after the warm-up, after the sustained window and
+  after the restart) both words of all eight partitions must equal the table,
+  and the run fails if the symbols sent before the restart differ from the
+  model's count. During the warm-up the partitions' ``ERROR_PEAK`` words are
+  read in turn while the samples flow, up to 100 symbols before its end. The
+  bench does not know the ``clk`` edge that takes such a read, so the value
+  must equal the model's peak after one of the symbol counts seen between the
+  request and the end of the access.
+- ``registers``. ``ERROR_PEAK`` reads 0 after reset in every partition, and
+  again after a write of all ones to partition 3 with no symbols since reset.
+  The check of an unmapped partition word moved from 0x011 to 0x012.
+- ``resets``. Full-scale and then small samples leave every peak above its
+  level, and the samples keep flowing through each reset. ``rst_reg_n`` falls
+  with a read of partition 1's peak in flight, and a read in the first register
+  cycle after it must return the peak from before. After a second
+  ``rst_reg_n``, a write to partition 6 in the first register cycle lowers
+  that peak below its old value but not below the level read after the write,
+  and the seven other peaks are unchanged by both resets. ``rst_n`` alone, with
+  a read of partition 2's peak in the first register cycle after it, gives 0. A
+  second ``rst_n`` with a write to partition 5 in the first register cycle
+  after it is acknowledged, and every peak reads 0. After 200 full-scale
+  symbols every peak is at least the level read just before it, and that level
+  is above 0.
+
+Results
+'''''''
+
+All 12 runs passed on the patched copy under Verilator, one after the other.
+``error_peak`` took 0.8 s and all of them 18.7 s. The ``workload`` run now
+takes 34,401 cycles against 32,233, because of the reads in the warm-up, and
+its sustained window moves to 15,546.7 ns to 19,366.3 ns, with the same
+length. The run times, figures and mutant counts in the sections above are
+those of release 1.0.1. The simulator's run times were not measured for
+release 1.1.
+
+Limits
+''''''
+
+- The sweep takes it that a read and a write raised at the same phase are
+  taken at the same ``clk`` edge, and says so in a comment. The ports give no
+  way to see that edge. If the write were taken one edge away from the read,
+  the expected peaks would be one step off, and the run would fail, not pass.
+- The offsets are set for the present latency from the samples to the level.
+  The top must be met at an offset from 6 to 13 and is met at 10, so a change
+  of that latency by more than about four cycles fails the run, and the
+  offsets must then be set again.
+- In the ``workload`` run the full-scale samples drive every level close to its
+  largest value of 8,192. After about 100 symbols the peaks stand at 7,962 to
+  8,155 and at the restart at 8,176 to 8,190, so they barely move after the
+  first 100 symbols. The reads in the stream are therefore made in the warm-up
+  only, and the later stops check a peak that is almost constant.
+- The level never passes 8,192, so its bits [19:14] can't be set from the
+  ports, and a fault in how the peak treats them can't be provoked there. Only
+  the unit test drives them, and it checks only that bits [31:14] of a read
+  stay zero.
+- A write that meets the rising side of the level ends at the top whether the
+  write or the level wins. In the sweep only the trial that meets the top
+  itself tells the two apart. The unit test checks the order directly.
