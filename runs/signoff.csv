@@ -20,6 +20,27 @@ eq_group,setup_slack_ns,0.0825
 eq_group,synth_cells,4635
 eq_group,timed_endpoints,10248
 eq_group,wire_length_um,287537
+eq_group_eco,bench_converge_bpsk_errors,0
+eq_group_eco,bench_converge_qpsk_errors,0
+eq_group_eco,bench_cycles,34401
+eq_group_eco,bench_latency_cycles,11
+eq_group_eco,bench_symbols_per_cycle,8
+eq_group_eco,bench_workload_end_ns,19366.3
+eq_group_eco,bench_workload_start_ns,15546.7
+eq_group_eco,cell_area_um2,1342.64
+eq_group_eco,core_area_um2,111858
+eq_group_eco,die_area_um2,111858
+eq_group_eco,excepted_endpoints,1396
+eq_group_eco,exceptions,11
+eq_group_eco,group_gbaud,8.50159
+eq_group_eco,hold_slack_ns,0.012257
+eq_group_eco,max_delays_ns,10.941
+eq_group_eco,period_ns,0.941
+eq_group_eco,power_mw,143.151
+eq_group_eco,setup_slack_ns,0.08205
+eq_group_eco,synth_cells,4635
+eq_group_eco,timed_endpoints,10248
+eq_group_eco,wire_length_um,287537
 subcarrier_eq,bench_converge_bpsk_errors,0
 subcarrier_eq,bench_converge_qpsk_errors,0
 subcarrier_eq,bench_cycles,32233
@@ -39,3 +60,22 @@ subcarrier_eq,setup_slack_ns,0.023059
 subcarrier_eq,synth_cells,34424
 subcarrier_eq,timed_endpoints,24084
 subcarrier_eq,wire_length_um,163539
+subcarrier_eq_eco,bench_converge_bpsk_errors,0
+subcarrier_eq_eco,bench_converge_qpsk_errors,0
+subcarrier_eq_eco,bench_cycles,34401
+subcarrier_eq_eco,bench_latency_cycles,11
+subcarrier_eq_eco,bench_symbols_per_cycle,8
+subcarrier_eq_eco,bench_workload_end_ns,19366.3
+subcarrier_eq_eco,bench_workload_start_ns,15546.7
+subcarrier_eq_eco,cell_area_um2,5101.69
+subcarrier_eq_eco,core_area_um2,10197
+subcarrier_eq_eco,die_area_um2,10637.9
+subcarrier_eq_eco,excepted_endpoints,0
+subcarrier_eq_eco,exceptions,4
+subcarrier_eq_eco,hold_slack_ns,0.006869
+subcarrier_eq_eco,period_ns,0.941
+subcarrier_eq_eco,power_mw,16.7932
+subcarrier_eq_eco,setup_slack_ns,0.023058
+subcarrier_eq_eco,synth_cells,34471
+subcarrier_eq_eco,timed_endpoints,24140
+subcarrier_eq_eco,wire_length_um,165204

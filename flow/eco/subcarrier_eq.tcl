@@ -111,7 +111,6 @@ global_route -start_incremental
 # NEW REGISTERS
 # Each new flop is the scan twin of the flop that synthesis chose, as the frozen floorplan stage swapped them.
 
-set scan_enable [[$block findBTerm scan_en] getNet]
 set new_cells {}
 set net_of {}
 foreach entry $eco_new_registers {
@@ -185,9 +184,6 @@ foreach entry $eco_endpoints {
         $iterm disconnect
     }
     $iterm connect [dict get $net_of $net]
-}
-foreach flop $new_flops {
-    [$flop findITerm SE] connect $scan_enable
 }
 
 # SWEEP
@@ -371,6 +367,38 @@ $leaf_buffer setPlacementStatus PLACED
 lappend new_cells $leaf_buffer
 puts "eco: clock leaf from the input of [$nearest getName],\
       [format %.1f [ord::dbu_to_microns $nearest_distance]] um from the new flops"
+
+# SCAN ENABLE
+# Likewise the new flops' scan enable comes from a buffer of their own beside the nearest leaf buffer of the scan
+# enable tree, fed from that buffer's input, so that neither the tree's leaves nor the scan_en pin gain load.
+
+set nearest_enable ""
+foreach inst [$block getInsts] {
+    if {![string match scan_enable_buffer_0_* [$inst getName]]} {
+        continue
+    }
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$nearest_enable eq "" || $distance < $enable_distance} {
+        set nearest_enable $inst
+        set enable_distance $distance
+    }
+}
+if {$nearest_enable eq ""} {
+    error "no leaf buffer of the scan enable tree"
+}
+set enable_net [odb::dbNet_create $block eco_scan_enable]
+set enable_buffer [odb::dbInst_create $block [$nearest_enable getMaster] eco_scan_enable_buffer]
+[$enable_buffer findITerm A] connect [[$nearest_enable findITerm A] getNet]
+[$enable_buffer findITerm Y] connect $enable_net
+foreach flop $new_flops {
+    [$flop findITerm SE] connect $enable_net
+}
+$enable_buffer setLocation $flop_x $flop_y
+$enable_buffer setPlacementStatus PLACED
+lappend new_cells $enable_buffer
+puts "eco: scan enable from the input of [$nearest_enable getName],\
+      [format %.1f [ord::dbu_to_microns $enable_distance]] um from the new flops"
 
 # SCAN
 # The new flops go to the four chains in turn, shortest chain first, each group into the link of its chain that
