@@ -101,10 +101,12 @@ A few points need care when the views are used:
   worst paths of each path group, port slacks differed by up to 1.3 ps at SS
   and 12 ps at FF, where the two pins share different lengths of the clock
   tree with the launching registers.
-- The SPEF files come from the router's extraction, not from the sign-off
-  run's. The router's extraction gives the partition's nets a median 15% more
-  capacitance than sign-off's (2% less resistance), so timing on the hand-off
-  SPEF differs from sign-off by a few picoseconds (see "Stand-alone timing").
+- From release 1.1 each corner's SPEF is the extraction that sign-off's
+  timing read at that corner, copied from the sign-off run of its level
+  (``make eco-handoff`` after the sign-off runs). In release 1.0.1 every
+  corner had the router's one extraction, which gives the partition's nets a
+  median 15% more capacitance than sign-off's (2% less resistance) and read
+  the group's hold up to 8 ps more optimistic (see "Stand-alone timing").
 - Supply shapes reach up to 23 nm beyond the north and south edges of the
   outline (the M9 straps 9 nm), and the LEF's pins and obstructions show them
   as they are.
@@ -527,7 +529,10 @@ Test
 
 Both levels are full scan. Scan shift runs both clocks at 10 ns with
 ``scan_en`` and ``test_mode`` high, which opens every clock gate. The group
-has nine chains, stitched through the partitions' own chains of 1,464 flops.
+has nine chains, stitched through the partitions' own chains. Release 1.1
+added the 14 ``ERROR_PEAK`` flops of each partition to its four chains (4, 4,
+3 and 3), so the partition's chains 0 and 1 hold 1,468 flops and chains 2 and
+3 hold 1,467, against 1,464 each in release 1.0.1.
 
 .. list-table:: Scan chains of the routed group
    :header-rows: 1
@@ -537,11 +542,16 @@ has nine chains, stitched through the partitions' own chains of 1,464 flops.
      - path
      - length (flops)
      - ``scan_out`` gives
-   * - 0 to 7
+   * - 0, 1, 4 and 5
      - ``clk``
-     - chain i of ``u_sc0`` to ``u_sc3`` (chains 0 to 3) or chain i - 4 of
-       ``u_sc4`` to ``u_sc7`` (chains 4 to 7), then 232 top flops
-     - 6,088 each
+     - chain i of ``u_sc0`` to ``u_sc3`` (chains 0 and 1) or chain i - 4 of
+       ``u_sc4`` to ``u_sc7`` (chains 4 and 5), then 232 top flops
+     - 6,104 each (6,088 in 1.0.1)
+     - ``scan_in`` as shifted in
+   * - 2, 3, 6 and 7
+     - ``clk``
+     - as chains 0 and 1, through partition chains 2 and 3
+     - 6,100 each (6,088 in 1.0.1)
      - ``scan_in`` as shifted in
    * - 8
      - ``clk_reg``
@@ -550,8 +560,11 @@ has nine chains, stitched through the partitions' own chains of 1,464 flops.
      - the complement of ``scan_in``
 
 Every flop inverts the shifted bit once, so a chain of odd length delivers the
-complement of what entered. The chain description that the stitch writes
-(``scan_chains.txt``) gives each flop's position and polarity. The shift
+complement of what entered. The chain description (``scan_chains.txt``) gives
+each flop's position and polarity. In release 1.1 the ECO stage writes the
+partition's, and make rewrites the group's from its 1.0.1 description with
+the new partition chain lengths; the group's layout and stitching are
+unchanged. The shift
 simulation of the final netlists passes on all nine chains (``make dft``). The
 test access section of the specification describes the stitch.
 

@@ -39,3 +39,7 @@ flat-4,both,signoff,21.5,0,6.9,,,,four sessions pass on the release 1.0.1 runs a
 own-4,both,signoff,,,,,,,release 1.0.1: per-placement IR, layout figures and skew by part pass with the figures of 1.0
 dft-4,both,final,,,,,,,make dft on the release 1.0.1 build: every chain shifts clean; BIST; four-state; all pass
 handoff-2,both,final,,,,,,,release 1.0.1: make handoff 22 views at 3baae1b (clean); handoff-timing 12 sessions pass (within 4.6 ps of sign-off at the partition and 10.7 ps at the group); with sign-off's extraction within 1.1 ps
+eco-1,subcarrier_eq,eco,23.1,0,6.9,0,0,5102,release 1.1 ECO stage at 331c880: 28 cones (297 cells) copied, 174 swept, 316 added; detailed route 0 violations; sign-off (all but bench/power/drc) pass; group electrical failed: scan_en pin slew 331 ps against 275 (new flops on the port net)
+record-1,subcarrier_eq,signoff,23.1,0,6.9,0,0,5102,release 1.1 partition --record at 331c880 (ECO before the scan-enable fix): SIGNOFF PASS 29; 19 figures recorded; 50 min
+record-2,eq_group,signoff,82.1,0,12.3,0,,1343,release 1.1 group --record in two runs (all checks but DRC; then power ir levels): electrical FAIL (scan_en slew, fixed in eco-2); 21 figures recorded; power 143.15 mW
+eco-2,subcarrier_eq,eco,23.1,0,6.9,0,0,5102,release 1.1 ECO stage at 7659efc: scan enable from a buffer of its own; 317 added, 174 removed, 0 moved, 885 nets rerouted; partition frozen/slack/electrical/clocks pass; group electrical and slack pass (82.2/12.3 ps)
