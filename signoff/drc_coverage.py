@@ -5,7 +5,7 @@ Sign-off runs its deck on a draw of windows, each streamed to drc/windowN.gds wi
 235/0 and the layout clipped to the window and a small halo. A window is known by the cell of the die's grid
 (ceil(side / 10 um) cells a side) whose area, with 1 um of halo, holds all of the window's vias (V1 to V8).
 
-    drc_coverage.py --level NAME --run LABEL:SEED:FOLDER [...] --out FILE
+    drc_coverage.py --level NAME --run LABEL:SEED:FOLDER [...] --out FILE [--region X0,Y0,X1,Y1]
 
 FOLDER is a run's output folder (report.json and drc/). The table also gives each run's drc verdict and its count
 of markers outside the stock classes. Any window that can't be placed, a run without windows or without a drc
@@ -62,7 +62,7 @@ def window_cell(path):
                    outline.bottom + (y + 1) * height).enlarged(HALO_UM, HALO_UM)
     if not (0 <= x < columns and 0 <= y < rows) or not cell.contains(vias.p1) or not cell.contains(vias.p2):
         raise CoverageError(f"{path}: vias from {vias} fit no one window of the grid")
-    return (x, y), columns * rows
+    return (x, y), columns * rows, (outline.left, outline.bottom, width, height, columns, rows)
 
 
 def drc_result(folder):
@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--run", action="append", required=True, help="LABEL:SEED:FOLDER")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--region", help="X0,Y0,X1,Y1 in um: also count the windows that overlap this box")
     args = parser.parse_args()
     try:
         seen = set()
@@ -100,7 +101,7 @@ def main():
                 raise CoverageError(f"{folder}/drc: no window written")
             cells = set()
             for path in paths:
-                cell, count = window_cell(path)
+                cell, count, grid = window_cell(path)
                 if total not in (None, count) or count != windows:
                     raise CoverageError(f"{path}: a die of {count} windows, the run says {windows}")
                 total = count
@@ -110,6 +111,16 @@ def main():
             new = len(cells - seen)
             seen |= cells
             rows.append((label, seed, status, markers, len(cells), new, len(seen)))
+        region = None
+        if args.region:
+            x0, y0, x1, y1 = (float(value) for value in args.region.split(","))
+            left, bottom, width, height, columns, rows_count = grid
+            if not (left <= x0 < x1 <= left + width * columns and bottom <= y0 < y1 <= bottom + height * rows_count):
+                raise CoverageError(f"region {args.region} is not inside the die")
+            overlapped = {(x, y) for x in range(columns) for y in range(rows_count)
+                          if left + x * width < x1 and left + (x + 1) * width > x0
+                          and bottom + y * height < y1 and bottom + (y + 1) * height > y0}
+            region = (args.region, len(overlapped), len(overlapped & seen))
     except (CoverageError, OSError, ValueError, KeyError) as error:
         print(f"drc-coverage: FAIL: {error}", file=sys.stderr)
         return 1
@@ -119,6 +130,8 @@ def main():
     for label, seed, status, markers, count, new, union in rows:
         lines.append(f"{label:28} {seed:>4} {status:>5} {markers:7d} {count:7d} {new:4d} {union:5d}")
     lines += ["", f"union: {len(seen)} of {total} windows ({100.0 * len(seen) / total:.1f}%)"]
+    if region:
+        lines.append(f"region {region[0]} um: {region[2]} of its {region[1]} windows in the union")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

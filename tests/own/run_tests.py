@@ -335,10 +335,10 @@ def drc_run(folder, windows, ran=None, drc=True):
     write(f"{folder}/report.json", json.dumps({"checks": checks}))
 
 
-def coverage_command(folder, runs):
+def coverage_command(folder, runs, region=None):
     return [KLAYOUT_PYTHON, "signoff/drc_coverage.py", "--level", "test",
             *[f"--run={label}:{index}:{folder}/{label}" for index, label in enumerate(runs)],
-            "--out", f"{folder}/coverage.txt"]
+            "--out", f"{folder}/coverage.txt", *([f"--region={region}"] if region else [])]
 
 
 def test_drc_coverage(folder):
@@ -346,6 +346,11 @@ def test_drc_coverage(folder):
     drc_run(f"{folder}/good/a", [(10.0, 85.0, 3), (20.0, 10.0, 3)])
     drc_run(f"{folder}/good/b", [(20.0, 10.0, 2), (50.0, 50.0, 3)])
     expect("DRC coverage, two runs", coverage_command(f"{folder}/good", ["a", "b"]), True, "union: 3 of 121")
+    # 15 to 25 um in x and 5 to 15 in y overlap cells 1 and 2 by 0 and 1: (2, 1) was checked.
+    expect("DRC coverage, region", coverage_command(f"{folder}/good", ["a", "b"], "15,5,25,15"), True,
+           "1 of its 4 windows")
+    expect("DRC coverage, region off the die", coverage_command(f"{folder}/good", ["a", "b"], "100,100,120,120"),
+           False, "not inside the die")
     drc_run(f"{folder}/no_vias/a", [(10.0, 85.0, 0)])
     expect("DRC coverage, window without vias", coverage_command(f"{folder}/no_vias", ["a"]), False, "no via")
     drc_run(f"{folder}/spread/a", [(10.0, 85.0, 12)])
