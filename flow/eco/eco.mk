@@ -111,8 +111,8 @@ ECO_EQ_MAKE = $(MAKE) --no-print-directory SC_BUILD=$(ECO_SC) SC_RTL="$(ECO_SC_R
     -o $(ECO_SC)/scan_chains.txt -o $(EQ_BUILD)/route.odb -o $(EQ_BUILD)/final/eq_group.def \
     EQ_GDS=$(ECO_EQ)/final/eq_group.gds
 
-$(ECO_EQ)/scan_chains.txt: $(EQ_BUILD)/route.odb $(SC_BUILD)/scan_chains.txt $(ECO_SC)/scan_chains.txt \
-        flow/eco/group_chains.py
+# The frozen chain descriptions are written by each level's place stage.
+$(ECO_EQ)/scan_chains.txt: $(EQ_BUILD)/route.odb $(SC_BUILD)/place.odb $(ECO_SC)/scan_chains.txt flow/eco/group_chains.py
 	@mkdir -p $(ECO_EQ)
 	python3 flow/eco/group_chains.py --group $(EQ_BUILD)/scan_chains.txt \
 	    --partition-before $(SC_BUILD)/scan_chains.txt --partition-after $(ECO_SC)/scan_chains.txt --out $@
