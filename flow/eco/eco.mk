@@ -4,6 +4,10 @@
 # into the routed partition by the ECO stage, and the group is streamed and timed again on the new partition.
 
 ECO_BUILD := build/eco
+
+# The frozen levels' folders by name, since the ECO's own sub-makes set SC_BUILD to the ECO partition's folder.
+FROZEN_SC := build/subcarrier_eq
+FROZEN_EQ := build/eq_group
 ECO_TREE := $(ECO_BUILD)/tree
 ECO_PATCH := eco/error_peak.patch
 ECO_MANIFEST := eco/release_1_0_1_manifest.txt
@@ -83,7 +87,7 @@ eco-start-check: gds-subcarrier_eq gds-eq_group
 # routed 1.0.1 partition and writes route.odb and the chain description in its own folder. From there the frozen
 # final, stream, view and constraint stages run unchanged on the ECO folder.
 
-ECO_SC_STAGE_INPUTS := $(SC_BUILD)/final.odb $(SC_BUILD)/scan_chains.txt $(SC_BUILD)/synth/subcarrier_eq.v \
+ECO_SC_STAGE_INPUTS := $(FROZEN_SC)/final.odb $(FROZEN_SC)/scan_chains.txt $(FROZEN_SC)/synth/subcarrier_eq.v \
     $(ECO_SC)/synth/subcarrier_eq.v flow/eco/cone_diff.py flow/eco/subcarrier_eq.tcl flow/subcarrier_eq/corners.tcl \
     flow/cell_libraries.tcl flow/subcarrier_eq/reports.tcl
 
@@ -91,9 +95,9 @@ $(ECO_SC)/eco.hash: eco-synth eco-start-check content-check
 	$(call stamp,$@,$(ECO_SC_STAGE_INPUTS),THREADS=$(ROUTE_THREADS))
 
 $(ECO_SC)/route.odb $(ECO_SC)/scan_chains.txt &: $(ECO_SC)/eco.hash
-	python3 flow/eco/cone_diff.py --frozen $(SC_BUILD)/synth/subcarrier_eq.v --patched $(ECO_SC)/synth/subcarrier_eq.v \
+	python3 flow/eco/cone_diff.py --frozen $(FROZEN_SC)/synth/subcarrier_eq.v --patched $(ECO_SC)/synth/subcarrier_eq.v \
 	    --liberty $(SC_LIBERTY) --plan $(ECO_SC)/eco_plan.tcl --report $(ECO_SC)/eco_diff.txt
-	$(SC_STAGE_ENV) FLOW_BUILD=$(ECO_SC) ECO_START=$(SC_BUILD) ECO_PLAN=$(ECO_SC)/eco_plan.tcl \
+	$(SC_STAGE_ENV) FLOW_BUILD=$(ECO_SC) ECO_START=$(FROZEN_SC) ECO_PLAN=$(ECO_SC)/eco_plan.tcl \
 	$(call layout,flow/eco/subcarrier_eq.tcl,$(ECO_SC)/eco.log)
 	@cat $(ECO_SC)/eco_summary.txt
 
@@ -112,10 +116,10 @@ ECO_EQ_MAKE = $(MAKE) --no-print-directory SC_BUILD=$(ECO_SC) SC_RTL="$(ECO_SC_R
     EQ_GDS=$(ECO_EQ)/final/eq_group.gds
 
 # The frozen chain descriptions are written by each level's place stage.
-$(ECO_EQ)/scan_chains.txt: $(EQ_BUILD)/route.odb $(SC_BUILD)/place.odb $(ECO_SC)/scan_chains.txt flow/eco/group_chains.py
+$(ECO_EQ)/scan_chains.txt: $(FROZEN_EQ)/route.odb $(FROZEN_SC)/place.odb $(ECO_SC)/scan_chains.txt flow/eco/group_chains.py
 	@mkdir -p $(ECO_EQ)
-	python3 flow/eco/group_chains.py --group $(EQ_BUILD)/scan_chains.txt \
-	    --partition-before $(SC_BUILD)/scan_chains.txt --partition-after $(ECO_SC)/scan_chains.txt --out $@
+	python3 flow/eco/group_chains.py --group $(FROZEN_EQ)/scan_chains.txt \
+	    --partition-before $(FROZEN_SC)/scan_chains.txt --partition-after $(ECO_SC)/scan_chains.txt --out $@
 
 eco-eq_group: eco-subcarrier_eq $(ECO_EQ)/scan_chains.txt
 	@mkdir -p $(ECO_EQ)/final
