@@ -95,13 +95,14 @@ ci-group: place-subcarrier_eq
 # Release 1.1: both levels of 1.0.1 from a clean checkout to GDS, the ECO on them, the whole sign-off of each ECO
 # level (the partition first, since the group's levels check reads its run), then the own checks, the DFT
 # simulations and the hand-off views on the ECO design, which read the sign-off runs, and their stand-alone timing.
+# The hand-off SPEF is sign-off's extraction from 1.1 on, so the extraction variant of that timing is left out.
 # With -j2 the group's layout goes on beside the ECO.
 
 .PHONY: signoff signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
 
 signoff: signoff-eq_group_eco
 	$(MAKE) --no-print-directory -k eco-except-check eco-equivalence eco-clock eco-own-checks eco-dft eco-handoff-timing \
-	    eco-handoff-timing-extraction eco-pictures
+	    eco-pictures
 
 # Release 1.0.1 as it was signed off, by its own configurations.
 signoff-1.0.1: signoff-eq_group

@@ -113,8 +113,9 @@ A few points need care when the views are used:
 
 The measured figures below come from the release 1.0.1 sign-off runs (commit
 ``3baae1b``) of both levels, and from the flat timing and the own checks on the
-same runs. The layout is that of release 1.0 (commit ``b7a4a83``), and every
-sign-off figure is the same.
+same runs, unless they name release 1.1. Release 1.1 changed the partition
+inside (the ``ERROR_PEAK`` ECO) and kept its ports, pins, outline and timing
+figures within a few tenths of a picosecond (README, targets and results).
 
 Stand-alone timing
 ------------------
@@ -219,8 +220,26 @@ differs too: on the hand-off SPEF it is a scan hop inside
 ``u_sample_fanout`` (17.8 ps at FF), while sign-off's path from
 ``u_reset.partition_stage[6]`` to ``u_sample_fanout.out_data[137]`` (12.3 ps)
 reads 19.9 ps there (a scratch OpenSTA session on the same files). A chip
-team that times the group on the hand-off SPEF should therefore keep 8 ps of
-hold margin beyond sign-off's.
+team that timed the group on the 1.0.1 hand-off SPEF had therefore to keep
+8 ps of hold margin beyond sign-off's.
+
+From release 1.1 the hand-off SPEF of each corner is sign-off's own
+extraction at that corner, so this margin is no longer needed. In the release
+1.1 run, ``make eco-handoff-timing`` on the 1.1 views gave 12 passing sessions, every slack within 1.6 ps of sign-off's (against 4.6 ps at the partition and 10.7 ps at the group on the 1.0.1 views).
+
+Release 1.1 views
+-----------------
+
+``make eco-handoff`` writes the views of release 1.1 into
+``build/eco/handoff/``, from the ECO partition's databases and the group's
+1.0.1 database with the ECO partition's views, once both ECO sign-off runs
+have written their extractions (``make signoff`` does this). Against the 1.0.1
+manifest, these views changed: both GDS files, the partition's netlist, the Liberty
+views and SPEF of both levels (the group's Liberty carries the partition's
+new timing, and every SPEF is now sign-off's). These have the same bytes as in
+1.0.1: both LEF files, the group's netlist and the constraints of both levels
+in both modes. The group's netlist, LEF, outline, pins and placement
+are those of 1.0.1, and no port of either level changed.
 
 Reproducible views
 ------------------

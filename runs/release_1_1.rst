@@ -119,3 +119,114 @@ had passed). The fix adds one buffer, and the release run compared its
 figures with that record within sign-off's 2%. So the record is not from an
 identical build, as the procedure asks; a second record run of both levels
 (about two hours) did not fit before the release run.
+
+Release run
+-----------
+
+``make -j2 -k signoff SIGNOFF_FLAGS="-j 8 --release"`` in a fresh clone of
+``6227e63`` with an empty build folder, started 2026-12-21 08:20 UTC and run
+without a stop. A first release run at ``7659efc`` (07:15) had stopped short
+of the group: make had no rule for the partition's frozen chain description,
+which the place stage writes beside its database and which the working build
+already held, so the group's chain rewrite, GDS and sign-off never started
+(the partition's sign-off passed in that run too). The rule now depends on the
+place stage, and ``make -n signoff`` in an empty clone finds every rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - rebuild of 1.0.1, GDS check, ECO (``make eco``)
+     - both rebuilt GDS equal release 1.0.1's; the ECO as above (7 minutes
+       from the clone to the ECO database)
+   * - partition, ``--release``
+     - SIGNOFF PASS, 30 checks passed, frozen, goals and record (21 of 21)
+       among them (33 min)
+   * - group, ``--release``
+     - SIGNOFF PASS, 31 checks passed, frozen, goals, levels and record (23 of 23) among them (54 min)
+   * - own checks, DFT, equivalence, hand-off (``make eco-checks`` and the rest)
+     - ``eco-except-check`` (174 listed, 174 removed), the equivalence proof of
+       the routed ECO netlist against the patched RTL (EQUIVALENT), clock
+       insertion and skew, flat timing in all four sessions, per-placement IR,
+       layout figures and skew by part, the partition's scan shift, memory
+       BIST, four-state on RTL and netlist, ``make eco-handoff`` (22 views) and
+       ``make eco-handoff-timing`` (12 sessions) pass. The group's scan shift
+       did not run: in the check sub-make ``SC_BUILD`` names the ECO folder, and
+       the group chain rule, which named the frozen partition by it, ran the
+       place stages of the patched netlist in the ECO folder and stopped on the
+       wrong description. The extraction variant of the hand-off timing, run
+       beside the main one, failed on a stamp file that both sub-makes wrote.
+
+Make took 1 hour 38 minutes from the clone and ended with exit 2, for the two
+rule faults above: the rebuild and the ECO 7 minutes, the partition's
+sign-off 33 minutes, the group's 54 minutes and the checks 5 minutes. The
+hand-off manifest reads ``-dirty``, since make redrew the two ECO pictures,
+which had been committed from the ECO before its last fix; the redrawn ones
+are committed now. Excerpts:
+``runs/excerpts/subcarrier_eq_release_1_1.txt``,
+``runs/excerpts/eq_group_release_1_1.txt`` and
+``runs/excerpts/release_1_1_own_checks.txt``.
+
+Before and after
+----------------
+
+Sign-off figures of the release runs of 1.0.1 and 1.1, and the worst paths
+into the registers that the ECO touched (``make eco-paths``: the router's
+timer on each database's own extraction, func mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0.1
+     - 1.1
+   * - partition setup at SS, hold at FF (sign-off)
+     - +23.1 ps, +6.9 ps
+     - +23.1 ps, +6.9 ps (the same paths)
+   * - group setup at SS, hold at FF (sign-off)
+     - +82.5 ps, +12.3 ps
+     - +82.2 ps, +12.3 ps
+   * - into ``u_regs.cfg_rdata`` D, setup at SS, hold at FF
+     - +181.4 ps (from ``rst_n``), +36.5 ps
+     - +28.4 ps (from ``in_cfg_addr[5]``), +38.6 ps
+   * - into ``u_regs.error_peak`` D, setup at SS, hold at FF
+     - none
+     - +65.8 ps, +55.5 ps
+   * - into ``u_regs.error_peak`` SI (new scan hops), hold at FF
+     - none
+     - +24.2 ps
+   * - partition static IR, group static IR (1.0 x power)
+     - 0.502%, 0.961%
+     - 0.502%, 0.963%
+   * - per-placement IR at 1.25 x power, worst VDD and VSS
+     - 8.92 mV, 10.54 mV
+     - 8.93 mV, 10.70 mV
+   * - partition chains; group chains on ``clk``
+     - 4 x 1,464; 8 x 6,088
+     - 1,468, 1,468, 1,467, 1,467; 6,104 (0, 1, 4, 5) and 6,100 (2, 3, 6, 7)
+   * - partition cells: synthesized, routed
+     - 34,424; 37,674
+     - 34,471; 37,817
+   * - group power on the workload
+     - 142.86 mW (partition 16.76 mW)
+     - 143.15 mW (partition 16.79 mW)
+
+The read-data paths lost most of their setup margin: the copied cones are the
+patched synthesis's, placed by legalization around locked cells, where 1.0.1's
+had been placed and repaired with the whole block. They keep 28 ps at SS, more
+than the partition's worst path elsewhere (23.1 ps). Hold on the new scan hops
+(24.2 ps) is well above the 6.9 ps of 1.0.1's worst hop, since each new flop
+sits on its own leaf fed beside its neighbours' leaf driver.
+
+Not checked
+-----------
+
+- DRC ran on sign-off's default draw of windows. Over the ECO region (the
+  box where most added cells stand, 50.6 to 80.9 um by 59.2 to 74.4 um, 8
+  windows) the partition's release draw covered 3 windows
+  (``signoff/drc_coverage.py --region``); further seeds were started and
+  stopped to give the release run the cores.
+- The IR report (``doc/ir_report.rst``) and the worst-path excerpts were not
+  regenerated; they are 1.0.1's.
+- The record runs were made before the scan-enable fix (above).

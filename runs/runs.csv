@@ -43,3 +43,9 @@ eco-1,subcarrier_eq,eco,23.1,0,6.9,0,0,5102,release 1.1 ECO stage at 331c880: 28
 record-1,subcarrier_eq,signoff,23.1,0,6.9,0,0,5102,release 1.1 partition --record at 331c880 (ECO before the scan-enable fix): SIGNOFF PASS 29; 19 figures recorded; 50 min
 record-2,eq_group,signoff,82.1,0,12.3,0,,1343,release 1.1 group --record in two runs (all checks but DRC; then power ir levels): electrical FAIL (scan_en slew, fixed in eco-2); 21 figures recorded; power 143.15 mW
 eco-2,subcarrier_eq,eco,23.1,0,6.9,0,0,5102,release 1.1 ECO stage at 7659efc: scan enable from a buffer of its own; 317 added, 174 removed, 0 moved, 885 nets rerouted; partition frozen/slack/electrical/clocks pass; group electrical and slack pass (82.2/12.3 ps)
+release-3,subcarrier_eq,signoff,23.1,0,6.9,0,0,5102,release 1.1 run at 6227e63: SIGNOFF PASS with --release (30 pass; frozen; goals 317 added/174 removed/0 moved/885 rerouted; record 21/21); 33 min
+release-4,eq_group,signoff,82.2,0,12.3,0,0,1343,release 1.1 run in the same make: SIGNOFF PASS with --release (31 pass; frozen; levels; record 23/23); 54 min; whole make 1 h 38 min (exit 2: group scan shift rule and a stamp race in the checks)
+flat-5,both,signoff,21.7,0,6.9,,,,release 1.1: four flat sessions pass; insertion 439.4 ps SS; skew 80.8 ps (41.0 without derates)
+own-5,both,signoff,,,,,,,release 1.1: per-placement IR (worst 8.93 VDD / 10.70 VSS mV), layout figures (SLVT 12.1%/11.7%), skew by part, eco-except-check and equivalence of the ECO netlist to the patched RTL pass
+dft-5,both,final,,,,,,,release 1.1 make: partition scan shift, BIST, four-state pass; group scan shift not run (rule fault), run after the fix in a fresh clone
+handoff-3,both,final,,,,,,,release 1.1: make eco-handoff 22 views (SPEF per corner from sign-off); eco-handoff-timing 12 sessions pass within 1.6 ps of sign-off
