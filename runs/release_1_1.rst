@@ -158,6 +158,11 @@ place stage, and ``make -n signoff`` in an empty clone finds every rule.
        wrong description. The extraction variant of the hand-off timing, run
        beside the main one, failed on a stamp file that both sub-makes wrote.
 
+The group's scan shift then ran with the rule fixed: ``make -j2 eco-dft`` in a
+fresh clone of ``b556f81`` (the 1.0.1 rebuild, the ECO and the DFT
+simulations, 12 minutes) passed all five simulations, the group's nine
+chains at 6,104, 6,100 and 83 flops among them, 0 wrong bits.
+
 Make took 1 hour 38 minutes from the clone and ended with exit 2, for the two
 rule faults above: the rebuild and the ECO 7 minutes, the partition's
 sign-off 33 minutes, the group's 54 minutes and the checks 5 minutes. The

@@ -49,3 +49,4 @@ flat-5,both,signoff,21.7,0,6.9,,,,release 1.1: four flat sessions pass; insertio
 own-5,both,signoff,,,,,,,release 1.1: per-placement IR (worst 8.93 VDD / 10.70 VSS mV), layout figures (SLVT 12.1%/11.7%), skew by part, eco-except-check and equivalence of the ECO netlist to the patched RTL pass
 dft-5,both,final,,,,,,,release 1.1 make: partition scan shift, BIST, four-state pass; group scan shift not run (rule fault), run after the fix in a fresh clone
 handoff-3,both,final,,,,,,,release 1.1: make eco-handoff 22 views (SPEF per corner from sign-off); eco-handoff-timing 12 sessions pass within 1.6 ps of sign-off
+dft-6,both,final,,,,,,,release 1.1: make -j2 eco-dft in a fresh clone of b556f81 (rule fixed): scan shift of both levels (group chains 6104/6100/83), BIST, four-state all pass; 12 min

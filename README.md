@@ -11,10 +11,17 @@ of 64 pilots.
 
 ![eq_group layout](doc/eq_group.png)
 
-**Release 1.1.** **SIGNOFF PASS at both levels, with `--release`,** in one uninterrupted `make -j2 -k signoff SIGNOFF_FLAGS="-j 8 --release"` from a fresh clone of commit `6227e63` with an empty build folder (1 h 38 min; run record "Release 1.1"). That make ended with two errors of its own rules, not of the design: the group's scan shift did not run there (a rule took the ECO folder for the frozen one) and ran after the fix from a fresh clone, and the extraction variant of the hand-off timing raced the main one on a shared stamp file; it is no longer needed and is left out of `make signoff`. It adds one partition register, `ERROR_PEAK`
-(word 0x011: the highest running error level since `rst_n` or the last write),
-by a functional ECO on the routed partition of release 1.0.1 (`3baae1b`).
-What changed:
+**Release 1.1** adds one partition register, `ERROR_PEAK` (word 0x011: the
+highest running error level since `rst_n` or the last write), by a functional
+ECO on the routed partition of release 1.0.1 (`3baae1b`). **SIGNOFF PASS at
+both levels, with `--release`,** in one uninterrupted `make -j2 -k signoff
+SIGNOFF_FLAGS="-j 8 --release"` from a fresh clone of commit `6227e63` with an
+empty build folder (1 h 38 min; run record "Release 1.1"). That make ended
+with two faults of its own rules, not of the design: the group's scan shift
+did not run there (a rule took the ECO folder for the frozen one) and ran
+after the fix from a fresh clone, and the extraction variant of the hand-off
+timing raced the main one on a shared stamp file; it is no longer needed and
+is left out of `make signoff`. What changed:
 
 - The change is a patch in `eco/` (RTL of `sc_regs`, reference model, case
   tables, bench and a unit test). Make rebuilds 1.0.1 from the frozen tree,
@@ -31,8 +38,8 @@ What changed:
 - Each level has its own ECO configuration (`signoff/*_eco.toml`) with the same
   locked limits, the patched RTL and bench, a `[frozen]` table against 1.0.1
   and the ECO's goals (no start cell moved; at most 350 cells added, 190
-  removed and 970 nets rerouted, the first run's 317, 174 and about 880 with
-  10% to spare). The 1.0.1 configurations still run by `make signoff-1.0.1`.
+  removed and 970 nets rerouted, the first run's 316, 174 and 882 with
+  about 10% to spare). The 1.0.1 configurations still run by `make signoff-1.0.1`.
 - The hand-off SPEF of each corner is now sign-off's extraction at that
   corner, so the hand-off views time as sign-off does (integration notes,
   "Stand-alone timing").
@@ -81,7 +88,7 @@ them.
 | static IR at 1.25 x, every placement | 19 mV per rail | worst 8.93 mV at u_sc0 VDD, 10.70 mV at u_sc7 VSS (8.92, 10.54 mV) | `make eco-own-checks` |
 | group power on the power-virus workload at SS | no limit | 143.15 mW (partition 16.79 mW) (142.86 mW), over the workload's sustained window | both runs |
 | group cells, all levels | about 220,000 | 280,353 synthesized, the top 10,012 cells routed (279,977 and 10,012) | group run |
-| scan shift, BIST, four-state on the final netlists | pass | partition scan shift (chains of 1,468 and 1,467), memory BIST and four-state on RTL and netlist pass in the release run; the group scan shift (6,104 and 6,100) in a run after it (run record) | `make eco-dft` |
+| scan shift, BIST, four-state on the final netlists | pass | partition scan shift (chains of 1,468 and 1,467), memory BIST and four-state on RTL and netlist pass in the release run; the group scan shift (6,104 and 6,100 flops) passed in `make eco-dft` from a fresh clone of the rule fix `b556f81` (run record) | `make eco-dft` |
 | line and branch coverage of the bench | 90% | 99.0% and 98.9% (99.0%, 98.9%) over both levels' RTL | group run |
 | mutants caught | 26 of 30, 14 of 20 | partition 28 and 17, group 26 and 17 (partition 28 and 17, group 26 and 17) | both runs |
 | hand-off views timed alone | — | 12 sessions pass, 18 views read; every slack within 1.6 ps of sign-off (4.6 and 10.7 ps in 1.0.1, on the router's SPEF) | `make eco-handoff-timing` |
@@ -154,7 +161,8 @@ figures go into `runs/`.
 | `tb/` | the group testbench |
 | `tests/` | unit tests, DFT simulations, own-check tests and test inputs |
 | `constraints/` | SDC for both levels, both modes |
-| `flow/` | floorplan, power grid, placement, clock, routing and GDS scripts per level |
+| `flow/` | floorplan, power grid, placement, clock, routing and GDS scripts per level; `flow/eco/` the ECO stage, its plan, pictures and make rules |
+| `eco/` | the release 1.1 change as a patch to the frozen tree, and release 1.0.1's hand-off manifest |
 | `tools/` | the tool layer: make include, synthesis script, versions |
 | `signoff/` | sign-off configurations, the specification's limits, pending items |
 | `doc/` | specification, interface, design review, integration notes, the IR report of the hand-off |
