@@ -79,3 +79,6 @@ TIMING_SESSION_HOOK := tools/hooks/timing_session.tcl
 # $(call layout_cts_options,SKEW): the router's own tree builder spends skew on timing unless -max_skew bounds it.
 
 layout_cts_options = -max_skew $(1)
+
+# A finished layout's wiring and rules, checked by the router's own commands (the spare stage's last part).
+LAYOUT_CHECK_HOOK := tools/hooks/layout_checks.tcl
