@@ -10,6 +10,7 @@ include flow/own_checks.mk
 include tests/dft/dft.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
+include flow/spare/spare.mk
 
 PYTHON ?= python3
 
@@ -79,28 +80,34 @@ early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v
 	signoff run signoff/subcarrier_eq_eco.toml --early $(ECO_SC)/synth/subcarrier_eq.v
 
 # CONTINUOUS INTEGRATION
-# What is released is release 1.1: the unit tests and the bench checks run on the patched copy of the tree, with
-# the ECO configurations. The frozen flow runs through global placement of the partition, with its floorplan check
-# and the placed netlist proved equal to the frozen RTL, and the early checks run on both levels.
+# What is released is release 1.2, whose RTL and bench are release 1.1's: the unit tests and the bench checks run on
+# the patched copy of the tree, with the 1.2 configurations. The frozen flow runs through global placement of the
+# partition, with its floorplan check and the placed netlist proved equal to the frozen RTL, and the early checks run
+# on both levels.
 
-ci: macro-power-views eco-unit own-checks-test bench-subcarrier_eq_eco place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
+ci: macro-power-views eco-unit own-checks-test bench-subcarrier_eq_spare place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
 	@echo "ci: all stages passed"
 
 # The group's checks in CI read partition views written from the placed partition.
 .PHONY: ci-group
 ci-group: place-subcarrier_eq
-	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group_eco early
+	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group_spare early
 
 # SIGN-OFF, WHOLE
-# Release 1.1: both levels of 1.0.1 from a clean checkout to GDS, the ECO on them, the whole sign-off of each ECO
-# level (the partition first, since the group's levels check reads its run), then the own checks, the DFT
-# simulations and the hand-off views on the ECO design, which read the sign-off runs, and their stand-alone timing.
-# The hand-off SPEF is sign-off's extraction from 1.1 on, so the extraction variant of that timing is left out.
+# Release 1.2: both levels of 1.0.1 from a clean checkout to GDS, the 1.1 ECO on them, the spare stage on both 1.1
+# levels, the whole sign-off of each 1.2 level (the partition first, since the group's levels check reads its run),
+# then the spare check and its test, the equivalence of the routed partition, the own checks, the DFT simulations and
+# the hand-off views on the 1.2 design, which read the sign-off runs, their stand-alone timing, and the pictures.
 # With -j2 the group's layout goes on beside the ECO.
 
-.PHONY: signoff signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
+.PHONY: signoff signoff-1.1 signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
 
-signoff: signoff-eq_group_eco
+signoff: signoff-eq_group_spare
+	$(MAKE) --no-print-directory -k spare-check spare-check-test spare-equivalence spare-clock spare-own-checks \
+	    spare-dft spare-handoff-timing spare-pictures
+
+# Release 1.1 as it was signed off, by its own configurations.
+signoff-1.1: signoff-eq_group_eco
 	$(MAKE) --no-print-directory -k eco-except-check eco-equivalence eco-clock eco-own-checks eco-dft eco-handoff-timing \
 	    eco-pictures
 
@@ -118,4 +125,4 @@ signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ
 	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own build/eco
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own build/eco build/spare

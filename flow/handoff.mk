@@ -20,6 +20,21 @@ SC_HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/sub
 
 HANDOFF_FILES := $(EQ_HANDOFF_VIEWS) $(SC_HANDOFF_COPIES) $(SC_HANDOFF_SPEFS)
 
+# From release 1.2 on, each level's spare-cell list joins its views: HANDOFF_SPARES names the partition's list and
+# the group's, as the spare stage wrote them from each final database.
+HANDOFF_SPARES ?=
+ifneq ($(HANDOFF_SPARES),)
+HANDOFF_FILES += $(HANDOFF_PARTITION)/subcarrier_eq_spares.txt $(HANDOFF)/eq_group_spares.txt
+
+$(HANDOFF_PARTITION)/subcarrier_eq_spares.txt: $(word 1,$(HANDOFF_SPARES))
+	@mkdir -p $(HANDOFF_PARTITION)
+	cp $< $@
+
+$(HANDOFF)/eq_group_spares.txt: $(word 2,$(HANDOFF_SPARES))
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+endif
+
 .PHONY: handoff
 
 # The manifest is written on every run, so that it always names the commit in the tree.
