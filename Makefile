@@ -103,7 +103,7 @@ ci-group: place-subcarrier_eq
 .PHONY: signoff signoff-1.1 signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
 
 signoff: signoff-eq_group_spare
-	$(MAKE) --no-print-directory -k spare-check spare-check-test spare-equivalence spare-clock spare-own-checks \
+	$(MAKE) --no-print-directory -j1 -k spare-check spare-check-test spare-equivalence spare-clock spare-own-checks \
 	    spare-dft spare-handoff-timing spare-pictures
 
 # Release 1.1 as it was signed off, by its own configurations.

@@ -5,11 +5,13 @@ Sign-off runs its deck on a draw of windows, each streamed to drc/windowN.gds wi
 235/0 and the layout clipped to the window and a small halo. A window is known by the cell of the die's grid
 (ceil(side / 10 um) cells a side) whose area, with 1 um of halo, holds all of the window's vias (V1 to V8).
 
-    drc_coverage.py --level NAME --run LABEL:SEED:FOLDER [...] --out FILE [--region X0,Y0,X1,Y1]
+    drc_coverage.py --level NAME --run LABEL:SEED:FOLDER [...] --out FILE [--region X0,Y0,X1,Y1] [--boxes FILE]
 
 FOLDER is a run's output folder (report.json and drc/). The table also gives each run's drc verdict and its count
 of markers outside the stock classes. Any window that can't be placed, a run without windows or without a drc
-check in its report, stops the script with an error.
+check in its report, stops the script with an error. --boxes names a file of boxes (NAME X0 Y0 X1 Y1 in um a line,
+'#' lines aside), such as the spare clusters: a box is reached when every window that it overlaps is in the union,
+and the table lists each box with its windows; a box off the die, an unreadable line or an empty file is an error.
 """
 import argparse
 import glob
@@ -88,6 +90,7 @@ def main():
     parser.add_argument("--run", action="append", required=True, help="LABEL:SEED:FOLDER")
     parser.add_argument("--out", required=True)
     parser.add_argument("--region", help="X0,Y0,X1,Y1 in um: also count the windows that overlap this box")
+    parser.add_argument("--boxes", help="file of NAME X0 Y0 X1 Y1 in um: say which boxes the union reaches")
     args = parser.parse_args()
     try:
         seen = set()
@@ -121,6 +124,27 @@ def main():
                           if left + x * width < x1 and left + (x + 1) * width > x0
                           and bottom + y * height < y1 and bottom + (y + 1) * height > y0}
             region = (args.region, len(overlapped), len(overlapped & seen))
+        boxes = []
+        if args.boxes:
+            left, bottom, width, height, columns, rows_count = grid
+            with open(args.boxes) as handle:
+                for number, line in enumerate(handle, 1):
+                    if not line.strip() or line.startswith("#"):
+                        continue
+                    fields = line.split()
+                    if len(fields) != 5:
+                        raise CoverageError(f"{args.boxes}:{number}: not NAME X0 Y0 X1 Y1")
+                    name = fields[0]
+                    x0, y0, x1, y1 = (float(value) for value in fields[1:])
+                    if not (left <= x0 < x1 <= left + width * columns
+                            and bottom <= y0 < y1 <= bottom + height * rows_count):
+                        raise CoverageError(f"{args.boxes}:{number}: box {name} is not inside the die")
+                    overlapped = sorted((x, y) for x in range(columns) for y in range(rows_count)
+                                        if left + x * width < x1 and left + (x + 1) * width > x0
+                                        and bottom + y * height < y1 and bottom + (y + 1) * height > y0)
+                    boxes.append((name, overlapped, all(cell in seen for cell in overlapped)))
+            if not boxes:
+                raise CoverageError(f"{args.boxes}: no box")
     except (CoverageError, OSError, ValueError, KeyError) as error:
         print(f"drc-coverage: FAIL: {error}", file=sys.stderr)
         return 1
@@ -132,6 +156,13 @@ def main():
     lines += ["", f"union: {len(seen)} of {total} windows ({100.0 * len(seen) / total:.1f}%)"]
     if region:
         lines.append(f"region {region[0]} um: {region[2]} of its {region[1]} windows in the union")
+    if boxes:
+        reached = [box for box in boxes if box[2]]
+        lines += ["", f"boxes: {len(reached)} of {len(boxes)} reached (every window that a box overlaps is in the union)"]
+        for name, overlapped, done in boxes:
+            cells = " ".join(f"{x},{y}{'' if cell in seen else '(unchecked)'}" for x, y in overlapped
+                             for cell in [(x, y)])
+            lines.append(f"  {name:12} {'reached' if done else 'NOT reached':11} windows {cells}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -105,6 +105,24 @@ proc nearest {centres x y} {
     return $best
 }
 
+# Each cluster's box, the bounds of its cells, in um, for the DRC coverage of the clusters.
+set boxes [open $::env(SPARE_BOXES) w]
+puts $boxes "# cluster x0_um y0_um x1_um y1_um"
+dict for {cluster cells} $clusters {
+    set box [[lindex $cells 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    puts $boxes [format "%s %.3f %.3f %.3f %.3f" $cluster [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+        [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+}
+close $boxes
+
 set worst 0
 set worst_at {}
 set step [ord::microns_to_dbu 1.0]

@@ -151,9 +151,9 @@ SPARE_CHECK_EQ = SPARE_DATABASE=$(SPARE_EQ)/route.odb SPARE_LEVEL=eq_group SPARE
     SPARE_DISTANCE_UM=50 SPARE_CHAINS=$(SPARE_EQ)/scan_chains.txt
 
 spare-check: spare-eq_group spare-except-check
-	$(SPARE_CHECK_SC) SPARE_REPORT=$(SPARE_SC)/spare_check.rpt $(call layout,flow/spare/check.tcl,$(SPARE_SC)/spare_check.log)
+	$(SPARE_CHECK_SC) SPARE_REPORT=$(SPARE_SC)/spare_check.rpt SPARE_BOXES=$(SPARE_SC)/spare_clusters.txt $(call layout,flow/spare/check.tcl,$(SPARE_SC)/spare_check.log)
 	@cat $(SPARE_SC)/spare_check.rpt
-	$(SPARE_CHECK_EQ) SPARE_REPORT=$(SPARE_EQ)/spare_check.rpt $(call layout,flow/spare/check.tcl,$(SPARE_EQ)/spare_check.log)
+	$(SPARE_CHECK_EQ) SPARE_REPORT=$(SPARE_EQ)/spare_check.rpt SPARE_BOXES=$(SPARE_EQ)/spare_clusters.txt $(call layout,flow/spare/check.tcl,$(SPARE_EQ)/spare_check.log)
 	@cat $(SPARE_EQ)/spare_check.rpt
 
 # Each configuration's [frozen] except list holds exactly the spare flops of its level's final database.
@@ -179,6 +179,7 @@ spare-check-test: spare-subcarrier_eq
 	        > $(SPARE_BUILD)/check_test/$$break.break.log 2>&1 || { echo "FAIL could not break: $$break"; failed=1; continue; }; \
 	    if $(SPARE_CHECK_SC) SPARE_DATABASE=$(SPARE_BUILD)/check_test/$$break.odb \
 	        SPARE_CHAINS=$(SPARE_BUILD)/check_test/$$break.chains SPARE_REPORT=$(SPARE_BUILD)/check_test/$$break.rpt \
+	        SPARE_BOXES=$(SPARE_BUILD)/check_test/$$break.boxes \
 	        $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/spare/check.tcl > $(SPARE_BUILD)/check_test/$$break.log 2>&1; then \
 	        echo "FAIL spare check passes a database with a broken $$break"; failed=1; \
 	    else \

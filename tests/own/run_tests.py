@@ -335,10 +335,11 @@ def drc_run(folder, windows, ran=None, drc=True):
     write(f"{folder}/report.json", json.dumps({"checks": checks}))
 
 
-def coverage_command(folder, runs, region=None):
+def coverage_command(folder, runs, region=None, boxes=None):
     return [KLAYOUT_PYTHON, "signoff/drc_coverage.py", "--level", "test",
             *[f"--run={label}:{index}:{folder}/{label}" for index, label in enumerate(runs)],
-            "--out", f"{folder}/coverage.txt", *([f"--region={region}"] if region else [])]
+            "--out", f"{folder}/coverage.txt", *([f"--region={region}"] if region else []),
+            *([f"--boxes={boxes}"] if boxes else [])]
 
 
 def test_drc_coverage(folder):
@@ -351,6 +352,20 @@ def test_drc_coverage(folder):
            "1 of its 4 windows")
     expect("DRC coverage, region off the die", coverage_command(f"{folder}/good", ["a", "b"], "100,100,120,120"),
            False, "not inside the die")
+    # Boxes: c0 lies in the checked cell (2, 1); c1 spans (5, 5) and (6, 5), of which only (5, 5) was checked.
+    write(f"{folder}/good/boxes.txt", "# cluster x0 y0 x1 y1\nc0 19.5 10.0 21.0 11.0\nc1 51.0 50.0 57.0 51.0\n")
+    expect("DRC coverage, boxes", coverage_command(f"{folder}/good", ["a", "b"], boxes=f"{folder}/good/boxes.txt"),
+           True, "c1           NOT reached")
+    expect("DRC coverage, boxes counted", coverage_command(f"{folder}/good", ["a", "b"],
+                                                           boxes=f"{folder}/good/boxes.txt"), True, "1 of 2 reached")
+    write(f"{folder}/good/boxes_off.txt", "c0 100.0 100.0 110.0 110.0\n")
+    expect("DRC coverage, box off the die", coverage_command(f"{folder}/good", ["a", "b"],
+                                                             boxes=f"{folder}/good/boxes_off.txt"), False,
+           "not inside the die")
+    write(f"{folder}/good/boxes_bad.txt", "c0 1.0 2.0 3.0\n")
+    expect("DRC coverage, unreadable box", coverage_command(f"{folder}/good", ["a", "b"],
+                                                            boxes=f"{folder}/good/boxes_bad.txt"), False,
+           "not NAME X0 Y0 X1 Y1")
     drc_run(f"{folder}/no_vias/a", [(10.0, 85.0, 0)])
     expect("DRC coverage, window without vias", coverage_command(f"{folder}/no_vias", ["a"]), False, "no via")
     drc_run(f"{folder}/spread/a", [(10.0, 85.0, 12)])
