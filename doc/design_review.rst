@@ -256,3 +256,100 @@ same way before the ECO stage was written.
        states the balance rule after the ECO.
      - ``make eco-dft``: scan shift through every chain of both levels at its
        new length
+
+Release 1.2 spare-cell review
+-----------------------------
+
+The plan for spare cells was reviewed before the spare stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The stage placed the clusters, set them dont_touch and then connected
+       the tie nets. The database refuses a new connection on a pin of a
+       dont_touch cell, so the first tie connection stops the stage; and the
+       global supply connection passes over dont_touch cells without a
+       message, so the spares' VDD and VSS would be on no net, and LVS, the
+       grid and IR would fail on them.
+     - high
+     - The stage creates and places the cells, connects the supply pins by
+       the global connections, connects the tie nets, and sets every spare,
+       tie cell and tie net dont_touch last. The spare check counts every new
+       cell's supply pins on VDD and VSS.
+     - ``make spare-check`` on both final databases, and
+       ``make spare-check-test``, whose first broken copy leaves one spare's
+       VDD pin open and fails the check; sign-off grid, LVS and IR of both 1.2
+       runs
+   * - DR-14
+     - The router, run incrementally on a routed database, also moves
+       neighbouring wires and clock trunks, whatever their wire type or
+       dont_touch setting: in release 1.1 it rerouted 885 nets for 636 changed
+       ones. A moved branch of the group's trunk would shift the clock at
+       partition pins against the skew limit and the hold margin, and a
+       ``nets_rerouted`` bound taken from a first run would record whatever
+       moved.
+     - high
+     - The tie nets are routed in a scratch session read from the placed
+       DEF, in which every other net is special wiring, shape for shape, and
+       only the tie nets' wiring is spliced back into the database. The
+       splice stops the stage if any other net's wiring differs, and the
+       router then finds no rule broken in the whole layout. The goals hold
+       ``nets_rerouted`` at 0, and ``[frozen] layers`` holds V3 to M6 in the
+       partition and V3 to M9 at the group.
+     - ``frozen`` and ``goals`` of both 1.2 sign-off runs; flat timing,
+       insertion and skew on the 1.2 design against release 1.1's (run record
+       of release 1.2)
+   * - DR-15
+     - Sign-off's frozen clock tree counts every added flop as a change, so
+       the spare flops fail it, and a partition configuration that did not
+       keep ``clock_tree`` would not check its claim that the trees stay as in
+       1.1.
+     - high
+     - Both levels keep ``clock_tree``. The first spare layouts, checked with
+       ``--only structure,constrained,clocks,equiv,frozen``, failed only
+       ``clock_tree``, on exactly the 32 (partition) and 44 (group) spare flops
+       as added; ``except`` lists exactly those flops, with the reason that
+       their clock pins are tied low. The spare clock buffers were not counted
+       and are not listed.
+     - ``frozen`` of both 1.2 sign-off runs; ``make spare-except-check`` holds
+       each list to the spare flops of the final database
+   * - DR-16
+     - Joining a spare flop to the nearest clock leaf net gives that leaf a
+       sink and its wire, which DR-10 ruled out for the partition's 6 ps hold
+       margin; the nearest leaf can be behind another unit's clock gate, or
+       carry ``clk_reg`` at the south-west corner; and a flop with its scan
+       pins tied is in no chain, so the design is no longer full scan.
+     - high
+     - Each cluster holds a spare clock buffer of the level's leaf master. A
+       change that uses spare flops feeds that buffer from the input net of
+       the nearest leaf driver with the right clock and gate, drives the
+       flops from it, and stitches them into a chain of that clock, with the
+       chain descriptions rewritten as in release 1.1.
+     - the integration notes state the rule; the spare check counts one
+       spare clock buffer of the leaf master in every cluster
+   * - DR-17
+     - Clusters along the spine and at the south-west corner alone leave the
+       end columns, which hold the sample and symbol port registers, about
+       150 um (Manhattan) from the nearest cluster, and no target would see
+       it.
+     - medium
+     - Five clusters in each end column at 47.3 um pitch, and a stated
+       largest distance of about 50 um from any top standard cell to a
+       cluster (35.4 um as built).
+     - the spare check's distance figure at the group
+   * - DR-18
+     - The plan's mix is 14 cells, not 16, so 16 clusters hold 224 spares and
+       32 tie cells, and a cluster's share of the core was overstated.
+     - low
+     - 14 spares, one spare clock buffer and two ties: 17 cells a cluster, 272
+       in the partition and 374 at the group, 38.7 um2 or 0.38 points of the
+       partition's core. ``cells_added`` is the specification's exact count
+       (minimum and maximum), not a bound from a first run.
+     - ``goals`` of both 1.2 sign-off runs

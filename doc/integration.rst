@@ -241,6 +241,45 @@ new timing, and every SPEF is now sign-off's). These have the same bytes as in
 in both modes. The group's netlist, LEF, outline, pins and placement
 are those of 1.0.1, and no port of either level changed.
 
+Release 1.2 views and spare cells
+---------------------------------
+
+``make spare-handoff`` writes the views of release 1.2 into
+``build/spare/handoff/``, from both levels' databases after the spare stage,
+once both 1.2 sign-off runs have written their extractions (``make signoff``
+does this). The manifest holds 24 files: the 22 views and a spare-cell list
+of each level, ``eq_group_spares.txt`` and ``subcarrier_eq/subcarrier_eq_spares.txt``,
+written from the final database: instance, master, the place of its lower
+left corner in um, orientation and cluster. The outlines, pins, ports, clock
+trees and chains are release 1.1's (specification, spare cells).
+
+A metal-only change uses the spares as follows.
+
+- Layers. Base layers and the placement are fixed: a metal-only change alters
+  only metal and vias. The spare stage routed its tie nets on M2 and M3, and
+  everything from V3 up is release 1.1's; a change should keep its own wiring
+  as low as it can and leave the supply straps (M1 rails, M2 to M9 grid, the
+  group's M9 straps under the bumps) and the clock trunks on M4 to M7 as they
+  are. Any change reruns the sign-off of the level that it touches.
+- Taking a spare off its tie net. Each cluster ``spare_cNN`` has a low net
+  ``spare_cNN_lo`` from its TIELO and a high net ``spare_cNN_hi`` from its
+  TIEHI. Cut the spare input's via or stub to the tie net, leave the tie net
+  on the other inputs, and wire the input to its new source; wire the
+  output to its loads. The tie inputs sit at their gate's non-controlling
+  value, so a gate whose other inputs stay tied acts as a smaller gate (an
+  OAI22 with A2 and B2 low is a NAND2 of A1 and B1).
+- Spare flops (design review, DR-16). Never join a spare flop to an existing
+  leaf net: the partition's hold margin is about 6 ps and an added sink and
+  wire slow the leaf. Feed the cluster's spare clock buffer from the input net
+  of the nearest leaf driver that carries the right clock (``clk`` or
+  ``clk_reg``) behind the right clock gate, drive the spare flops' CLK from
+  that buffer, and stitch the flops into a chain of that clock (SI from the
+  chain, the next cell's SI from the flop's QN, SE from the scan enable),
+  then rewrite the level's chain description and, for the partition, the
+  group's, as release 1.1 did. The design then stays full scan.
+- The spares and tie nets are dont_touch in the databases; a change in the
+  router must lift that first.
+
 Reproducible views
 ------------------
 

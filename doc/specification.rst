@@ -211,6 +211,8 @@ Unit sections
 
 .. include:: units/floorplan_group.rst
 
+.. include:: units/spares.rst
+
 .. include:: units/own_checks.rst
 
 .. include:: units/verification.rst
