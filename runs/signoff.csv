@@ -79,3 +79,22 @@ subcarrier_eq_eco,setup_slack_ns,0.023058
 subcarrier_eq_eco,synth_cells,34471
 subcarrier_eq_eco,timed_endpoints,24140
 subcarrier_eq_eco,wire_length_um,165204
+subcarrier_eq_spare,bench_converge_bpsk_errors,0
+subcarrier_eq_spare,bench_converge_qpsk_errors,0
+subcarrier_eq_spare,bench_cycles,34401
+subcarrier_eq_spare,bench_latency_cycles,11
+subcarrier_eq_spare,bench_symbols_per_cycle,8
+subcarrier_eq_spare,bench_workload_end_ns,19366.3
+subcarrier_eq_spare,bench_workload_start_ns,15546.7
+subcarrier_eq_spare,cell_area_um2,5140.5
+subcarrier_eq_spare,core_area_um2,10197
+subcarrier_eq_spare,die_area_um2,10637.9
+subcarrier_eq_spare,excepted_endpoints,0
+subcarrier_eq_spare,exceptions,4
+subcarrier_eq_spare,hold_slack_ns,0.006869
+subcarrier_eq_spare,period_ns,0.941
+subcarrier_eq_spare,power_mw,16.8028
+subcarrier_eq_spare,setup_slack_ns,0.023058
+subcarrier_eq_spare,synth_cells,34471
+subcarrier_eq_spare,timed_endpoints,24140
+subcarrier_eq_spare,wire_length_um,165435

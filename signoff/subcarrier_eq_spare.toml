@@ -111,8 +111,10 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # SPARE TARGETS
-# Nothing of release 1.1 moves, goes, changes size or is rerouted, and exactly the specification's 16 clusters of 17
-# cells are added (specification, spare cells).
+# Nothing of release 1.1 moves, goes or changes size, and exactly the specification's 16 clusters of 17 cells are
+# added (specification, spare cells). Sign-off counts a net as rerouted when its wiring is not the start's, which a
+# new net's never is: the count is exactly the 32 tie nets, two a cluster, and any other net whose wiring changed
+# would raise it. The spare stage's splice stops if any net but a tie net changes.
 
 [[goal]]
 figure = "cells_moved"
@@ -128,7 +130,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+min = 32
+max = 32
 
 [[goal]]
 figure = "cells_added"
