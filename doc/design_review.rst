@@ -300,9 +300,11 @@ The plan for spare cells was reviewed before the spare stage was written.
        DEF, in which every other net is special wiring, shape for shape, and
        only the tie nets' wiring is spliced back into the database. The
        splice stops the stage if any other net's wiring differs, and the
-       router then finds no rule broken in the whole layout. The goals hold
-       ``nets_rerouted`` at 0, and ``[frozen] layers`` holds V3 to M6 in the
-       partition and V3 to M9 at the group.
+       router then finds no rule broken in the whole layout. Sign-off counts
+       every new net as rerouted, so the goals hold ``nets_rerouted`` at
+       exactly the tie nets, 32 in the partition and 44 at the group (two a
+       cluster): a moved neighbour would raise it. ``[frozen] layers`` holds
+       V3 to M6 in the partition and V3 to M9 at the group.
      - ``frozen`` and ``goals`` of both 1.2 sign-off runs; flat timing,
        insertion and skew on the 1.2 design against release 1.1's (run record
        of release 1.2)
