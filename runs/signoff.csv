@@ -41,6 +41,27 @@ eq_group_eco,setup_slack_ns,0.08205
 eq_group_eco,synth_cells,4635
 eq_group_eco,timed_endpoints,10248
 eq_group_eco,wire_length_um,287537
+eq_group_spare,bench_converge_bpsk_errors,0
+eq_group_spare,bench_converge_qpsk_errors,0
+eq_group_spare,bench_cycles,34401
+eq_group_spare,bench_latency_cycles,11
+eq_group_spare,bench_symbols_per_cycle,8
+eq_group_spare,bench_workload_end_ns,19366.3
+eq_group_spare,bench_workload_start_ns,15546.7
+eq_group_spare,cell_area_um2,1394.61
+eq_group_spare,core_area_um2,111858
+eq_group_spare,die_area_um2,111858
+eq_group_spare,excepted_endpoints,1396
+eq_group_spare,exceptions,11
+eq_group_spare,group_gbaud,8.50159
+eq_group_spare,hold_slack_ns,0.012256
+eq_group_spare,max_delays_ns,10.941
+eq_group_spare,period_ns,0.941
+eq_group_spare,power_mw,143.228
+eq_group_spare,setup_slack_ns,0.082153
+eq_group_spare,synth_cells,4635
+eq_group_spare,timed_endpoints,10248
+eq_group_spare,wire_length_um,287754
 subcarrier_eq,bench_converge_bpsk_errors,0
 subcarrier_eq,bench_converge_qpsk_errors,0
 subcarrier_eq,bench_cycles,32233
