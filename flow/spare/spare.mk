@@ -76,7 +76,7 @@ spare-subcarrier_eq: $(SPARE_SC)/route.odb
 $(SPARE_EQ)/spare.hash: spare-subcarrier_eq content-check
 	$(call stamp,$@,$(FROZEN_EQ)/route.odb $(ECO_EQ)/scan_chains.txt $(SPARE_SC)/views/subcarrier_eq.lef $(SPARE_SCRIPTS),BUSY=$(SPARE_BUSY_TRACKS) THREADS=$(ROUTE_THREADS))
 
-$(SPARE_EQ)/route.odb $(SPARE_EQ)/final/eq_group.def &: $(SPARE_EQ)/spare.hash
+$(SPARE_EQ)/route.odb $(SPARE_EQ)/final/eq_group.def &: $(SPARE_EQ)/spare.hash $(FROZEN_EQ)/bumps.tsv
 	@mkdir -p $(SPARE_EQ)/final
 	ln -sfn $(abspath $(FROZEN_EQ)/synth) $(SPARE_EQ)/synth
 	cp $(FROZEN_EQ)/bumps.tsv $(ECO_EQ)/scan_chains.txt $(SPARE_EQ)/
