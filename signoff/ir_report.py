@@ -468,7 +468,11 @@ def collect(args):
 
     # placements
     partition_die, _ = read_def_outline(args.partition_def, None)
-    _, placed = read_def_outline(args.top_def, partition_name)
+    # The run's name may differ from the partition's cell (a release configuration); the report names the cell.
+    partition_cell = partition_report.get("top")
+    if not partition_cell:
+        raise InputError(f"{args.partition}/report.json: names no top cell")
+    _, placed = read_def_outline(args.top_def, partition_cell)
     if sorted(placed) != PLACEMENTS:
         raise InputError(f"{args.top_def}: partitions placed are {sorted(placed)}, not u_sc0 to u_sc7")
     size = (partition_die[2] - partition_die[0], partition_die[3] - partition_die[1])
