@@ -50,3 +50,13 @@ own-5,both,signoff,,,,,,,release 1.1: per-placement IR (worst 8.93 VDD / 10.70 V
 dft-5,both,final,,,,,,,release 1.1 make: partition scan shift, BIST, four-state pass; group scan shift not run (rule fault), run after the fix in a fresh clone
 handoff-3,both,final,,,,,,,release 1.1: make eco-handoff 22 views (SPEF per corner from sign-off); eco-handoff-timing 12 sessions pass within 1.6 ps of sign-off
 dft-6,both,final,,,,,,,release 1.1: make -j2 eco-dft in a fresh clone of b556f81 (rule fixed): scan shift of both levels (group chains 6104/6100/83), BIST, four-state all pass; 12 min
+spare-1,subcarrier_eq,spare,,,,0,0,5140,release 1.2 spare stage at 5ada36f: 16 clusters (272 cells) in free sites; 32 tie nets on M2-M3 (235 um; 1236 vias); router 0 violations; no other net changed; early subset (structure constrained clocks equiv frozen): frozen clock_tree failed on the 32 spare flops until they were excepted
+spare-2,eq_group,spare,,,,0,0,1395,release 1.2 spare stage at 5ada36f: 22 clusters (374 cells); 44 tie nets on M2-M3 (217 um; 1530 vias); router 0 violations; no other net changed; early subset passes
+record-3,subcarrier_eq_spare,signoff,23.1,0,6.9,0,0,5140,release 1.2 partition --record at 5ada36f's stage (same GDS as the release build): all checks pass but goals (nets_rerouted 32 against the plan's 0; goals now the tie-net counts); 19 figures; 39 min
+record-4,eq_group_spare,signoff,82.2,0,12.3,0,0,1395,release 1.2 group --record on the same build: all checks pass but levels (the partition's record run had failed goals); power 143.23 mW; IR VDD 0.684% VSS 0.964%; 21 figures; 57 min
+release-5,subcarrier_eq_spare,signoff,23.1,0,6.9,0,0,5140,release 1.2 run at bb2bbdd: SIGNOFF PASS with --release (30 pass; frozen with the 32 spare flops excepted; goals 272 added/0 moved/0 removed/0 resized/32 tie nets; record 21/21); IR 0.502%; power 16.80 mW
+release-6,eq_group_spare,signoff,82.2,0,12.3,0,0,1395,release 1.2 run in the same make: SIGNOFF PASS with --release (31 pass; frozen; levels; goals 374 added/44 tie nets; record 23/23); IR 0.964%; power 143.23 mW; whole make 1 h 49 min exit 0
+flat-6,both,signoff,21.7,0,6.9,,,,release 1.2 make: four flat sessions pass (func SS 21.7/21.0; func FF 290.5/6.9; shift SS 609.8/21.0; shift FF 784.8/6.9); insertion 439.5 ps SS; skew 80.8 ps (40.9 without derates)
+own-6,both,signoff,,,,,,,release 1.2 make: spare check and its 8 broken copies; spare-except-check 32/44; equivalence of the spare partition netlist to the 1.1 RTL; per-placement IR (worst 8.93 VDD / 10.69 VSS mV); layout figures (SLVT 12.1/1.0/11.7%); skew by part; all pass
+dft-7,both,final,,,,,,,release 1.2 make: scan shift of both levels, BIST, four-state RTL and netlist all pass
+handoff-4,both,final,,,,,,,release 1.2 make: spare-handoff 24 views (spare lists of both levels) at bb2bbdd (clean); spare-handoff-timing 12 sessions pass within 1.0 ps of sign-off
