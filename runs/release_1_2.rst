@@ -117,3 +117,159 @@ What failed on the way
   splice's comparison shows that no other net changed.
 - Two makes run at once in one build raced on the patched tree's stamp and one
   stopped; the checks after sign-off now run one at a time (``-j1``).
+- A working build's ``make spare``, after the release run had started,
+  stopped at the group stage's copy of the frozen group's bump table, which
+  no rule had made yet: the rule did not name the table. The release make
+  had the table in time only because the group's bench rule, which names
+  it, ran first. The rule now names the table (commit after ``bb2bbdd``;
+  the release run's build is unchanged by it, since no stage's inputs
+  changed).
+- The IR report's script looked for the partition's placements by the run's
+  name, which for a 1.2 run (``subcarrier_eq_spare``) is not the cell's; it
+  found none and stopped. It now takes the cell from the report's top
+  (seen to stop on a copy of the report without one), and the report was
+  regenerated from the release runs.
+
+Sign-off
+--------
+
+``signoff/subcarrier_eq_spare.toml`` and ``signoff/eq_group_spare.toml``
+include the same locked limits as every earlier release, name release 1.1's
+patched RTL, bench and model, and hold the layout to release 1.1 with a
+``[frozen]`` table: ports, pins, pin order, outline, placement and clock tree
+at both levels, and ``layers`` V3 to M6 in the partition and V3 to M9 at the
+group, which no tie net uses. ``except`` lists exactly the spare flops (32 and
+44), since sign-off counts each added flop as a clock tree change although
+its clock pin is tied low (DR-15); ``make spare-except-check`` holds each list
+to the level's spare-cell list. Goals: ``cells_moved``, ``cells_removed``
+and ``cells_resized`` 0, ``cells_added`` exactly 272 and 374, and
+``nets_rerouted`` exactly 32 and 44, the tie nets (above).
+
+The record was written with ``--record`` on the build of ``5ada36f``'s stage
+(one whole run a level, the partition first; 39 and 57 minutes), whose GDS,
+DEF and views are identical to the release build's (the spare stage's
+scripts did not change after it); the release run compared its figures with
+that record (21 of 21 and 23 of 23).
+
+Release run
+-----------
+
+``make -j2 -k signoff SIGNOFF_FLAGS="-j 8 --release"`` in a fresh clone of
+``bb2bbdd`` with an empty build folder, started 2026-12-21 13:27 UTC and run
+without a stop; it ended at 15:16 with exit 0 (1 hour 49 minutes). Excerpts:
+``runs/excerpts/subcarrier_eq_spare_release_1_2.txt``,
+``runs/excerpts/eq_group_spare_release_1_2.txt`` and
+``runs/excerpts/release_1_2_own_checks.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - rebuild of 1.0.1 with its GDS check, the 1.1 ECO with its GDS check,
+       the spare stage of both levels with the GDS streams and views
+     - both 1.0.1 GDS equal the 1.0.1 manifest and both 1.1 GDS the 1.1
+       manifest; the ECO database at 7 minutes from the clone, the spare
+       stage started at 11 minutes, the group's 1.2 GDS at 20 minutes
+   * - partition, ``--release``
+     - SIGNOFF PASS, 30 checks passed, frozen (32 changes allowed, the spare
+       flops), goals and record (21 of 21) among them (38 min)
+   * - group, ``--release``
+     - SIGNOFF PASS, 31 checks passed, frozen (44), goals, levels and
+       record (23 of 23) among them (53 min)
+   * - spare check, its test, equivalence, clock report, own checks, DFT,
+       hand-off (``make spare-check spare-check-test spare-equivalence
+       spare-clock spare-own-checks spare-dft spare-handoff
+       spare-handoff-timing spare-pictures``, one at a time)
+     - every item of the spare check passes on both levels and the check
+       fails on each of 8 broken copies; ``spare-except-check`` 32 and 44
+       listed, as many spare flops; the routed 1.2 partition netlist,
+       spares included, is proved equal to the 1.1 RTL; clock insertion and
+       skew, flat timing in all four sessions, per-placement IR, layout
+       figures and skew by part pass; scan shift through every chain of
+       both levels (partition 1,468, 1,468, 1,467 and 1,467 flops; group
+       four chains of 6,104, four of 6,100 and one of 83; 0 wrong bits), memory
+       BIST and four-state on RTL and netlist pass; ``make spare-handoff``
+       24 files (the 22 views and both spare lists, manifest at ``bb2bbdd``
+       without ``-dirty``); the 12 stand-alone timing sessions of the views
+       pass within 1.0 ps of sign-off
+
+After the run, ``make spare-worst-paths spare-ir-report`` in the clone wrote
+``runs/excerpts/*_worst_paths.txt`` and ``doc/ir_report.rst`` with its two
+pictures from the release runs (``release-5`` and ``release-6`` of the run
+table).
+
+Before and after
+----------------
+
+Release 1.1's figures from its release run at ``6227e63``, release 1.2's
+from this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - partition setup at SS, hold at FF (sign-off)
+     - +23.1 ps, +6.9 ps
+     - +23.1 ps, +6.9 ps (+23.058 and +6.869 ps, as recorded)
+   * - group setup at SS, hold at FF (sign-off)
+     - +82.2 ps, +12.3 ps
+     - +82.2 ps, +12.3 ps
+   * - flat timing, func SS (setup, hold)
+     - +21.7 ps, +21.0 ps
+     - +21.7 ps, +21.0 ps
+   * - flat timing, func FF (setup, hold)
+     - +291.4 ps, +6.9 ps
+     - +290.5 ps, +6.9 ps
+   * - flat timing, shift SS and FF (setup, hold)
+     - +609.8/+21.0 ps, +784.8/+6.9 ps
+     - the same
+   * - clock insertion from the corner pin, SS and FF (flat)
+     - 439.4 ps, 290.4 ps
+     - 439.5 ps, 290.5 ps
+   * - clock skew over the group, SS (derated, without derates) and FF
+     - 80.8 ps, 41.0 ps; 67.9 ps
+     - 80.8 ps, 40.9 ps; 67.9 ps
+   * - partition, group static IR (1.0 x power)
+     - 0.502%, 0.963%
+     - 0.502%, 0.964%
+   * - per-placement IR at 1.25 x power, worst VDD and VSS
+     - 8.93 mV, 10.70 mV
+     - 8.93 mV, 10.69 mV
+   * - partition utilization (cells and macros over the core)
+     - 56.9%
+     - 57.3%
+   * - group power on the workload (partition)
+     - 143.15 mW (16.79 mW)
+     - 143.23 mW (16.80 mW)
+   * - cells: partition, top, group
+     - 37,817; 10,012; 312,548
+     - 38,089; 10,386; 315,098 (272, 374 and 8 x 272 + 374 more)
+   * - SLVT share: partition, top, group
+     - 12.1%, 1.1%, 11.7%
+     - 12.1%, 1.0%, 11.7%
+
+Flat timing, insertion and skew are 1.1's within 0.1 ps, but for the flat
+func FF setup figure, 0.9 ps lower. No wire of 1.1 changed, so the cause is
+capacitance: the spare cells' pin shapes and the tie nets' M2 and M3 wires
+stand beside existing wires and couple to them. Compared net by net, the
+partition's final extractions of 1.1 and 1.2 (the working build, whose files
+equal the release build's) give 753 of the 40,906 nets a changed
+capacitance, by at most 0.17 fF, 33 clock leaf nets among them with 0.45 fF
+in all. The FF setup path was not traced net by net; it keeps 290 ps. The
+power rises by the spare cells' leakage (0.08 mW at the group).
+
+DRC over the spare clusters
+---------------------------
+
+DRC_SECTION
+
+Not checked
+-----------
+
+- DRC covers the sampled windows only, above; the rest of each die was not
+  checked by a DRC run of 1.2, though the router's own checks of the whole
+  layout found no broken rule and sign-off's LVS traces all of it.
+- The FF setup path's 0.9 ps (above) was not traced net by net.
