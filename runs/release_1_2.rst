@@ -258,18 +258,44 @@ stand beside existing wires and couple to them. Compared net by net, the
 partition's final extractions of 1.1 and 1.2 (the working build, whose files
 equal the release build's) give 753 of the 40,906 nets a changed
 capacitance, by at most 0.17 fF, 33 clock leaf nets among them with 0.45 fF
-in all. The FF setup path was not traced net by net; it keeps 290 ps. The
+in all. The worst func FF setup path of 1.2 ends at the scan input of
+``u_sc0/sym_data[0]``, a partition output register, with 290.5 ps; it was
+not traced net by net against 1.1's. The
 power rises by the spare cells' leakage (0.08 mW at the group).
 
 DRC over the spare clusters
 ---------------------------
 
-DRC_SECTION
+Sign-off runs the deck on a draw of windows of about 10 um: 36 of the
+partition's 121 and 231 of the group's 1,152; ``--seed`` draws others.
+Further runs of ``signoff run signoff/LEVEL_spare.toml --only drc --seed N``
+ran on a working build whose two GDS files are byte-identical to the release
+build's (compared with ``cmp``), and ``signoff/drc_coverage.py --boxes``
+counts a cluster as reached when every window that its box overlaps was
+checked by one of the runs. No run found a marker outside the classes that
+stock blocks break too.
+
+- Partition: the release run and seeds 1 to 12 (14 to 20 minutes each at
+  three cores) checked 109 of the 121 windows and every window of all 16
+  clusters (``runs/excerpts/drc_coverage_subcarrier_eq_spare.txt``).
+- Group: the release run and seeds 1 to 7 (58 to 78 minutes each at three
+  or four cores) checked 767 of the 1,152 windows, and every window of 21 of
+  the 22 clusters (``runs/excerpts/drc_coverage_eq_group_spare.txt``). Not
+  reached: ``spare_c17``, the second cluster of the east end column, whose
+  box overlaps windows (46, 7) and (47, 7); the first was checked, the second
+  was in none of the eight draws. The reason is the draw alone: each run
+  adds fewer new windows than the last (231, 120, 102, 77, 78, 63, 46, 50),
+  and a ninth run (over an hour) did not fit before the release was handed
+  in. That cluster's half in window (47, 7) was checked by the router's own
+  check of the whole layout (0 violations) and traced by sign-off's LVS, not
+  by the deck.
 
 Not checked
 -----------
 
-- DRC covers the sampled windows only, above; the rest of each die was not
-  checked by a DRC run of 1.2, though the router's own checks of the whole
-  layout found no broken rule and sign-off's LVS traces all of it.
+- DRC covers the sampled windows only, above: 12 of the partition's 121
+  windows and 385 of the group's 1,152, among them one window of the group's
+  cluster ``spare_c17``, were checked by no DRC run of 1.2, though the
+  router's own checks of the whole layout found no broken rule and sign-off's
+  LVS traces all of it.
 - The FF setup path's 0.9 ps (above) was not traced net by net.
