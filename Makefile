@@ -11,6 +11,7 @@ include tests/dft/dft.mk
 include flow/handoff.mk
 include flow/eco/eco.mk
 include flow/spare/spare.mk
+include flow/metal/metal.mk
 
 PYTHON ?= python3
 
