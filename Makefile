@@ -72,27 +72,27 @@ bench-eq_group: $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/eq_group.toml --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF, EARLY
-# Constraints and taps of the placed partition, and constraints of the group's synthesized netlist. The ECO
-# partition's configuration is checked on the patched RTL's netlist; the group's netlist is the same in both releases.
+# Constraints and taps of the placed partition, and constraints of the group's synthesized netlist. The 1.3
+# partition's configuration is checked on the twice-patched RTL's netlist; the group's netlist is the same in every
+# release.
 
-early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv eco-tree eco-synth
+early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv metal-tree metal-synth
 	signoff run signoff/subcarrier_eq.toml --early $(SC_BUILD)/place.def
 	signoff run signoff/eq_group.toml --early $(EQ_BUILD)/synth/eq_group.v
-	signoff run signoff/subcarrier_eq_eco.toml --early $(ECO_SC)/synth/subcarrier_eq.v
+	signoff run signoff/subcarrier_eq_metal.toml --early $(METAL_SC)/synth/subcarrier_eq.v
 
 # CONTINUOUS INTEGRATION
-# What is released is release 1.2, whose RTL and bench are release 1.1's: the unit tests and the bench checks run on
-# the patched copy of the tree, with the 1.2 configurations. The frozen flow runs through global placement of the
-# partition, with its floorplan check and the placed netlist proved equal to the frozen RTL, and the early checks run
-# on both levels.
+# What is released is release 1.3: the unit tests and the bench checks run on the twice-patched copy of the tree,
+# with the 1.3 configurations. The frozen flow runs through global placement of the partition, with its floorplan
+# check and the placed netlist proved equal to the frozen RTL, and the early checks run on both levels.
 
-ci: macro-power-views eco-unit own-checks-test bench-subcarrier_eq_spare place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
+ci: macro-power-views metal-unit own-checks-test bench-subcarrier_eq_metal place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
 	@echo "ci: all stages passed"
 
 # The group's checks in CI read partition views written from the placed partition.
 .PHONY: ci-group
 ci-group: place-subcarrier_eq
-	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group_spare early
+	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group_metal early
 
 # SIGN-OFF, WHOLE
 # Release 1.2: both levels of 1.0.1 from a clean checkout to GDS, the 1.1 ECO on them, the spare stage on both 1.1

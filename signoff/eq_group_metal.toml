@@ -120,3 +120,23 @@ model = ["models/fakeregfile_32x46.sv"]
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Against the routed 1.2 group's netlist: the group's own netlist, ports and clock tree are 1.2's. The group's base
+# layers are compared by make metal-gds-layers, since sign-off reads no layout from a netlist start.
+
+[frozen]
+start = "build/spare/eq_group/handoff/eq_group.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "a metal-only change of the partition changes nothing of the group's own netlist and clock tree"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

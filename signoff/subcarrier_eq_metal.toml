@@ -93,3 +93,41 @@ load_ff = 10
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Against the routed 1.2 partition: no cell is added, moved, removed or resized, the base layers (fill too) and the
+# clock tree are 1.2's, and the layers that no changed net's old or new shapes touch stay as they were, wires, vias
+# and fill (make metal lists the layers that changed). The new flop is a spare that comes onto the clock, and the
+# spare clock buffer now drives it; the leaf driver beside them keeps its sinks.
+
+[frozen]
+start = "build/spare/subcarrier_eq/final/subcarrier_eq.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V5", "M6"]
+except = ["spare_c10_dff0", "spare_c10_clkbuf"]
+reason = "spare_c10_dff0 is the spare flop that holds STATUS.lock_lost, which the change takes onto the ungated core clock; spare_c10_clkbuf is the cluster's spare clock buffer, which now drives that flop from the input net of the nearest leaf driver. Sign-off counts both as clock tree changes; no other sink, buffer or trunk of the tree changes (make metal compares every net's wiring, and spare-check holds the used spares to the mapping)"
+
+# METAL-ONLY TARGETS
+# Nothing of release 1.2 is added, moved, removed or resized (specification, release 1.3). Sign-off counts a net as
+# rerouted when its wiring is not the start's: the count is exactly the stage's changed nets, new nets, branches and
+# stubs, and the stage stops if any other net's wiring changes.
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 25
+max = 25

@@ -24,7 +24,7 @@ ECO_BENCH_RUNS := +test=error_peak
 ECO_TREE_FILES := Makefile design.json $(wildcard designs/*.json) $(wildcard rtl/*.sv) $(wildcard models/*) \
     $(wildcard model/eqmodel/*.py) $(wildcard tb/*) $(wildcard tests/cases/*) $(wildcard tests/unit/*/*) \
     $(wildcard tests/dft/*) $(wildcard tools/*.mk tools/*.tcl tools/hooks/*) $(wildcard flow/*.mk flow/*.tcl flow/*.py) \
-    $(wildcard flow/eco/*) $(wildcard flow/spare/*) \
+    $(wildcard flow/eco/*) $(wildcard flow/spare/*) $(wildcard flow/metal/*) \
     $(wildcard constraints/*)
 
 .PHONY: eco eco-tree eco-unit eco-synth eco-start-check eco-subcarrier_eq eco-eq_group eco-pictures

@@ -67,3 +67,195 @@ bench-subcarrier_eq_metal: metal-tree
 
 bench-eq_group_metal: metal-tree $(FROZEN_EQ)/bumps.tsv
 	signoff run signoff/eq_group_metal.toml --only lock,design,bench,coverage,mutants
+
+# START
+# The 1.3 stage begins from release 1.2: the rebuilt GDS of both levels must hash equal to its manifest.
+
+METAL_MANIFEST := eco/release_1_2_manifest.txt
+
+.PHONY: metal metal-start-check metal-subcarrier_eq metal-eq_group
+
+metal: metal-subcarrier_eq metal-eq_group
+
+metal-start-check: spare-eq_group
+	@for gds in $(SPARE_SC)/final/subcarrier_eq.gds:subcarrier_eq/subcarrier_eq.gds $(SPARE_EQ)/final/eq_group.gds:eq_group.gds; do \
+	    file=$${gds%%:*}; name=$${gds#*:}; \
+	    expected=$$(awk -v name=$$name '$$3 == name {print $$2}' $(METAL_MANIFEST)); \
+	    actual=$$(sha256sum $$file | cut -d' ' -f1); \
+	    if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+	        echo "metal: $$file is not release 1.2's $$name ($$actual, expected $${expected:-none})"; exit 1; \
+	    fi; \
+	    echo "metal: $$file equals release 1.2's $$name"; \
+	done
+
+# PARTITION
+# On the routed 1.2 partition. Part 1 finds the taps and makes the connections, part 2 routes the new wiring in a
+# scratch session with every old wire held, and part 3 splices it in. The synthesized netlist and constraints are the
+# twice-patched copy's.
+
+METAL_SCRIPTS := flow/metal/taps.py flow/metal/mapping.txt flow/metal/connect.tcl flow/metal/route.tcl flow/metal/shut_in.py \
+    flow/metal/splice.py flow/spare/splice.py flow/metal/finish.tcl $(LAYOUT_CHECK_HOOK)
+METAL_SC_MACRO_LEFS := $(foreach macro,$(SC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(METAL_SC)/metal.hash: metal-start-check metal-synth content-check
+	$(call stamp,$@,$(SPARE_SC)/final.odb $(SPARE_SC)/final/subcarrier_eq.spef $(SPARE_SC)/final/subcarrier_eq.v $(SPARE_SC)/scan_chains.txt $(METAL_SCRIPTS),THREADS=$(ROUTE_THREADS))
+
+$(METAL_SC)/route.odb $(METAL_SC)/scan_chains.txt &: $(METAL_SC)/metal.hash
+	python3 flow/metal/taps.py --netlist $(SPARE_SC)/final/subcarrier_eq.v --liberty $(SC_LIBERTY) \
+	    --out $(METAL_SC)/taps_candidates.txt
+	$(SC_LAYOUT_ENV) FLOW_BUILD=$(METAL_SC) METAL_START=$(SPARE_SC) \
+	$(call layout,flow/metal/connect.tcl,$(METAL_SC)/metal_connect.log)
+	@cat $(METAL_SC)/metal_report.txt
+	python3 flow/metal/splice.py --connected $(METAL_SC)/metal_connected.def --changes $(METAL_SC)/metal_changes.txt \
+	    --pins $(METAL_SC)/metal_pins.txt --out $(METAL_SC)/metal_kept.tcl
+	@rm -f $(METAL_SC)/metal_anchor_exclude.txt
+	@for attempt in 1 2 3 4 5 6; do \
+	    rm -f $(METAL_SC)/metal_shut_in.txt $(METAL_SC)/metal_finish.log; \
+	    if FLOW_BUILD=$(METAL_SC) FLOW_THREADS=$(TOOL_THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	            METAL_MACRO_LEFS="$(METAL_SC_MACRO_LEFS)" METAL_ROUTE_PASS=signal $(PNR) -threads $(TOOL_THREADS) \
+	            -no_splash -exit flow/metal/route.tcl > $(METAL_SC)/metal_route.log 2>&1 \
+	        && FLOW_BUILD=$(METAL_SC) FLOW_THREADS=$(TOOL_THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	            METAL_MACRO_LEFS="$(METAL_SC_MACRO_LEFS)" METAL_ROUTE_PASS=clock $(PNR) -threads $(TOOL_THREADS) \
+	            -no_splash -exit flow/metal/route.tcl > $(METAL_SC)/metal_route.log 2>&1 \
+	        && python3 flow/metal/splice.py --scratch $(METAL_SC)/metal_scratch_signal.def \
+	            --routed $(METAL_SC)/metal_routed_signal.txt --scratch $(METAL_SC)/metal_scratch_clock.def \
+	            --routed $(METAL_SC)/metal_routed_clock.txt --out $(METAL_SC)/metal_wiring.tcl \
+	        && FLOW_BUILD=$(METAL_SC) FLOW_THREADS=$(TOOL_THREADS) ROUTE_THREADS=$(ROUTE_THREADS) \
+	            LAYOUT_CHECK_HOOK=$(LAYOUT_CHECK_HOOK) $(PNR) -threads $(TOOL_THREADS) -no_splash -exit \
+	            flow/metal/finish.tcl > $(METAL_SC)/metal_finish.log 2>&1; then \
+	        exit 0; \
+	    fi; \
+	    log=$(METAL_SC)/metal_route.log; [ -f $(METAL_SC)/metal_finish.log ] && log=$(METAL_SC)/metal_finish.log; \
+	    python3 flow/metal/shut_in.py --log $$log --branches $(METAL_SC)/metal_branches.txt \
+	        --exclude $(METAL_SC)/metal_anchor_exclude.txt --broken $(METAL_SC)/metal_shut_in.txt \
+	        || { tail -20 $$log; exit 1; }; \
+	done; echo "metal: no attempt closed"; exit 1
+	@echo "metal: $$(grep -vc '^#' $(METAL_SC)/metal_nets.txt) nets changed; layers changed: $$(cat $(METAL_SC)/metal_layers.txt)"
+
+METAL_SC_MAKE = $(MAKE) --no-print-directory SC_BUILD=$(METAL_SC) SC_RTL="$(METAL_SC_RTL)" -o $(METAL_SC)/route.odb \
+    -o $(METAL_SC)/scan_chains.txt
+
+metal-subcarrier_eq: $(METAL_SC)/route.odb
+	$(METAL_SC_MAKE) gds-subcarrier_eq picture-subcarrier_eq handoff-subcarrier_eq abstract-subcarrier_eq
+
+# GROUP
+# The group's netlist, placement and wiring are 1.2's. Its GDS takes the 1.3 partition's under each placement, and
+# its chain description the partition chain's new length.
+
+$(METAL_EQ)/scan_chains.txt: $(SPARE_EQ)/scan_chains.txt $(SPARE_SC)/scan_chains.txt $(METAL_SC)/scan_chains.txt flow/eco/group_chains.py
+	@mkdir -p $(METAL_EQ)
+	python3 flow/eco/group_chains.py --group $(SPARE_EQ)/scan_chains.txt \
+	    --partition-before $(SPARE_SC)/scan_chains.txt --partition-after $(METAL_SC)/scan_chains.txt --out $@
+
+$(METAL_EQ)/final/eq_group.def: $(SPARE_EQ)/final/eq_group.def
+	@mkdir -p $(METAL_EQ)/final
+	ln -sfn $(abspath $(SPARE_EQ)/synth) $(METAL_EQ)/synth
+	ln -sfn $(abspath $(SPARE_EQ)/route.odb) $(METAL_EQ)/route.odb
+	cp $(FROZEN_EQ)/bumps.tsv $(METAL_EQ)/
+	cp $(SPARE_EQ)/final/eq_group.def $@
+
+METAL_EQ_MAKE = $(METAL_SC_MAKE) EQ_BUILD=$(METAL_EQ) -o $(METAL_EQ)/route.odb -o $(METAL_EQ)/final/eq_group.def \
+    -o $(METAL_EQ)/bumps.tsv -o $(METAL_EQ)/synth/eq_group.v -o $(METAL_EQ)/scan_chains.txt
+
+metal-eq_group: metal-subcarrier_eq $(METAL_EQ)/final/eq_group.def $(METAL_EQ)/scan_chains.txt $(FROZEN_EQ)/bumps.tsv
+	$(METAL_EQ_MAKE) $(METAL_EQ)/final/eq_group.gds
+
+# TIMING THROUGH THE CHANGE
+# Setup at SS and hold at FF on the paths that the change touches, 1.2 against 1.3, on the router's extraction.
+
+.PHONY: metal-timing
+metal-timing: metal-subcarrier_eq
+	@rm -f $(METAL_BUILD)/timing.rpt
+	@for release in 1.2:$(SPARE_SC) 1.3:$(METAL_SC); do \
+	    $(SC_LAYOUT_ENV) FLOW_BUILD=$${release#*:} METAL_RELEASE=$${release%%:*} \
+	    METAL_TIMING_REPORT=$(METAL_BUILD)/timing_$${release%%:*}.rpt METAL_LEAF_FLOPS=$(METAL_SC)/metal_leaf_flops.txt \
+	    METAL_READ_LOAD=$$(awk '$$1 == "read_term" {print $$3}' $(METAL_SC)/metal_read_load.txt) \
+	    METAL_FLOP=$$(awk '$$3 == "lock_lost" {print $$1; exit}' $(METAL_SC)/spare_used.txt) \
+	    $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/metal/timing.tcl > $(METAL_BUILD)/timing_$${release%%:*}.log 2>&1 \
+	        || { tail -20 $(METAL_BUILD)/timing_$${release%%:*}.log; exit 1; }; \
+	    cat $(METAL_BUILD)/timing_$${release%%:*}.rpt >> $(METAL_BUILD)/timing.rpt; \
+	done
+	@cat $(METAL_BUILD)/timing.rpt
+
+# SIGN-OFF
+# The 1.3 configurations: the same locked limits, the twice-patched RTL and bench, and a [frozen] table against the
+# 1.2 layout. The partition runs first, since the group's levels check reads its report. The group's frozen start
+# is its routed 1.2 netlist.
+
+.PHONY: signoff-subcarrier_eq_metal signoff-eq_group_metal
+
+signoff-subcarrier_eq_metal: metal-tree macro-power-views metal-subcarrier_eq
+	signoff run signoff/subcarrier_eq_metal.toml $(SIGNOFF_FLAGS)
+
+signoff-eq_group_metal: signoff-subcarrier_eq_metal metal-eq_group $(FROZEN_EQ)/bumps.tsv metal-group-start
+	signoff run signoff/eq_group_metal.toml $(SIGNOFF_FLAGS)
+
+.PHONY: metal-group-start
+metal-group-start: spare-eq_group
+	$(SPARE_CHECK_MAKE) $(SPARE_EQ)/handoff/eq_group.v
+
+# CHECKS ON THE 1.3 DESIGN
+# The own checks, the DFT simulations, the hand-off views and their stand-alone timing, each on the 1.3 databases and
+# the 1.3 sign-off runs, with the grown chains. The spare lists mark the used spares.
+
+METAL_CHECK_MAKE = $(METAL_EQ_MAKE) SC_SIGNOFF=$(METAL_SIGNOFF_SC) EQ_SIGNOFF=$(METAL_SIGNOFF_EQ) \
+    OWN_BUILD=$(METAL_BUILD)/own SC_FLOORPLAN_DEF=$(FROZEN_SC)/floorplan.def \
+    SIGNOFF_PARASITICS=$(METAL_SIGNOFF_EQ)/parasitics DFT_BUILD=$(METAL_BUILD)/dft \
+    DFT_EQ_CHAINS=$(METAL_EQ)/scan_chains.txt HANDOFF=$(METAL_BUILD)/handoff HANDOFF_WORK=$(METAL_EQ)/handoff \
+    HANDOFF_TIMING=$(METAL_BUILD)/handoff_timing HANDOFF_EXTRACTION=$(METAL_BUILD)/handoff_extraction \
+    SIGNOFF_RUN_SUFFIX=_metal HANDOFF_PARASITICS=signoff \
+    HANDOFF_SPARES="$(METAL_SC)/spare_cells.txt $(SPARE_EQ)/spare_cells.txt"
+
+.PHONY: metal-own-checks metal-dft metal-handoff metal-handoff-timing metal-clock metal-ir-report metal-worst-paths
+
+metal-clock:
+	$(METAL_CHECK_MAKE) clock-eq_group
+
+metal-own-checks:
+	$(METAL_CHECK_MAKE) own-checks
+
+metal-dft: metal-eq_group
+	$(METAL_CHECK_MAKE) dft
+
+metal-handoff: metal-eq_group
+	$(METAL_CHECK_MAKE) handoff
+
+metal-handoff-timing: metal-eq_group
+	$(METAL_CHECK_MAKE) handoff-timing
+
+metal-ir-report:
+	$(METAL_CHECK_MAKE) ir-report
+
+metal-worst-paths:
+	$(METAL_CHECK_MAKE) worst-paths
+
+# EQUIVALENCE
+# The 1.3 partition's routed netlist against the twice-patched RTL, with that synthesis's hints.
+
+.PHONY: metal-equivalence
+metal-equivalence: metal-subcarrier_eq
+	$(call prove_equivalent,subcarrier_eq,TAPS=$(TAPS),$(METAL_SC_RTL),$(SC_LIBERTY),$(METAL_SC)/final/subcarrier_eq.v,$(METAL_SC)/synth/stages,$(METAL_BUILD)/equivalence,scan_out)
+
+# PICTURES
+# The change's region before and after, the used spares and the changed nets highlighted.
+
+METAL_PICTURE_ENV = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(METAL_BUILD))/runtime $(SC_LAYOUT_ENV) \
+    PICTURE_REGION=$(METAL_SC)/metal_region.txt PICTURE_USED=$(METAL_SC)/spare_used.txt \
+    PICTURE_NETS=$(METAL_SC)/metal_nets.txt
+
+.PHONY: metal-pictures
+metal-pictures: doc/metal_region_before.png doc/metal_region_after.png
+
+doc/metal_region_before.png: $(METAL_SC)/route.odb flow/metal/picture.tcl
+	@mkdir -p $(METAL_BUILD)/runtime
+	$(METAL_PICTURE_ENV) PICTURE_DEF=$(SPARE_SC)/final/subcarrier_eq.def PICTURE_OUT=$@ \
+	    openroad -gui -no_splash -exit flow/metal/picture.tcl > $(METAL_BUILD)/picture_before.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/picture_before.log; exit 1; }
+	convert $@ -strip -colors 64 $@
+
+doc/metal_region_after.png: metal-subcarrier_eq flow/metal/picture.tcl
+	@mkdir -p $(METAL_BUILD)/runtime
+	$(METAL_PICTURE_ENV) PICTURE_DEF=$(METAL_SC)/final/subcarrier_eq.def PICTURE_OUT=$@ \
+	    openroad -gui -no_splash -exit flow/metal/picture.tcl > $(METAL_BUILD)/picture_after.log 2>&1 \
+	    || { tail -20 $(METAL_BUILD)/picture_after.log; exit 1; }
+	convert $@ -strip -colors 64 $@
