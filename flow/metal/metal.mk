@@ -259,3 +259,113 @@ doc/metal_region_after.png: metal-subcarrier_eq flow/metal/picture.tcl
 	    openroad -gui -no_splash -exit flow/metal/picture.tcl > $(METAL_BUILD)/picture_after.log 2>&1 \
 	    || { tail -20 $(METAL_BUILD)/picture_after.log; exit 1; }
 	convert $@ -strip -colors 64 $@
+
+# SPARE LIST
+# The 1.2 list of the partition's spares with the function that each used spare took; the group's spares are unused.
+
+$(METAL_SC)/spare_cells.txt: $(METAL_SC)/route.odb $(SPARE_SC)/spare_cells.txt flow/metal/spare_list.py
+	python3 flow/metal/spare_list.py --spares $(SPARE_SC)/spare_cells.txt --used $(METAL_SC)/spare_used.txt --out $@
+
+# GDS LAYERS
+# Each level's 1.3 GDS against its 1.2 GDS, layer by layer over all that the top draws, the kit cells' own drawing
+# included: only metal and via layers may differ. Sign-off holds the partition's base layers, but the group starts
+# from a netlist there, so this check is what holds the group's. Layer names, numbers and types come from the kit.
+
+GDS_LAYERS = $(PYTHON_EXE) flow/metal/gds_layers.py --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+GDS_BREAK = $(PYTHON_EXE) flow/metal/gds_break.py --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+.PHONY: metal-gds-layers metal-gds-layers-test
+
+metal-gds-layers: metal-eq_group flow/metal/gds_layers.py
+	@failed=0; \
+	$(GDS_LAYERS) --before $(SPARE_SC)/final/subcarrier_eq.gds --after $(METAL_SC)/final/subcarrier_eq.gds \
+	    --report $(METAL_SC)/gds_layers.rpt || failed=1; \
+	$(GDS_LAYERS) --before $(SPARE_EQ)/final/eq_group.gds --after $(METAL_EQ)/final/eq_group.gds \
+	    --report $(METAL_EQ)/gds_layers.rpt || failed=1; \
+	test $$failed -eq 0
+
+# The check must pass on a level against itself and on a copy with one metal shape moved. It must fail on release
+# 1.1 against 1.2, where the spares changed the base layers, on a copy with one base shape of a kit cell or one cell
+# placement moved, and on a cut file.
+
+GDS_TEST := $(METAL_BUILD)/gds_layers_test
+GDS_TEST_SC := $(SPARE_SC)/final/subcarrier_eq.gds
+GDS_TEST_EQ := $(SPARE_EQ)/final/eq_group.gds
+GDS_TEST_CASES := \
+    subcarrier_eq_same:pass:$(GDS_TEST_SC):$(GDS_TEST_SC) \
+    subcarrier_eq_release_1_1:fail:$(ECO_SC)/final/subcarrier_eq.gds:$(GDS_TEST_SC) \
+    subcarrier_eq_base_shape:fail:$(GDS_TEST_SC):$(GDS_TEST)/subcarrier_eq_base_shape.gds \
+    subcarrier_eq_metal_shape:pass:$(GDS_TEST_SC):$(GDS_TEST)/subcarrier_eq_metal_shape.gds \
+    subcarrier_eq_cut_file:fail:$(GDS_TEST_SC):$(GDS_TEST)/subcarrier_eq_cut_file.gds \
+    eq_group_same:pass:$(GDS_TEST_EQ):$(GDS_TEST_EQ) \
+    eq_group_release_1_1:fail:$(ECO_EQ)/final/eq_group.gds:$(GDS_TEST_EQ) \
+    eq_group_base_placement:fail:$(GDS_TEST_EQ):$(GDS_TEST)/eq_group_base_placement.gds \
+    eq_group_metal_shape:pass:$(GDS_TEST_EQ):$(GDS_TEST)/eq_group_metal_shape.gds
+
+metal-gds-layers-test: spare-eq_group flow/metal/gds_layers.py flow/metal/gds_break.py
+	@mkdir -p $(GDS_TEST)
+	$(GDS_BREAK) --gds $(GDS_TEST_SC) --out $(GDS_TEST)/subcarrier_eq_base_shape.gds --cell TIEHIx1_ASAP7_75t_R \
+	    --shape "Active drawing"
+	$(GDS_BREAK) --gds $(GDS_TEST_SC) --out $(GDS_TEST)/subcarrier_eq_metal_shape.gds --shape "M3 drawing"
+	head -c 2000000 $(GDS_TEST_SC) > $(GDS_TEST)/subcarrier_eq_cut_file.gds
+	$(GDS_BREAK) --gds $(GDS_TEST_EQ) --out $(GDS_TEST)/eq_group_base_placement.gds --instance TIELOx1_ASAP7_75t_R
+	$(GDS_BREAK) --gds $(GDS_TEST_EQ) --out $(GDS_TEST)/eq_group_metal_shape.gds --shape "M5 drawing"
+	@failed=0; for case in $(GDS_TEST_CASES); do \
+	    IFS=: read name expected before after <<< "$$case"; \
+	    $(GDS_LAYERS) --before $$before --after $$after --report $(GDS_TEST)/$$name.rpt > $(GDS_TEST)/$$name.log 2>&1; \
+	    status=$$?; \
+	    line=$$(tail -1 $(GDS_TEST)/$$name.rpt 2>/dev/null); \
+	    if [ $$expected = pass ] && [ $$status -eq 0 ]; then \
+	        echo "PASS $$name: passes: $$line"; \
+	    elif [ $$expected = fail ] && [ $$status -ne 0 ] && [[ "$$line" == "FAIL gds layers"* ]]; then \
+	        echo "PASS $$name: fails: $$line"; \
+	    else \
+	        echo "FAIL $$name: expected to $$expected, exit $$status: $${line:-no report}"; failed=1; \
+	    fi; \
+	done; test $$failed -eq 0
+
+# SPARE CHECK
+# The spare check of release 1.2 on the 1.3 partition, with the stage's used-spare list and tap list and the
+# specification's mapping: the used spares are held to the mapping, every other spare to the spare rules. The group's
+# database is 1.2's and keeps the plain rules, read with its 1.3 chain description. The test sees the check fail on a
+# copy of the partition with one used pin on a wrong net.
+
+METAL_MAPPING := flow/metal/mapping.txt
+METAL_CHECK_SC = $(SPARE_CHECK_SC) SPARE_DATABASE=$(METAL_SC)/route.odb SPARE_CHAINS=$(METAL_SC)/scan_chains.txt \
+    SPARE_USED=$(METAL_SC)/spare_used.txt SPARE_MAPPING=$(METAL_MAPPING) SPARE_TAPS=$(METAL_SC)/taps.txt
+
+.PHONY: metal-spare-check metal-spare-check-test
+
+metal-spare-check: metal-eq_group $(METAL_EQ)/scan_chains.txt
+	$(METAL_CHECK_SC) SPARE_REPORT=$(METAL_SC)/spare_check.rpt SPARE_BOXES=$(METAL_SC)/spare_clusters.txt \
+	    $(call layout,flow/spare/check.tcl,$(METAL_SC)/spare_check.log)
+	@cat $(METAL_SC)/spare_check.rpt
+	$(SPARE_CHECK_EQ) SPARE_CHAINS=$(METAL_EQ)/scan_chains.txt SPARE_REPORT=$(METAL_EQ)/spare_check.rpt \
+	    SPARE_BOXES=$(METAL_EQ)/spare_clusters.txt $(call layout,flow/spare/check.tcl,$(METAL_EQ)/spare_check.log)
+	@cat $(METAL_EQ)/spare_check.rpt
+
+METAL_BREAKS := used_pin
+METAL_CHECK_TEST := $(METAL_BUILD)/check_test
+
+metal-spare-check-test: metal-subcarrier_eq flow/spare/break.tcl
+	@mkdir -p $(METAL_CHECK_TEST)
+	@failed=0; for break in $(METAL_BREAKS); do \
+	    copy=$(METAL_CHECK_TEST)/$$break; \
+	    SPARE_DATABASE=$(METAL_SC)/route.odb SPARE_BREAK=$$break SPARE_OUT=$$copy.odb \
+	        SPARE_CHAINS=$(METAL_SC)/scan_chains.txt SPARE_CHAINS_OUT=$$copy.chains \
+	        SPARE_USED=$(METAL_SC)/spare_used.txt \
+	        $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/spare/break.tcl > $$copy.break.log 2>&1 \
+	        || { echo "FAIL could not break: $$break"; failed=1; continue; }; \
+	    if $(METAL_CHECK_SC) SPARE_DATABASE=$$copy.odb SPARE_CHAINS=$$copy.chains SPARE_REPORT=$$copy.rpt \
+	        SPARE_BOXES=$$copy.boxes $(PNR) -threads $(TOOL_THREADS) -no_splash -exit flow/spare/check.tcl \
+	        > $$copy.log 2>&1; then \
+	        echo "FAIL spare check passes a database with a broken $$break"; failed=1; \
+	    elif grep -q '^FAIL' $$copy.rpt; then \
+	        echo "PASS spare check fails on a broken $$break: $$(grep -m1 '^FAIL' $$copy.rpt)"; \
+	    else \
+	        echo "FAIL spare check stops on a broken $$break without a failing item: $$(tail -1 $$copy.log)"; \
+	        failed=1; \
+	    fi; \
+	done; test $$failed -eq 0

@@ -1,6 +1,7 @@
 # SPARE CHECK TEST: A BROKEN COPY
 # Writes a copy of a final database with one fault of the kind SPARE_BREAK names, for the spare check to fail on,
-# and a copy of its chain description (with a spare flop added for the chain fault).
+# and a copy of its chain description (with a spare flop added for the chain fault). The used-pin fault reads the
+# used-spare list, SPARE_USED.
 
 read_db $::env(SPARE_DATABASE)
 set block [ord::get_db_block]
@@ -93,6 +94,48 @@ switch $break {
     clock_buffer {
         # A cluster without its spare clock buffer.
         odb::dbInst_destroy [cell spare_c00_clkbuf]
+    }
+    used_pin {
+        # A used spare's input moved onto the net of another used spare's pin in the used-spare list, as a swapped
+        # connection would leave it.
+        set lines {}
+        set file [open $::env(SPARE_USED)]
+        foreach line [split [read $file] "\n"] {
+            set words [regexp -all -inline {\S+} $line]
+            if {[llength $words] == 5 && ![string match "#*" [lindex $words 0]]} {
+                lappend lines $words
+            }
+        }
+        close $file
+        set moved ""
+        foreach line $lines {
+            lassign $line name - - pin net
+            set iterm [pin [cell $name] $pin]
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            foreach other $lines {
+                if {[lindex $other 0] ne $name && [lindex $other 4] ne $net} {
+                    set moved [list $iterm [$block findNet [lindex $other 4]]]
+                    break
+                }
+            }
+            break
+        }
+        lassign $moved iterm wrong
+        if {$moved eq "" || $wrong eq "NULL"} {
+            error "break: no used input pin and wrong net found"
+        }
+        set from [$iterm getNet]
+        set kept [list [$from isDoNotTouch] [$wrong isDoNotTouch]]
+        $from setDoNotTouch 0
+        $wrong setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $wrong
+        $from setDoNotTouch [lindex $kept 0]
+        $wrong setDoNotTouch [lindex $kept 1]
+        puts "break: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved from [$from getName]\
+            to [$wrong getName]"
     }
     default {
         error "break: no fault named $break"

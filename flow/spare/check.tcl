@@ -3,6 +3,10 @@
 # master, the largest distance to a cluster, every spare input on its own cluster's tie net, every new cell's supply
 # pins on VDD and VSS, no spare output connected, no spare flop on a clock net or in a chain, and every new cell
 # dont_touch. Writes a report of pass and FAIL lines and stops with an error on any FAIL.
+#
+# After a change that used spares (specification, release 1.3), SPARE_USED names the used-spare list, SPARE_MAPPING
+# the specification's mapping and SPARE_TAPS the change's tap nets. The spares on the list are then held to the
+# mapping, and every other spare to the rules above.
 
 set level $::env(SPARE_LEVEL)
 read_db $::env(SPARE_DATABASE)
@@ -76,6 +80,57 @@ dict for {cluster cells} $clusters {
     incr total [llength $cells]
 }
 puts $report "figure cells_added $total"
+
+# USED SPARES
+# The list, the mapping and the taps, each a line of fields with # comments. Names are taken as written, since
+# instance names hold backslashes that a Tcl list would drop.
+
+proc fields {path} {
+    set lines {}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] > 0 && ![string match "#*" [lindex $words 0]]} {
+            lappend lines $words
+        }
+    }
+    close $file
+    return $lines
+}
+
+set listed {}
+set mapping {}
+set taps {}
+set list_faults {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    foreach line [fields $::env(SPARE_TAPS)] {
+        if {[llength $line] != 2} {
+            error "spare check: unread tap line: $line"
+        }
+        dict set taps [lindex $line 0] [lindex $line 1]
+    }
+    foreach line [fields $::env(SPARE_MAPPING)] {
+        if {[llength $line] != 4} {
+            error "spare check: unread mapping line: $line"
+        }
+        lassign $line spare function pin net
+        dict set mapping $spare $pin [list $function $net]
+    }
+    foreach line [fields $::env(SPARE_USED)] {
+        if {[llength $line] != 5} {
+            error "spare check: unread used-spare line: $line"
+        }
+        lassign $line name master function pin net
+        if {[dict exists $listed $name $pin]} {
+            lappend list_faults "$name/$pin listed twice"
+        }
+        dict set listed $name $pin [list $master $function $net]
+    }
+    if {[dict size $listed] == 0} {
+        error "spare check: $::env(SPARE_USED) lists no used spare"
+    }
+}
+set used [dict keys $listed]
 
 # DISTANCE
 # Each cluster stands at the mean place of its cells' centres. Partition: from every standard-cell site, taken at
@@ -209,6 +264,9 @@ dict for {cluster cells} $clusters {
                     continue
                 }
             }
+            if {[dict exists $listed $name]} {
+                continue
+            }
             if {$tie} {
                 if {$net eq "NULL"} {
                     lappend off_tie $pin
@@ -250,18 +308,239 @@ result [expr {[llength $clocked_flops] == 0}] \
 result [expr {[llength $not_kept] == 0}] \
     "every new cell dont_touch ([llength $not_kept] not: [lrange $not_kept 0 4])"
 
+# USED SPARES AGAINST THE MAPPING
+# Each used spare is one spare of the mapping in its own cluster, each mapping spare is used once, and every signal
+# pin is on its mapped net in the database and in the list. A tap resolves through the tap list, a new net by its
+# name, and a tie to the output net of the used spare's own TIELO or TIEHI.
+
+proc output_net {inst} {
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc mapped_net {cluster spec} {
+    global block taps
+    switch -glob -- $spec {
+        tap:* {
+            set role [string range $spec 4 end]
+            return [expr {[dict exists $taps $role] ? [dict get $taps $role] : ""}]
+        }
+        new:* {
+            return [string range $spec 4 end]
+        }
+        tie:low - tie:high {
+            set net [output_net [$block findInst ${cluster}_tie[expr {$spec eq "tie:low" ? "lo" : "hi"}]]]
+            return [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+    }
+    return ""
+}
+
+if {[llength $used] > 0} {
+    set spare_uses {}
+    set used_flops {}
+    set pin_faults {}
+    set clock_faults {}
+    foreach name $used {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^(spare_c\d+)_(.+)$} $name -> cluster spare] ||
+            ![dict exists $clusters $cluster]} {
+            lappend list_faults "$name is no spare"
+            continue
+        }
+        if {![dict exists $mapping $spare]} {
+            lappend list_faults "$name is no spare of the mapping"
+            continue
+        }
+        dict lappend spare_uses $spare $name
+        set master [[$inst getMaster] getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$mterm getName]
+            lappend pins $pin
+            if {[$mterm getSigType] eq "CLOCK"} {
+                lappend used_flops $inst
+            }
+            set net [$iterm getNet]
+            set actual [expr {$net eq "NULL" ? "none" : [$net getName]}]
+            if {![dict exists $mapping $spare $pin]} {
+                lappend pin_faults "$name/$pin not in the mapping"
+                continue
+            }
+            lassign [dict get $mapping $spare $pin] function spec
+            set expected [mapped_net $cluster $spec]
+            if {$expected eq ""} {
+                lappend pin_faults "$name/$pin: $spec resolves to no net"
+            } elseif {$actual ne $expected} {
+                lappend pin_faults "$name/$pin on $actual, mapped $spec $expected"
+            }
+            if {![dict exists $listed $name $pin]} {
+                lappend list_faults "$name/$pin not listed"
+                continue
+            }
+            lassign [dict get $listed $name $pin] listed_master listed_function listed_net
+            if {$listed_master ne $master || $listed_function ne $function || $listed_net ne $actual} {
+                lappend list_faults "$name/$pin listed as $listed_master $listed_function $listed_net,\
+                    the database has $master on $actual and the mapping $function"
+            }
+        }
+        foreach pin [dict keys [dict get $mapping $spare]] {
+            if {$pin ni $pins} {
+                lappend pin_faults "$name has no pin $pin"
+            }
+        }
+        foreach pin [dict keys [dict get $listed $name]] {
+            if {$pin ni $pins} {
+                lappend list_faults "$name/$pin listed but no signal pin"
+            }
+        }
+    }
+    foreach spare [dict keys $mapping] {
+        if {![dict exists $spare_uses $spare] || [llength [dict get $spare_uses $spare]] != 1} {
+            lappend list_faults "mapping spare $spare used\
+                [expr {[dict exists $spare_uses $spare] ? [llength [dict get $spare_uses $spare]] : 0}] times"
+        }
+    }
+
+    # A used flop takes its clock from its own cluster's spare clock buffer, which is fed from a clock net.
+    foreach flop $used_flops {
+        regexp {^(spare_c\d+)_} [$flop getName] -> cluster
+        set buffer [$block findInst ${cluster}_clkbuf]
+        set clock_pin [lindex [lmap iterm [$flop getITerms] \
+            {expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}}] 0]
+        set clock [$clock_pin getNet]
+        if {$clock eq "NULL" || $buffer eq "NULL" || $clock ne [output_net $buffer]} {
+            lappend clock_faults \
+                "[$flop getName]/[[$clock_pin getMTerm] getName] not on the output of ${cluster}_clkbuf"
+            continue
+        }
+        set feed [[$buffer findITerm A] getNet]
+        if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} {
+            lappend clock_faults "${cluster}_clkbuf/A on no clock net"
+        }
+    }
+
+    puts $report "figure spares_used [llength $used]"
+    result [expr {[llength $list_faults] == 0}] \
+        "the used-spare list agrees with the mapping and the database, [llength $used] spares\
+        ([llength $list_faults] faults: [lrange $list_faults 0 4])"
+    result [expr {[llength $pin_faults] == 0}] \
+        "every used spare's pins on their mapped nets ([llength $pin_faults] not: [lrange $pin_faults 0 4])"
+    result [expr {[llength $clock_faults] == 0}] \
+        "every used flop clocked by its cluster's spare clock buffer, fed from a clock net\
+        ([llength $used_flops] flops, [llength $clock_faults] faults: [lrange $clock_faults 0 4])"
+}
+
 # CHAINS
-# No spare flop in the level's chain description.
+# No unused spare flop in the level's chain description. A used flop stands in it exactly once, and at that place
+# its SI is on the previous cell's scan output net and its scan output net reaches the next cell's SI. At either end
+# of a chain the port is followed through the buffers in between.
 
 set file [open $::env(SPARE_CHAINS)]
 set chained {}
+set chain_cells {}
+set chain_ports {}
 foreach line [split [read $file] "\n"] {
-    if {[regexp {^cell \d+ \d+ (spare_c\S+)} $line -> name]} {
-        lappend chained $name
+    if {[regexp {^chain (\d+) \S+ (\S+) (\S+) } $line -> chain input output]} {
+        dict set chain_ports $chain [list $input $output]
+    }
+    if {[regexp {^cell (\d+) (\d+) (\S+) (\S+) } $line -> chain position name pin]} {
+        dict set chain_cells $chain $position [list $name $pin]
+        if {[string match spare_c* $name]} {
+            lappend chained $name
+        }
     }
 }
 close $file
-result [expr {[llength $chained] == 0}] "no spare flop in a chain ([llength $chained] are: [lrange $chained 0 4])"
+set unused_chained [lmap name $chained {expr {$name in $used ? [continue] : $name}}]
+result [expr {[llength $unused_chained] == 0}] "no [expr {[llength $used] > 0 ? "unused " : ""}]spare flop in a chain\
+    ([llength $unused_chained] are: [lrange $unused_chained 0 4])"
+
+proc through_buffers {net} {
+    for {set step 0} {$net ne "NULL" && $step < 8} {incr step} {
+        set driver [lindex [lmap iterm [$net getITerms] \
+            {expr {[[$iterm getMTerm] getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}}] 0]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inputs [lmap iterm [$driver getITerms] \
+            {expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1} {
+            return $net
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $net
+}
+
+proc port_net {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    return [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+}
+
+if {[llength $used] > 0} {
+    set place_faults {}
+    foreach flop $used_flops {
+        set name [$flop getName]
+        set places {}
+        dict for {chain cells} $chain_cells {
+            dict for {position cell} $cells {
+                if {[lindex $cell 0] eq $name} {
+                    lappend places [list $chain $position [lindex $cell 1]]
+                }
+            }
+        }
+        if {[llength $places] != 1} {
+            lappend place_faults "$name in the chain description [llength $places] times"
+            continue
+        }
+        lassign [lindex $places 0] chain position scan_pin
+        lassign [dict get $chain_ports $chain] input output
+        set scan_in [[$flop findITerm SI] getNet]
+        set scan_out [[$flop findITerm $scan_pin] getNet]
+        if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+            lappend place_faults "$name/SI or $name/$scan_pin open"
+            continue
+        }
+        if {[dict exists $chain_cells $chain [expr {$position - 1}]]} {
+            lassign [dict get $chain_cells $chain [expr {$position - 1}]] previous previous_pin
+            set previous_inst [$block findInst $previous]
+            set from [expr {$previous_inst eq "NULL" ? "NULL" : [[$previous_inst findITerm $previous_pin] getNet]}]
+        } else {
+            set previous $input
+            set from [port_net $input]
+            set scan_in [through_buffers $scan_in]
+        }
+        if {$from ne $scan_in} {
+            lappend place_faults "$name/SI not on the scan output of $previous, chain $chain position $position"
+        }
+        if {[dict exists $chain_cells $chain [expr {$position + 1}]]} {
+            set next [lindex [dict get $chain_cells $chain [expr {$position + 1}]] 0]
+            set next_inst [$block findInst $next]
+            set to [expr {$next_inst eq "NULL" ? "NULL" : [[$next_inst findITerm SI] getNet]}]
+        } else {
+            set next $output
+            set to [through_buffers [port_net $output]]
+        }
+        if {$to ne $scan_out} {
+            lappend place_faults "$name/$scan_pin does not reach $next, chain $chain position $position"
+        }
+    }
+    result [expr {[llength $place_faults] == 0}] \
+        "every used flop in a chain at the place that its SI and scan output connect\
+        ([llength $place_faults] faults: [lrange $place_faults 0 4])"
+}
 
 close $report
 if {$failures > 0} {
