@@ -22,10 +22,11 @@ layout = $(PNR) -threads $(TOOL_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { 
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 # EQUIVALENCE
-# $(call prove_equivalent,TOP,PARAMETERS,RTL_FILES,LIBERTY_FILES,NETLIST,STAGES,FOLDER,SCAN_OUTPUT) proves a layout's
-# netlist equal to the RTL, with the macros compared at their pins. The scan output port is taken off both sides and
-# scan_en is held at 0. The checker refuses a path through a link and inputs in its own folder, so it runs in the
-# real folder with its inputs one folder below. Only exit 0 is a proof.
+# $(call prove_equivalent,TOP,PARAMETERS,RTL_FILES,LIBERTY_FILES,NETLIST,STAGES,FOLDER,SCAN_OUTPUT[,JOB_LINE,JOB_LINE])
+# proves a layout's netlist equal to the RTL, with the macros compared at their pins. The scan output port is taken
+# off both sides and scan_en is held at 0. The optional lines go into the job as they are (a reset, say). The checker
+# refuses a path through a link and inputs in its own folder, so it runs in the real folder with its inputs one
+# folder below. Only exit 0 is a proof.
 
 comma := ,
 empty :=
@@ -52,6 +53,7 @@ define prove_equivalent
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
+	  $(if $(9),echo "$(strip $(9))";) $(if $(10),echo "$(strip $(10))";) \
 	  echo "threads: $(TOOL_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; } > $(7)/job.yaml
