@@ -95,15 +95,21 @@ ci-group: place-subcarrier_eq
 	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group_metal early
 
 # SIGN-OFF, WHOLE
-# Release 1.2: both levels of 1.0.1 from a clean checkout to GDS, the 1.1 ECO on them, the spare stage on both 1.1
-# levels, the whole sign-off of each 1.2 level (the partition first, since the group's levels check reads its run),
-# then the spare check and its test, the equivalence of the routed partition, the own checks, the DFT simulations and
-# the hand-off views on the 1.2 design, which read the sign-off runs, their stand-alone timing, and the pictures.
-# With -j2 the group's layout goes on beside the ECO.
+# Release 1.3: both levels of 1.0.1 from a clean checkout to GDS, the 1.1 ECO on them, the spare stage on both 1.1
+# levels, the metal-only stage on the 1.2 partition and the group streamed again with it, the whole sign-off of each
+# 1.3 level (the partition first, since the group's levels check reads its run), then the spare check and its test,
+# the GDS layer comparison and its test, the equivalence of the routed partition, the timing through the change, the
+# own checks, the DFT simulations and the hand-off views on the 1.3 design, which read the sign-off runs, their
+# stand-alone timing, and the pictures. With -j2 the group's layout goes on beside the partition's stages.
 
-.PHONY: signoff signoff-1.1 signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
+.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
 
-signoff: signoff-eq_group_spare
+signoff: signoff-eq_group_metal
+	$(MAKE) --no-print-directory -j1 -k metal-spare-check metal-spare-check-test metal-gds-layers metal-gds-layers-test \
+	    metal-equivalence metal-timing metal-clock metal-own-checks metal-dft metal-handoff-timing metal-pictures
+
+# Release 1.2 as it was signed off, by its own configurations.
+signoff-1.2: signoff-eq_group_spare
 	$(MAKE) --no-print-directory -j1 -k spare-check spare-check-test spare-equivalence spare-clock spare-own-checks \
 	    spare-dft spare-handoff-timing spare-pictures
 
@@ -126,4 +132,4 @@ signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ
 	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own build/eco build/spare
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own build/eco build/spare build/metal

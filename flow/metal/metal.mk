@@ -230,11 +230,12 @@ metal-worst-paths:
 	$(METAL_CHECK_MAKE) worst-paths
 
 # EQUIVALENCE
-# The 1.3 partition's routed netlist against the twice-patched RTL, with that synthesis's hints.
+# The 1.3 partition's routed netlist against the twice-patched RTL, with that synthesis's hints. The lock_lost flop
+# has no reset, so the two are compared from two cycles of rst_n on: the first sets locked low, the second lock_lost.
 
 .PHONY: metal-equivalence
 metal-equivalence: metal-subcarrier_eq
-	$(call prove_equivalent,subcarrier_eq,TAPS=$(TAPS),$(METAL_SC_RTL),$(SC_LIBERTY),$(METAL_SC)/final/subcarrier_eq.v,$(METAL_SC)/synth/stages,$(METAL_BUILD)/equivalence,scan_out)
+	$(call prove_equivalent,subcarrier_eq,TAPS=$(TAPS),$(METAL_SC_RTL),$(SC_LIBERTY),$(METAL_SC)/final/subcarrier_eq.v,$(METAL_SC)/synth/stages,$(METAL_BUILD)/equivalence,scan_out,reset: {rst_n: 0},reset_cycles: 2)
 
 # PICTURES
 # The change's region before and after, the used spares and the changed nets highlighted.
@@ -369,3 +370,21 @@ metal-spare-check-test: metal-subcarrier_eq flow/spare/break.tcl
 	        failed=1; \
 	    fi; \
 	done; test $$failed -eq 0
+
+# DRC OF THE CHANGE
+# Sign-off checks a draw of DRC windows in each run. The change is judged over the windows that its wiring crosses,
+# in the union of the release run's draw and the draws of the --seed runs named in METAL_DRC_SEEDS (SEED:FOLDER
+# pairs, each a run of 'signoff run signoff/subcarrier_eq_metal.toml --only drc --seed SEED --out FOLDER').
+
+METAL_DRC_SEEDS ?=
+
+.PHONY: metal-drc-coverage
+$(METAL_SC)/change_windows.txt: $(METAL_SC)/route.odb flow/metal/change_windows.py
+	python3 flow/metal/change_windows.py --before $(SPARE_SC)/final/subcarrier_eq.def \
+	    --after $(METAL_SC)/final/subcarrier_eq.def --nets $(METAL_SC)/metal_nets.txt --out $@
+
+metal-drc-coverage: $(METAL_SC)/change_windows.txt
+	$(PYTHON_EXE) signoff/drc_coverage.py --level subcarrier_eq --run release-1.3:0:$(METAL_SIGNOFF_SC) \
+	    $(foreach seed,$(METAL_DRC_SEEDS),--run seed-run:$(seed)) --boxes $(METAL_SC)/change_windows.txt \
+	    --out $(METAL_BUILD)/drc_coverage.txt
+	@cat $(METAL_BUILD)/drc_coverage.txt
