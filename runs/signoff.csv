@@ -41,6 +41,27 @@ eq_group_eco,setup_slack_ns,0.08205
 eq_group_eco,synth_cells,4635
 eq_group_eco,timed_endpoints,10248
 eq_group_eco,wire_length_um,287537
+eq_group_metal,bench_converge_bpsk_errors,0
+eq_group_metal,bench_converge_qpsk_errors,0
+eq_group_metal,bench_cycles,34401
+eq_group_metal,bench_latency_cycles,11
+eq_group_metal,bench_symbols_per_cycle,8
+eq_group_metal,bench_workload_end_ns,19366.3
+eq_group_metal,bench_workload_start_ns,15546.7
+eq_group_metal,cell_area_um2,1394.61
+eq_group_metal,core_area_um2,111858
+eq_group_metal,die_area_um2,111858
+eq_group_metal,excepted_endpoints,1396
+eq_group_metal,exceptions,11
+eq_group_metal,group_gbaud,8.50159
+eq_group_metal,hold_slack_ns,0.012256
+eq_group_metal,max_delays_ns,10.941
+eq_group_metal,period_ns,0.941
+eq_group_metal,power_mw,143.332
+eq_group_metal,setup_slack_ns,0.082153
+eq_group_metal,synth_cells,4635
+eq_group_metal,timed_endpoints,10248
+eq_group_metal,wire_length_um,287754
 eq_group_spare,bench_converge_bpsk_errors,0
 eq_group_spare,bench_converge_qpsk_errors,0
 eq_group_spare,bench_cycles,34401
@@ -100,6 +121,25 @@ subcarrier_eq_eco,setup_slack_ns,0.023058
 subcarrier_eq_eco,synth_cells,34471
 subcarrier_eq_eco,timed_endpoints,24140
 subcarrier_eq_eco,wire_length_um,165204
+subcarrier_eq_metal,bench_converge_bpsk_errors,0
+subcarrier_eq_metal,bench_converge_qpsk_errors,0
+subcarrier_eq_metal,bench_cycles,34401
+subcarrier_eq_metal,bench_latency_cycles,11
+subcarrier_eq_metal,bench_symbols_per_cycle,8
+subcarrier_eq_metal,bench_workload_end_ns,19366.3
+subcarrier_eq_metal,bench_workload_start_ns,15546.7
+subcarrier_eq_metal,cell_area_um2,5140.5
+subcarrier_eq_metal,core_area_um2,10197
+subcarrier_eq_metal,die_area_um2,10637.9
+subcarrier_eq_metal,excepted_endpoints,0
+subcarrier_eq_metal,exceptions,4
+subcarrier_eq_metal,hold_slack_ns,0.006869
+subcarrier_eq_metal,period_ns,0.941
+subcarrier_eq_metal,power_mw,16.8158
+subcarrier_eq_metal,setup_slack_ns,0.023058
+subcarrier_eq_metal,synth_cells,34215
+subcarrier_eq_metal,timed_endpoints,24144
+subcarrier_eq_metal,wire_length_um,165539
 subcarrier_eq_spare,bench_converge_bpsk_errors,0
 subcarrier_eq_spare,bench_converge_qpsk_errors,0
 subcarrier_eq_spare,bench_cycles,34401

@@ -13,7 +13,7 @@ METAL_SIGNOFF_SC := $(SIGNOFF_OUT)/subcarrier_eq_metal
 METAL_SIGNOFF_EQ := $(SIGNOFF_OUT)/eq_group_metal
 
 # Bench runs that the two patches add to the design file's list.
-METAL_BENCH_RUNS := $(ECO_BENCH_RUNS) +test=lock_lost
+METAL_BENCH_RUNS := +test=error_peak+lock_lost
 
 .PHONY: metal-tree metal-unit metal-synth bench-subcarrier_eq_metal bench-eq_group_metal
 
