@@ -355,3 +355,109 @@ The plan for spare cells was reviewed before the spare stage was written.
        partition's core. ``cells_added`` is the specification's exact count
        (minimum and maximum), not a bound from a first run.
      - ``goals`` of both 1.2 sign-off runs
+
+Release 1.3 metal-only ECO review
+---------------------------------
+
+The plan of the metal-only change that adds ``STATUS.lock_lost`` was reviewed
+against the requirements, the whole plan and the routed release 1.2 project
+(RTL, spare stage and sign-off configurations) before the stage was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - Bit 7 of ``STATUS`` reads a constant 0 in 1.2 and release 1.1 replaced
+       the read cones whole, so the plan put the read term on the D net of
+       the ``cfg_rdata[7]`` flop, behind the reset, the ``tap_finish``
+       priority and the write check, with only "read of 0x008 and
+       ``lock_lost``" as its inputs. A ``STATUS`` read still held in the first
+       reset cycle (the partition's cfg input flops reset synchronously) meets
+       ``rst_n`` low with the bit at 1. The RTL loads 0, the netlist loads 1,
+       and equivalence fails. A read in the cycle of a tap response fails the
+       same way. The read-data endpoints had about +28 ps at SS after 1.1, and
+       no cell may be added or resized to win slack back.
+     - high
+     - One decode T (``rst_n``, not ``tap_finish``, ``cfg_valid``, not
+       ``cfg_write``, address 0x008) serves both the read term
+       ``T & lock_lost`` and the clear. Bit 7's D net had +39.7 ps at SS in
+       the routed 1.2 partition, less than an AO32 and about 24 um of detour
+       cost, so the term goes one level earlier, into the third input of the
+       read multiplexer's OAI31, whose term had +119.8 ps (+56.3 ps after).
+       The address comes from three nets of the 1.0 register decode with over
+       250 ps of slack. A first tap of the 1.1 read cone's
+       ``~(cfg_addr == 0x008)`` net, at +28.2 ps, took ``cfg_rdata[0]`` to
+       -0.9 ps. The RTL's flop has no reset branch, as the spare flop has no
+       reset pin.
+     - bench ``lock_lost`` and ``resets`` (a ``STATUS`` read in the first
+       cycle after ``rst_n`` ends and across a reset in mid-traffic); unit
+       test ``regs_lock``; equivalence of the 1.3 partition sign-off and of
+       the routed netlist to the patched RTL; setup at SS on
+       ``cfg_rdata[7]`` in the 1.3 partition sign-off
+   * - DR-20
+     - The spare clock buffer's input joins the input net of a leaf driver,
+       a clock net routed on M4 to M6. Routed again whole, as the spare
+       stage routed its tie nets, its new wiring lies on M2 and M3 and its old
+       trunk shapes go. A ``layers`` list of the layers that the new wiring
+       does not use then holds layers that changed, so the frozen check
+       fails, and the trunk's new RC moves every leaf under it against the
+       partition's +6.9 ps hold at FF. Every other changed net (``locked``,
+       the taps, the scan links, the tie nets) fails the same way.
+     - medium
+     - Changed nets keep their whole wiring. A net that gains a pin gets only
+       a new branch from its nearest point, on its own layers (a clock net on
+       the clock layers), and a net that loses a pin loses only the stub to
+       it. Every other net is held as the spare stage held it. ``layers`` is
+       derived from the old and new shapes of every changed net. The stage
+       reports hold at FF on the flops under the leaf driver that gains the
+       buffer before it routes on.
+     - ``frozen`` (with ``layers``) and ``goals`` of the 1.3 partition run;
+       hold at FF on the flops under that leaf driver, reported by the
+       metal-only stage, and in flat timing
+   * - DR-21
+     - On the 1.3 database the 1.2 spare check finds used inputs off their
+       tie nets, connected outputs, and a spare flop on a clock net and in a
+       chain, and stops the make.
+     - medium
+     - The check reads the used-spare list. It holds the other spares to the
+       spare rules and the used ones to the specification's gate-by-gate
+       mapping, with the flop on the spare clock buffer and in its chain.
+     - ``make metal-spare-check`` on the 1.3 database, and
+       ``make metal-spare-check-test``, a broken copy with one used pin on
+       the wrong net, on which the check must fail
+   * - DR-22
+     - A group DRC draw checks 231 of 1,152 windows in about an hour, and
+       the eighth 1.2 draw reached 50 of the 435 windows still unchecked.
+       Reaching the window of ``spare_c17`` with a 90% chance then takes about
+       19 more runs, 18 to 25 hours. The partition's 13 draws levelled off at
+       109 of 121 windows, so a window of the change among the other 12 may
+       never be reached.
+     - medium
+     - DRC of the change is judged at the partition, where it lies, with the
+       release run and eight ``--seed`` runs counted over the windows that the
+       change's wiring crosses. A window not reached is listed as not
+       checked, with the router's own check and LVS over it. ``spare_c17``
+       stays listed as in 1.2.
+     - ``signoff/drc_coverage.py`` over the change's region on the 1.3
+       partition runs (the release run and eight ``--seed`` runs), in the run
+       record
+   * - DR-23
+     - With a write to clear, the host reads ``lock_lost`` 1 with ``locked``
+       1, lock is lost and regained (at least 1.6 us) before its clearing
+       write, and the write, in a cycle with ``locked`` high, clears the bit.
+       The second loss is never seen.
+     - low
+     - The bit clears on a ``STATUS`` read, which returns the value that it
+       clears, and a loss in the read's own cycle wins. A write of ``STATUS``
+       does nothing. A read replayed after ``rst_n`` alone returns 1, and a
+       read in flight at ``rst_reg_n`` alone may clear the bit without a
+       response, which the interface description states.
+     - bench ``lock_lost`` (a read meeting a cycle with ``locked`` low, two
+       losses between reads, the replayed read after ``rst_n`` alone) and
+       ``resets``; unit test ``regs_lock``

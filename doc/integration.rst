@@ -280,6 +280,30 @@ A metal-only change uses the spares as follows.
 - The spares and tie nets are dont_touch in the databases; a change in the
   router must lift that first.
 
+Release 1.3 views and the used spares
+-------------------------------------
+
+``make metal-handoff`` writes the views of release 1.3 into
+``build/metal/handoff/``, from the 1.3 partition's database and the group's
+1.2 database, once both 1.3 sign-off runs have written their extractions
+(``make signoff`` does this). The manifest holds the same 24 files as in 1.2.
+The partition's spare list gains a last column, the function that each spare
+of ``spare_c10`` took in the ``STATUS.lock_lost`` change (``lock_lost``,
+``read_term``, ``lock_clock`` and so on), or ``unused``
+(specification, release 1.3 metal-only change).
+
+(views that changed)
+
+Spares left after 1.3: ``spare_c10`` keeps ``buf0``, ``oai22_2``,
+``aoi22_0`` and ``dff1`` with its two tie cells; its tie nets were routed
+again in 1.3, since their old wires ran across the inputs that left them. The
+other 15 partition clusters and all 22 group clusters are as 1.2 left them.
+The rules of the section above held for the 1.3 change, with two additions.
+A branch to a new pin starts at the net's old pin nearest it, and its first
+old pin may be shut in by the net's own wires, so be ready to start from the
+next one. A tie net whose remaining wire runs across an input that leaves it
+must be routed again whole.
+
 Reproducible views
 ------------------
 

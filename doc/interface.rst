@@ -247,6 +247,8 @@ reset of one domain alone is:
        or may not take effect and is never acknowledged. The next request
        starts once the ``clk`` half has lowered its acknowledge and the
        ``cfg`` bus has finished the old access, so it gets its own response.
+       A ``STATUS`` read in flight may therefore clear
+       ``STATUS.lock_lost`` without returning it.
 
 No request is acknowledged while either domain is in reset. A ``reg_ack`` of an
 access that had already finished can still rise in the first two ``clk_reg``
@@ -324,6 +326,11 @@ Each shared resource has one rule. Where the order is free, the table says so.
        peak
      - The read returns the value held before the edge that takes it, so it
        does not see the new level. The next read does.
+   * - ``STATUS.lock_lost``
+     - ``STATUS`` read in a cycle with ``locked`` low
+     - The read returns the bit as held before its edge, and the set wins
+       over the clear, so the bit is 1 after that edge and the next read
+       returns 1.
    * - any other partition register
      - a register access in the same cycle as a status event that changes it
      - A counter read returns the value before or after the event. The order
@@ -345,3 +352,10 @@ access in flight are in its section above.
 ``ERROR_LEVEL`` again from the first cycle after the partitions leave reset.
 ``rst_reg_n`` alone leaves it unchanged, so a read after a register port reset
 still gives the peak from before that reset.
+
+``STATUS.lock_lost`` follows ``locked``, which is low throughout ``rst_n``, so
+it is 1 after every ``rst_n``, and the first ``STATUS`` read after the
+partitions leave reset returns 1. A ``STATUS`` read replayed after ``rst_n``
+alone therefore returns 1. ``rst_reg_n`` alone leaves the bit unchanged, but a
+``STATUS`` read in flight at that reset may clear it without a response, as
+any access in flight may take effect without one.

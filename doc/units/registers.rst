@@ -119,7 +119,9 @@ Each partition has its own copy. Addresses here are word addresses.
      - ro
      -
      - [0] locked, [1] window full, [2] sweep busy, [3] solver busy, [4] LS
-       taps loaded, [5] swapped since acquisition, [6] start taps being written
+       taps loaded, [5] swapped since acquisition, [6] start taps being written,
+       [7] lock lost since the last ``STATUS`` read (1 after ``rst_n``, a read
+       clears it)
    * - 0x009
      - ``SOLVE_COUNT``
      - ro
@@ -188,6 +190,12 @@ next cycle. The level never passes 8192, so the peak keeps 14 bits and bits
 [31:14] read as zero. Like every other register it is cleared by ``rst_n``
 and kept through ``rst_reg_n``. The outcome of a write or a read in the same
 cycle as a rise of the level is given under Where requests meet.
+
+``STATUS.lock_lost`` was added in release 1.3. It is 1 after every cycle in
+which ``locked`` is low, and a ``STATUS`` read returns it as it was before the
+read's edge and clears it at that edge. A write of ``STATUS`` still does
+nothing. The outcome of a read in a cycle with ``locked`` low is given under
+Where requests meet, and the outcomes at the resets under Resets.
 
 ``BIST_INJECT`` inverts bit 0 of the selected macro's read data on its way to
 the BIST comparator, so the next BIST run reports that macro as failed. The
