@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 
-# The change's region drawn from a DEF, before or after the change, the same box in both. Cells and signal wiring are
-# shown; the used spares and the changed nets are highlighted.
+# The change's region drawn from a DEF, before or after the change, the same box in both. Cells are shown, and of
+# the wiring only the changed nets, highlighted with the used spares, so that the change stands out.
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 lassign [split [string trim [read [open $::env(PICTURE_REGION)]]]] x_min y_min x_max y_max
 
 set options {}
-foreach control {Instances/Physical/* Nets/Power Nets/Ground} {
+foreach control {Instances/Physical/* Nets/Signal Nets/Clock Nets/Power Nets/Ground Nets/Reset} {
     lappend options -display_option [list $control false]
 }
 
