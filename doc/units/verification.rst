@@ -537,6 +537,66 @@ The survivors that remain, and why no test reaches them:
        earliest lock, which changed no frequency estimate. The simulator,
        which starts from unknown values, catches it in ``pilot_faults``.
 
+Release 1.3
+"""""""""""
+
+The 1.2 release draws left 12 survivors, five at the partition and seven at
+the group. Each was applied by hand to the instance that the draw named and
+run through every run of the bench. Two are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - mutant caught
+   * - a carrier phase that steps by 120 degrees at two pilots after lock,
+       with both loop gains at 0, drives both frequencies of every partition
+       to their limit, and the LS area must equal the model's solution of the
+       snapshot at pilot 40 (the case ``freq_limit``)
+     - ``pilot_faults``
+     - the saturated frequency value stuck (LS words 20 to 23 differ in all
+       eight partitions)
+   * - partitions in pairs on one subcarrier's samples, at an eighth of the
+       amplitude after the grid move, must end with equal LS areas
+     - ``pilot_faults``
+     - S of output X not cleared at a new acquisition, in ``u_sc3`` (and
+       ``u_sc6``; the same change in ``u_sc0`` is not caught)
+
+The other ten stay, for the reasons of the table above: the FIR clamp's bit
+4, ``skip`` and ``accepting`` (no snapshot begins during a solve), the
+solver's busy-word stalls and scale term, the factor-0 enable, the row index
+bit, the tap SRAM read enable, the normalization constant and the gather's
+valid reset (shown only by a one-cycle core reset, which the interface
+does not allow). ``skip`` without its reset is seen from a random power-up
+state (``workload`` failed in four partitions with Verilator's random
+reset), but sign-off's bench judges nothing before reset has acted.
+
+The ``lock_lost`` test runs after ``error_peak`` in one run
+(``+test=error_peak+lock_lost``, with both resets between the two), since a
+bench has twelve runs at most. Partition n turns its LS path on just before
+pilot 2n + 1, so the partitions lock one at a time, and each one's ``STATUS``
+read is aligned to its lock one clk cycle further along, so that partition
+5's read meets the last cycle with ``locked`` low. The test checks the bit
+after reset and after a write, the first read at lock, the read that meets a
+low cycle, a read with ``locked`` high, a write of ones, a loss and relock
+between reads (at least 1.6 us) with a ``STATUS`` write between, two losses
+between reads, ``rst_reg_n`` alone with a read in flight and a read in the
+first register cycle after it, and ``rst_n`` alone with a read held through
+it (replayed, returns 1) and a read in the first register cycle after it.
+The ``registers`` run now reads 0x80 from ``STATUS`` after reset. Each check
+was seen to fail on a broken copy of ``sc_regs`` (the clear winning over a
+low cycle, clear on write, not sticky, toggling, a reset branch, ``rst_reg_n``
+resetting the partitions) and passes on the RTL. Dropping ``rst_n`` or
+``tap_finish`` from the read decode passes every run, since neither shows at
+the ports in a legal sequence; equivalence covers them (design review,
+DR-19). The unit test ``regs_lock`` checks ``sc_regs`` alone against a cycle
+model, these qualifiers among its cases, and fails on each of ten broken
+copies.
+
+The 12 runs take 17.0 s of CPU against 14.1 s for the 1.2 bench
+(``pilot_faults`` from about 1.0 s to 2.2 s).
+
 Not covered here
 ^^^^^^^^^^^^^^^^
 
