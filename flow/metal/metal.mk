@@ -142,7 +142,8 @@ metal-subcarrier_eq: $(METAL_SC)/route.odb
 # The group's netlist, placement and wiring are 1.2's. Its GDS takes the 1.3 partition's under each placement, and
 # its chain description the partition chain's new length.
 
-$(METAL_EQ)/scan_chains.txt: $(SPARE_EQ)/scan_chains.txt $(SPARE_SC)/scan_chains.txt $(METAL_SC)/scan_chains.txt flow/eco/group_chains.py
+# The spare group's chain description is a copy that its stage makes, with no rule of its own.
+$(METAL_EQ)/scan_chains.txt: spare-eq_group $(SPARE_SC)/scan_chains.txt $(METAL_SC)/scan_chains.txt flow/eco/group_chains.py
 	@mkdir -p $(METAL_EQ)
 	python3 flow/eco/group_chains.py --group $(SPARE_EQ)/scan_chains.txt \
 	    --partition-before $(SPARE_SC)/scan_chains.txt --partition-after $(METAL_SC)/scan_chains.txt --out $@
@@ -264,7 +265,7 @@ doc/metal_region_after.png: metal-subcarrier_eq flow/metal/picture.tcl
 # SPARE LIST
 # The 1.2 list of the partition's spares with the function that each used spare took; the group's spares are unused.
 
-$(METAL_SC)/spare_cells.txt: $(METAL_SC)/route.odb $(SPARE_SC)/spare_cells.txt flow/metal/spare_list.py
+$(METAL_SC)/spare_cells.txt: $(METAL_SC)/route.odb $(SPARE_SC)/route.odb flow/metal/spare_list.py
 	python3 flow/metal/spare_list.py --spares $(SPARE_SC)/spare_cells.txt --used $(METAL_SC)/spare_used.txt --out $@
 
 # GDS LAYERS
