@@ -292,7 +292,16 @@ of ``spare_c10`` took in the ``STATUS.lock_lost`` change (``lock_lost``,
 ``read_term``, ``lock_clock`` and so on), or ``unused``
 (specification, release 1.3 metal-only change).
 
-(views that changed)
+Of the 24 files, 8 have the same bytes as in 1.2: the group's netlist, LEF,
+SS and TT Liberty, both group constraint files, the group's spare list and the
+partition's LEF, so the group's outline, pins and ports and the partition's
+abstract are 1.2's. The group's three SPEF files differ from 1.2's in their
+date line alone. Changed are both GDS files, the partition's netlist, its
+three Liberty views, its three SPEF files, its spare list (the new column) and
+its two constraint files, in which the clock-arrival reference register of
+the port budgets is now another flop, and the group's FF
+Liberty view, which takes the partition's. (Compared between the hand-off
+manifests of the 1.2 and 1.3 release runs.)
 
 Spares left after 1.3: ``spare_c10`` keeps ``buf0``, ``oai22_2``,
 ``aoi22_0`` and ``dff1`` with its two tie cells; its tie nets were routed
