@@ -206,7 +206,7 @@ Release run
 
 ``make -j2 -k signoff SIGNOFF_FLAGS="-j 8 --release"`` in a fresh clone of
 ``772b8e8`` with an empty build folder, started 2026-12-21 22:45 UTC and run
-without a stop; it ended at END_TIME with exit EXIT_CODE (DURATION). Excerpts:
+without a stop; it ended at 00:16 on 2026-12-22 with **exit 2** (1 hour 31 minutes). Excerpts:
 ``runs/excerpts/subcarrier_eq_metal_release_1_3.txt``,
 ``runs/excerpts/eq_group_metal_release_1_3.txt`` and
 ``runs/excerpts/release_1_3_own_checks.txt``. A first release run, of
@@ -231,11 +231,23 @@ rule.
      - SIGNOFF PASS, 30 checks passed, frozen (2 changes allowed), goals
        (25 nets) and record (21 of 21) among them
    * - group, ``--release``
-     - GROUP_VERDICT
+     - SIGNOFF PASS, 31 checks passed, frozen, goals, levels and record
+       (23 of 23) among them
    * - spare check, GDS layer comparison, their tests, timing through the
        change, clock report, own checks, DFT, hand-off, pictures (one at a
        time)
-     - POST_VERDICT
+     - every item of the spare check passes on both levels and the check fails
+       on the broken copy; the GDS layer comparison passes at both levels (9
+       layers, all metal or via) and its test gives all nine expected
+       verdicts; timing through the change, clock report, flat timing in all
+       four sessions, per-placement IR, layout figures, scan shift of both
+       levels, BIST and four-state on RTL and netlist pass; the pictures were
+       drawn. ``metal-handoff-timing`` stopped before it ran a session: the
+       rule of the partition's spare list named the 1.2 partition's database,
+       whose rule, in the sub-make of the hand-off, re-entered the ECO stage
+       with the ECO tree's RTL paths prefixed twice and stopped on them. This
+       is the make's exit 2. The rule now names only the 1.3 database
+       (fixed after ``772b8e8``), and the hand-off timing is listed below
 
 Before and after
 ----------------
@@ -308,6 +320,15 @@ no run has a marker outside the stock classes
 
 Not checked
 -----------
+
+- The release run ended with exit 2 (above), so the issue's one
+  uninterrupted run with exit 0 is still to be made, on the commit with the
+  fixed rule; both sign-offs passed with ``--release`` in it.
+- The stand-alone timing of the hand-off views did not run in the release
+  run. Run after it in the same clone with the fixed rule (``make
+  metal-handoff-timing``, so not part of the uninterrupted run), its 12
+  sessions pass, and the manifest (marked ``-dirty`` by the fix) holds the 24
+  files, 8 of them 1.2's byte for byte.
 
 - The own equivalence proof of the routed partition against the patched RTL
   ended undecided (above); sign-off's ``rtl`` and ``equiv`` hold it.

@@ -60,3 +60,10 @@ flat-6,both,signoff,21.7,0,6.9,,,,release 1.2 make: four flat sessions pass (fun
 own-6,both,signoff,,,,,,,release 1.2 make: spare check and its 8 broken copies; spare-except-check 32/44; equivalence of the spare partition netlist to the 1.1 RTL; per-placement IR (worst 8.93 VDD / 10.69 VSS mV); layout figures (SLVT 12.1/1.0/11.7%); skew by part; all pass
 dft-7,both,final,,,,,,,release 1.2 make: scan shift of both levels, BIST, four-state RTL and netlist all pass
 handoff-4,both,final,,,,,,,release 1.2 make: spare-handoff 24 views (spare lists of both levels) at bb2bbdd (clean); spare-handoff-timing 12 sessions pass within 1.0 ps of sign-off
+metal-1,subcarrier_eq,metal,,,,0,0,5140,release 1.3 metal-only stage at 772b8e8: cluster spare_c10; 11 spares by the mapping; taps by logic function (least critical within 20 um); read term into the OAI31 input at +119.8 ps; 25 nets changed (11 new; 11 branches; 3 routed again); V5 and M6 unchanged; no cell changed; router's checks clean
+record-5,subcarrier_eq_metal,signoff,23.1,0,6.9,0,0,5140,release 1.3 partition --record on the working build of the stage (GDS byte-identical to the release build's): layout checks pass; bench checks failed on the 1.1 bench (registers reads STATUS 0 after reset; 13 runs); workload figures equal the 1.3 bench's
+record-6,eq_group_metal,signoff,82.2,0,12.3,0,0,1395,release 1.3 group --record on the same build: layout checks pass; bench checks and levels failed as above; power 143.33 mW; IR 0.965%
+release-7,subcarrier_eq_metal,signoff,23.1,0,6.9,0,0,5140,release 1.3 run at 772b8e8: SIGNOFF PASS with --release (30 pass; frozen 2 excepted; goals 0 added/moved/removed/resized and 25 nets; record 21/21); power 16.82 mW; IR 0.502%
+release-8,eq_group_metal,signoff,82.2,0,12.3,0,0,1395,release 1.3 run at 772b8e8: SIGNOFF PASS with --release (31 pass; frozen; levels; goals 0 added/removed/resized; record 23/23); power 143.33 mW; IR 0.965%; whole make 1 h 31 min exit 2 (metal-handoff-timing stopped on a rule fault; every other check passed)
+own-7,both,signoff,,,,,,,release 1.3 make: metal spare check and its broken copy; GDS layer comparison (9 layers; all metal or via) and its 9 test cases; timing through the change; clock report; flat timing (func SS 21.7/21.0; func FF 291.2/6.9; shift SS 609.8/21.0; FF 784.8/6.9); per-placement IR (8.93/10.70 mV); layout figures; all pass
+dft-8,both,final,,,,,,,release 1.3 make: scan shift of both levels with the grown chains; BIST; four-state RTL and netlist all pass

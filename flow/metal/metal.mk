@@ -265,7 +265,8 @@ doc/metal_region_after.png: metal-subcarrier_eq flow/metal/picture.tcl
 # SPARE LIST
 # The 1.2 list of the partition's spares with the function that each used spare took; the group's spares are unused.
 
-$(METAL_SC)/spare_cells.txt: $(METAL_SC)/route.odb $(SPARE_SC)/route.odb flow/metal/spare_list.py
+# The 1.2 spare list is written by the spare stage, which the 1.3 stage waits for.
+$(METAL_SC)/spare_cells.txt: $(METAL_SC)/route.odb flow/metal/spare_list.py
 	python3 flow/metal/spare_list.py --spares $(SPARE_SC)/spare_cells.txt --used $(METAL_SC)/spare_used.txt --out $@
 
 # GDS LAYERS

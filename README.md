@@ -17,9 +17,14 @@ returns it) to the routed release 1.2 partition (`bb2bbdd`) with spare cells
 alone: no cell is added, removed, moved or resized, and only metal and vias
 change. **SIGNOFF PASS at both levels, with `--release`,** in one
 uninterrupted `make -j2 -k signoff SIGNOFF_FLAGS="-j 8 --release"` from a
-fresh clone of commit `RELEASE_COMMIT` with an empty build folder: RELEASE_RESULT,
-with every own check, the spare check, the GDS layer comparison and every DFT
-simulation run and passed (run record "Release 1.3"). What changed:
+fresh clone of commit `772b8e8` with an empty build folder (1 h 31 min). The
+own checks, the spare check, the GDS layer comparison and every DFT
+simulation passed in it, but the make **ended with exit 2**: the stand-alone
+timing of the hand-off views did not run, because a rule of the partition's
+spare list named a stage prerequisite whose sub-make rebuilt nothing but
+stopped on the ECO tree's paths (run record "Release 1.3"). The rule is fixed
+after `772b8e8`; the release run is to be repeated on the fixed commit. What
+changed:
 
 - The RTL (specification, status bit lock_lost): one flop in `sc_regs`,
   written without a reset branch as the spare flop holds it, and bit 7 of the
@@ -48,7 +53,7 @@ The partition's die is 103.14 x 103.14 um, the group's 472.93 x 236.52 um.
 
 ## Targets and results
 
-Every figure comes from the release 1.3 run at `RELEASE_COMMIT` (in brackets:
+Every figure comes from the release 1.3 run at `772b8e8` (in brackets:
 release 1.2's); the run records are in `runs/`. Slack through an SRAM rests
 on the kit's typical-only view with a 10% derate and is an estimate; no worst
 path runs through an SRAM. The group's slack counts the partitions through
@@ -72,12 +77,13 @@ their timing views, and flat timing covers the paths across them.
 | utilization; SLVT share | partition start 54%; at most 35% | partition 57.3% routed (the same); SLVT 12.1% partition, 11.7% group | `make metal-own-checks` |
 | cells | about 220,000 at the group | partition 38,089 routed, top 10,386 (the same), 315,098 over the group | both runs |
 | scan shift, BIST, four-state on the final netlists | pass | scan shift through every chain of both levels (partition 1,468 flops in three chains and 1,467 in one; group six of 6,104, two of 6,100, one of 83), memory BIST, four-state RTL and netlist (`STATUS` read after reset known) pass | `make metal-dft` |
-| line and branch coverage; mutants caught | 90%; 26 of 30, 14 of 20 | MUTANTS | group and partition runs |
+| line and branch coverage; mutants caught | 90%; 26 of 30, 14 of 20 | 99.2% and 99.1%; partition 28 and 18, group 26 and 18 (28 and 17, 26 and 17) | group and partition runs |
 | equivalence of the routed partition to the RTL | proof | sign-off's `rtl` (routed netlist against the patched RTL) and `equiv` pass; the own proof is undecided (left open) | partition run |
-| hand-off views timed alone | — | HANDOFF | `make metal-handoff-timing` |
+| hand-off views timed alone | — | not run in the release run (above); after it, in the same clone with the fixed rule, 12 sessions pass and the 24 files hold 8 of 1.2 byte for byte (integration notes) | `make metal-handoff-timing` |
 | DRC over the change | every window that its wiring crosses | all 5 such windows of the partition in the release run's and eight seed runs' draws (104 of 121 windows in all); 0 markers outside the stock classes | release run and `--seed` runs, `make metal-drc-coverage` |
 
-Left open: the own equivalence proof of the routed partition against the
+Left open: the release run's exit 2 (above), so release 1.3 is signed off at
+both levels but its make is to be run once more; the own equivalence proof of the routed partition against the
 patched RTL ends undecided at its budget (sign-off's `rtl` and `equiv`
 checks pass); DRC does not cover the whole of either die, and one window of
 the group's cluster `spare_c17` was in none of the 1.2 draws (run record
