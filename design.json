@@ -79,7 +79,8 @@
       "+test=converge_bpsk",
       "+test=converge_qpsk",
       "+test=blind",
-      "+test=orthogonal"
+      "+test=orthogonal",
+      "+test=error_peak+lock_lost"
     ]
   },
   "spec": "doc/specification.rst",

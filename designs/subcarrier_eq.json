@@ -67,7 +67,8 @@
       "+test=converge_bpsk",
       "+test=converge_qpsk",
       "+test=blind",
-      "+test=orthogonal"
+      "+test=orthogonal",
+      "+test=error_peak+lock_lost"
     ],
     "instance": "dut.u_sc0"
   },

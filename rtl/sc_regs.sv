@@ -66,6 +66,7 @@ module sc_regs (
   localparam logic [9:0] ADDR_MISMATCH      = 10'h00E;
   localparam logic [9:0] ADDR_ERROR_LEVEL   = 10'h00F;
   localparam logic [9:0] ADDR_BIST_INJECT   = 10'h010;
+  localparam logic [9:0] ADDR_ERROR_PEAK    = 10'h011;
 
   // RESET VALUES
 
@@ -84,6 +85,7 @@ module sc_regs (
   // goes to the tap control except a TAP_I write, which only stages the I part.
 
   logic write_access;
+  logic tap_finish;
   logic tap_space;
   logic tap_start;
   logic plain_done;
@@ -199,6 +201,40 @@ module sc_regs (
     end
   end
 
+  // ERROR PEAK
+  // The level never passes 8192, so its low 14 bits are all that the peak keeps.
+
+  localparam int LEVEL_BITS = 14;
+
+  logic [LEVEL_BITS-1:0] error_peak;
+  logic                  peak_clear;
+
+  assign peak_clear = write_access & (cfg_addr == ADDR_ERROR_PEAK);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_peak <= '0;
+    end else if (peak_clear) begin
+      error_peak <= '0;
+    end else if (err_level[LEVEL_BITS-1:0] > error_peak) begin
+      error_peak <= err_level[LEVEL_BITS-1:0];
+    end
+  end
+
+  // LOCK LOSS
+  // Set after every cycle with locked low and cleared by an accepted STATUS read, which returns the value from before
+  // its edge. A set in the read's own cycle wins. The bit is held in a spare flop without a reset pin, so it has no
+  // reset branch: locked is low throughout rst_n, so the bit reads 1 after it.
+
+  logic status_read;
+  logic lock_lost;
+
+  assign status_read = rst_n & ~tap_finish & cfg_valid & ~cfg_write & (cfg_addr == ADDR_STATUS);
+
+  always_ff @(posedge clk) begin
+    lock_lost <= ~locked | (lock_lost & ~status_read);
+  end
+
   // READ MULTIPLEXER
 
   logic [31:0] read_value;
@@ -211,7 +247,8 @@ module sc_regs (
       ADDR_REVERT_LEVEL:  read_value = {12'd0, revert_level};
       ADDR_PIVOT_LEVEL:   read_value = {8'd0, pivot_level};
       ADDR_HOLDOFF:       read_value = {16'd0, holdoff};
-      ADDR_STATUS:        read_value = {25'd0, init_busy, swapped, ls_loaded, solver_busy, sweep_busy, window_full, locked};
+      ADDR_STATUS:        read_value = {24'd0, lock_lost, init_busy, swapped, ls_loaded, solver_busy, sweep_busy, window_full,
+                                        locked};
       ADDR_SOLVE_COUNT:   read_value = solve_count;
       ADDR_DISCARD_COUNT: read_value = discard_count;
       ADDR_REVERT_COUNT:  read_value = revert_count;
@@ -220,6 +257,7 @@ module sc_regs (
       ADDR_MISMATCH:      read_value = mismatch_count;
       ADDR_ERROR_LEVEL:   read_value = {12'd0, err_level};
       ADDR_BIST_INJECT:   read_value = {29'd0, inject_select, inject_enable};
+      ADDR_ERROR_PEAK:    read_value = {{(32 - LEVEL_BITS){1'b0}}, error_peak};
       default:            read_value = 32'd0;
     endcase
   end
@@ -229,7 +267,6 @@ module sc_regs (
 
   logic        tap_pending;
   logic        tap_q_part;
-  logic        tap_finish;
   logic [22:0] tap_part;
   logic [31:0] tap_value;
 

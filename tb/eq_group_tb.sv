@@ -79,6 +79,12 @@ module eq_group_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // time of the last rising clk edge, for the phase of clk_reg against clk
+  realtime clk_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
   always @(posedge clk_reg)
     reg_cycle <= reg_cycle + 1;
 
@@ -155,6 +161,8 @@ module eq_group_tb;
   logic [383:0] constant_samples = '0;
   int           input_copy [SUBCARRIERS] = '{default: -1};     // polarization copied onto both inputs
   int           input_silent [SUBCARRIERS] = '{default: -1};   // polarization held at zero
+  int           input_source [SUBCARRIERS] = '{default: -1};   // subcarrier whose samples this one takes
+  int           input_shift = 0;            // arithmetic right shift of every sample
   longint       valid_in_count = 0;         // valid input cycles since the stream source was set
 
   // GOLDEN MODEL STATE
@@ -416,6 +424,7 @@ module eq_group_tb;
 
   function automatic void drive_cycle();
     logic [383:0] data;
+    logic [383:0] source_data;
     logic         valid;
     logic         strobe;
     int           line;
@@ -465,6 +474,14 @@ module eq_group_tb;
         end
       end
     end
+
+    source_data = data;
+    for (int s = 0; s < SUBCARRIERS; s++)
+      if (input_source[s] >= 0)
+        data[48 * s +: 48] = source_data[48 * input_source[s] +: 48];
+    if (input_shift > 0)
+      for (int f = 0; f < 64; f++)
+        data[6 * f +: 6] = 6'($signed(data[6 * f +: 6]) >>> input_shift);
 
     for (int s = 0; s < SUBCARRIERS; s++) begin
       if (input_copy[s] >= 0)
@@ -633,6 +650,14 @@ module eq_group_tb;
     stream_on = 0;
   endtask
 
+  // The file stream halts at a rising edge with the given line next, so that nothing moves
+  // in the partitions' pilot timing until it goes on.
+  task automatic stream_halt_at(int line);
+    while (case_index < line)
+      @(posedge clk);
+    stream_on = 0;
+  endtask
+
   task automatic wait_valid_symbols(longint count);
     longint target;
     target = valid_in_count + count;
@@ -703,6 +728,21 @@ module eq_group_tb;
         return;
       end
     expected_loaded = 1;
+  endtask
+
+  // {present, then per partition {peak, level}, 16 bits each} after each symbol since reset
+  localparam int LEVEL_DEPTH = 5120;
+  logic [256:0] level_memory [LEVEL_DEPTH];
+
+  task automatic load_levels(string name);
+    string directory;
+    if (!$value$plusargs("cases=%s", directory))
+      directory = "tests/cases";
+    for (int i = 0; i < LEVEL_DEPTH; i++)
+      level_memory[i] = '0;
+    $readmemh({directory, "/", name, "_levels.hex"}, level_memory);
+    if (level_memory[0][256] !== 1'b1)
+      fail($sformatf("no error levels read for %s", name));
   endtask
 
   logic [47:0] solution_memory [SUBCARRIERS * TAP_WORDS];   // {present, 0, tap word}
@@ -980,6 +1020,21 @@ module eq_group_tb;
     end
   endtask
 
+  // ERROR_PEAK, whose bits above the level's width read as zero
+  task automatic peak_read(int partition, output int value);
+    logic [31:0] data;
+    part_read(partition, ERROR_PEAK, data);
+    if (data[31:LEVEL_BITS] !== '0)
+      fail($sformatf("partition %0d ERROR_PEAK reads 0x%08h, bits above [%0d:0] must read zero", partition, data, LEVEL_BITS - 1));
+    value = int'(data[LEVEL_BITS-1:0]);
+  endtask
+
+  task automatic level_read(int partition, output int value);
+    logic [31:0] data;
+    part_read(partition, ERROR_LEVEL, data);
+    value = int'(data);
+  endtask
+
   task automatic wait_status_clear(int partition, logic [31:0] mask, int limit, string what);
     logic [31:0] data;
     for (int i = 0; i < limit; i++) begin
@@ -1005,12 +1060,8 @@ module eq_group_tb;
   `include "eq_group_tb_runs.svh"
 
   // RUN SELECTION
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    note("start");
-    power_up();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":      run_workload();
       "registers":     run_registers();
       "datapath":      run_datapath();
@@ -1022,8 +1073,38 @@ module eq_group_tb;
       "converge_qpsk": run_converge(1);
       "blind":         run_blind();
       "orthogonal":    run_orthogonal();
-      default:         fail($sformatf("unknown run %s", test_name));
+      "error_peak":    run_error_peak();
+      "lock_lost":     run_lock_lost();
+      default:         fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Both resets between two tests of one run, so that each starts as after power-up.
+  task automatic reset_between_tests();
+    stream_stop();
+    core_reset_begin(1);
+    reg_reset_assert();
+    wait_reg_clk(8);
+    reg_reset_release();
+    core_reset_release();
+    core_reset_settle();
+  endtask
+
+  // A run names one test, or several joined by '+' that follow each other in one simulation.
+  initial begin
+    int first;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    note("start");
+    power_up();
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        if (first > 0)
+          reset_between_tests();
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     wait_clk(LATENCY_LIMIT + 4);
     note($sformatf("%0d register accesses, %0d symbols out", reg_access_count, output_valid_count));
     finish_bench();

@@ -47,6 +47,7 @@ package eq_group_tb_pkg;
   localparam int MISMATCH_COUNT   = 'h00E;
   localparam int ERROR_LEVEL      = 'h00F;
   localparam int BIST_INJECT      = 'h010;
+  localparam int ERROR_PEAK       = 'h011;
   localparam int TAP_BASE         = 'h100;
 
   // CTRL FIELDS
@@ -68,12 +69,16 @@ package eq_group_tb_pkg;
   localparam logic [31:0] STATUS_LS_LOADED   = 32'h10;
   localparam logic [31:0] STATUS_SWAPPED     = 32'h20;
   localparam logic [31:0] STATUS_INIT_BUSY   = 32'h40;
+  localparam logic [31:0] STATUS_LOCK_LOST   = 32'h80;
 
   // TAP FORMAT
   localparam int TAP_BITS = 23;
   localparam int TAP_ONE = 1 << 21;
   localparam int TAP_MAX = (1 << 22) - 1;
   localparam int TAP_MIN = -(1 << 22);
+
+  // ERROR LEVEL
+  localparam int LEVEL_BITS = 14;
 
   function automatic logic [15:0] part_addr(int partition, int word);
     return 16'((partition + 1) << 12) | 16'(word << 2);

@@ -34,7 +34,7 @@
     reg_expect(16'hF004, 32'h0, '1, "address with select 15");
     part_write(4, 'h006, '1);
     reg_expect(part_addr(4, 'h006), 32'h0, '1, "unmapped partition word 0x006");
-    reg_expect(part_addr(4, 'h011), 32'h0, '1, "unmapped partition word 0x011");
+    reg_expect(part_addr(4, 'h012), 32'h0, '1, "unmapped partition word 0x012");
     reg_expect(part_addr(4, 'h0FF), 32'h0, '1, "unmapped partition word 0x0FF");
     reg_expect(part_addr(4, 'h140), 32'h0, '1, "unmapped partition word 0x140");
     reg_expect(part_addr(4, 'h3FF), 32'h0, '1, "unmapped partition word 0x3FF");
@@ -48,7 +48,7 @@
       reg_expect(part_addr(n, PIVOT_LEVEL), 32'd16, '1, $sformatf("partition %0d PIVOT_LEVEL after reset", n));
       reg_expect(part_addr(n, HOLDOFF), 32'd256, '1, $sformatf("partition %0d HOLDOFF after reset", n));
       reg_expect(part_addr(n, ERROR_LEVEL), 32'h0, '1, $sformatf("partition %0d ERROR_LEVEL after reset", n));
-      reg_expect(part_addr(n, STATUS), 32'h0, '1, $sformatf("partition %0d STATUS after reset", n));
+      reg_expect(part_addr(n, STATUS), STATUS_LOCK_LOST, '1, $sformatf("partition %0d STATUS after reset", n));
       reg_expect(part_addr(n, SOLVE_COUNT), 32'h0, '1, $sformatf("partition %0d SOLVE_COUNT after reset", n));
       reg_expect(part_addr(n, DISCARD_COUNT), 32'h0, '1, $sformatf("partition %0d DISCARD_COUNT after reset", n));
       reg_expect(part_addr(n, REVERT_COUNT), 32'h0, '1, $sformatf("partition %0d REVERT_COUNT after reset", n));
@@ -56,6 +56,7 @@
       reg_expect(part_addr(n, GRID_FAULT_COUNT), 32'h0, '1, $sformatf("partition %0d GRID_FAULT_COUNT after reset", n));
       reg_expect(part_addr(n, MISMATCH_COUNT), 32'h0, '1, $sformatf("partition %0d MISMATCH_COUNT after reset", n));
       reg_expect(part_addr(n, BIST_INJECT), 32'h0, '1, $sformatf("partition %0d BIST_INJECT after reset", n));
+      reg_expect(part_addr(n, ERROR_PEAK), 32'h0, '1, $sformatf("partition %0d ERROR_PEAK after reset", n));
     end
 
     // field widths of the writable registers
@@ -77,8 +78,11 @@
     reg_expect(part_addr(3, BIST_INJECT), 32'h5, '1, "partition 3 BIST_INJECT after writing 5");
     part_write(3, BIST_INJECT, 32'h0);
     part_write(3, STATUS, '1);
+    reg_expect(part_addr(3, STATUS), STATUS_LOCK_LOST, '1, "partition 3 STATUS after a write, never locked");
     part_write(3, SOLVE_COUNT, '1);
     reg_expect(part_addr(3, SOLVE_COUNT), 32'h0, '1, "partition 3 SOLVE_COUNT after a write");
+    part_write(3, ERROR_PEAK, '1);
+    reg_expect(part_addr(3, ERROR_PEAK), 32'h0, '1, "partition 3 ERROR_PEAK after writing all ones, no symbols since reset");
 
     // partition decode: a distinct value in each
     for (int n = 0; n < SUBCARRIERS; n++)
@@ -328,12 +332,16 @@
     end
     reg_write32(TOP_PILOT_CTRL, 32'h1);
 
-    // warm-up, then counters at rest
+    // warm-up, with ERROR_PEAK read while the levels climb, then counters at rest
     load_case("workload");
     load_expected("workload");
+    load_levels("workload");
+    load_limits("workload");
     check_data_on = 1;
     stream_file(1);
-    wait_valid_symbols(8 * PILOT_INTERVAL);
+    for (int n = 0; valid_in_count < 8 * PILOT_INTERVAL - 100; n = (n + 1) % SUBCARRIERS)
+      peak_read_in_stream(n);
+    wait_valid_symbols(8 * PILOT_INTERVAL - valid_in_count);
     stream_stop();
     wait_clk(600);
     read_counter_all(SWEEP_COUNT, sweeps_before);
@@ -345,6 +353,7 @@
       if (sweeps_before[n] != forwarded_count || solves_before[n] != forwarded_count / 4)
         fail($sformatf("partition %0d: %0d sweeps and %0d solves after %0d pilots with force_ls, expected %0d and %0d",
                        n, sweeps_before[n], solves_before[n], forwarded_count, forwarded_count, forwarded_count / 4));
+    check_levels("after the warm-up");
 
     // sustained window of exactly PILOTS pilot intervals
     segment_start = valid_in_count;
@@ -393,6 +402,7 @@
     end
     reg_expect(TOP_PILOT_MISSING, 32'h0, '1, "PILOT_MISSING on a regular grid");
     reg_expect(TOP_PILOT_EARLY, 32'h0, '1, "PILOT_EARLY on a regular grid");
+    check_levels("after the sustained window");
 
     // the LS area holds the model's solution of the 72nd pilot's snapshot, bit for bit
     if (forwarded_count / 4 != 18)
@@ -405,6 +415,8 @@
     // solver's block exponents start afresh with the first entry of a snapshot.
     if (forwarded_count != 73)
       fail($sformatf("%0d pilots sent before the restart, expected 73", forwarded_count));
+    if (valid_in_count != longint'(limit_memory[0]))
+      fail($sformatf("%0d symbols sent before the restart, the model's error levels assume %0d", valid_in_count, limit_memory[0]));
     data_check_off();
     for (int n = 0; n < SUBCARRIERS; n++)
       part_write(n, CTRL, CTRL_RUN | CTRL_BLIND | CTRL_LS | CTRL_FORCE_LS | CTRL_HOLD_FIR | CTRL_RESTART);
@@ -419,9 +431,52 @@
         fail($sformatf("partition %0d: SOLVE_COUNT went from %0d to %0d over four pilots after a restart, expected one solve",
                        n, solves_after[n], solves_before[n]));
     check_ls_area("workload_restart");
+    check_levels("after the restart, which zeroes the level but not the peak");
   endtask
 
-  // the LS area of every partition against the model's solution of the last snapshot
+  // ERROR_LEVEL and ERROR_PEAK of every partition against the model's after the symbols
+  // sent so far, with the stream stopped and settled
+  task automatic check_levels(string what);
+    longint line;
+    line = valid_in_count - 1;
+    if (line < 0 || line >= LEVEL_DEPTH || level_memory[line][256] !== 1'b1) begin
+      fail($sformatf("no model error level after %0d symbols", valid_in_count));
+      return;
+    end
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      int level;
+      int peak;
+      level_read(n, level);
+      peak_read(n, peak);
+      if (level != int'(level_memory[line][32 * n +: 16]))
+        fail($sformatf("partition %0d ERROR_LEVEL reads %0d %s, expected the model's %0d after %0d symbols",
+                       n, level, what, level_memory[line][32 * n +: 16], valid_in_count));
+      if (peak != int'(level_memory[line][32 * n + 16 +: 16]))
+        fail($sformatf("partition %0d ERROR_PEAK reads %0d %s, expected the model's highest level %0d over %0d symbols",
+                       n, peak, what, level_memory[line][32 * n + 16 +: 16], valid_in_count));
+    end
+  endtask
+
+  // A read in a running stream is taken at a clk edge that the bench does not know, so it
+  // must return the model's peak after one of the symbol counts seen from the request to
+  // the end of the access.
+  task automatic peak_read_in_stream(int partition);
+    longint first;
+    int value;
+    bit found;
+    first = valid_in_count;
+    peak_read(partition, value);
+    found = 0;
+    for (longint count = first; count <= valid_in_count && count <= LEVEL_DEPTH; count++)
+      if (value == ((count == 0) ? 0 : int'(level_memory[count - 1][32 * partition + 16 +: 16])))
+        found = 1;
+    if (!found)
+      fail($sformatf("partition %0d ERROR_PEAK reads %0d in the stream, not the model's peak after any of symbols %0d to %0d",
+                     partition, value, first, valid_in_count));
+  endtask
+
+  // the LS area of every partition against the model's solution of the last snapshot of
+  // the subcarrier whose samples it takes
   task automatic check_ls_area(string name);
     load_solutions(name);
     for (int n = 0; n < SUBCARRIERS; n++)
@@ -430,9 +485,11 @@
         int value_q;
         int expected_i;
         int expected_q;
+        int source;
+        source = (input_source[n] >= 0) ? input_source[n] : n;
         tap_read(n, 16 + j, value_i, value_q);
-        expected_i = sign_extend(32'(solution_memory[n * TAP_WORDS + j][22:0]), TAP_BITS);
-        expected_q = sign_extend(32'(solution_memory[n * TAP_WORDS + j][45:23]), TAP_BITS);
+        expected_i = sign_extend(32'(solution_memory[source * TAP_WORDS + j][22:0]), TAP_BITS);
+        expected_q = sign_extend(32'(solution_memory[source * TAP_WORDS + j][45:23]), TAP_BITS);
         if (value_i != expected_i || value_q != expected_q)
           fail($sformatf("partition %0d LS word %0d reads (%0d, %0d), expected the model's (%0d, %0d) from the last snapshot",
                          n, 16 + j, value_i, value_q, expected_i, expected_q));
@@ -609,6 +666,9 @@
   task automatic run_resets();
     logic [31:0] data;
     bit seen;
+    int peaks [SUBCARRIERS];
+    int level;
+    int value;
 
     set_ctrl_all(32'h0);
     reg_write32(TOP_PILOT_CTRL, 32'h1);
@@ -774,6 +834,82 @@
     reg_expect(part_addr(3, MODULUS), 32'd2016, '1, "partition 3 MODULUS after a core reset in test_mode");
     freeze_after_core_reset();
     wait_valid_symbols(300);
+
+    // Full-scale samples leave peaks far above the level of the small samples that
+    // follow, so the peaks hold still while samples flow through each reset.
+    note("ERROR_PEAK through rst_reg_n alone, with a read and then a write in its first cycle after");
+    stream_random(100, 31);
+    wait_valid_symbols(200);
+    stream_random(100, 3);
+    wait_valid_symbols(200);
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      level_read(n, level);
+      peak_read(n, peaks[n]);
+      if (peaks[n] <= level)
+        fail($sformatf("partition %0d ERROR_PEAK %0d is not above ERROR_LEVEL %0d after full-scale samples, so a reset cannot be seen",
+                       n, peaks[n], level));
+    end
+    reg_raise(1'b0, part_addr(1, ERROR_PEAK), '0);
+    repeat (2) @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    reset_events++;
+    reg_req <= 1'b0;
+    repeat (6) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_raise(1'b0, part_addr(1, ERROR_PEAK), '0);
+    expect_ack("ERROR_PEAK read in the first register cycle after rst_reg_n", REG_TIMEOUT, 32'(peaks[1]), 1);
+    rst_reg_n = 1'b0;
+    reset_events++;
+    repeat (6) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_raise(1'b1, part_addr(6, ERROR_PEAK), 32'h0000_5A5A);
+    expect_ack("ERROR_PEAK write in the first register cycle after rst_reg_n", REG_TIMEOUT, '0, 1);
+    level_read(6, level);
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      peak_read(n, value);
+      if (n == 6 && (value >= peaks[n] || value < level))
+        fail($sformatf("partition 6 ERROR_PEAK reads %0d after its write, expected at least ERROR_LEVEL %0d read since and below the %0d before",
+                       value, level, peaks[n]));
+      if (n != 6 && value != peaks[n])
+        fail($sformatf("partition %0d ERROR_PEAK reads %0d after two register port resets and a write to partition 6, expected %0d as before",
+                       n, value, peaks[n]));
+    end
+
+    note("ERROR_PEAK through rst_n alone, with a read and then a write in its first cycle after");
+    core_reset_begin(1);
+    wait_clk(58);
+    core_reset_release();
+    fork
+      core_reset_settle();
+      begin
+        reg_raise(1'b0, part_addr(2, ERROR_PEAK), '0);
+        expect_ack("ERROR_PEAK read in the first register cycle after rst_n", REG_TIMEOUT, '0, 1);
+      end
+    join
+    freeze_after_core_reset();
+    wait_valid_symbols(100);
+    core_reset_begin(1);
+    wait_clk(58);
+    core_reset_release();
+    fork
+      core_reset_settle();
+      begin
+        reg_raise(1'b1, part_addr(5, ERROR_PEAK), '1);
+        expect_ack("ERROR_PEAK write in the first register cycle after rst_n", REG_TIMEOUT, '0, 1);
+      end
+    join
+    for (int n = 0; n < SUBCARRIERS; n++)
+      reg_expect(part_addr(n, ERROR_PEAK), 32'h0, '1, $sformatf("partition %0d ERROR_PEAK after rst_n, zero samples since", n));
+    freeze_after_core_reset();
+    stream_random(100, 31);
+    wait_valid_symbols(200);
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      level_read(n, level);
+      peak_read(n, value);
+      if (level == 0 || value < level)
+        fail($sformatf("partition %0d ERROR_PEAK reads %0d after rst_n and 200 full-scale symbols, expected at least ERROR_LEVEL %0d read before it, and that above 0",
+                       n, value, level));
+    end
     stream_stop();
   endtask
 
@@ -930,6 +1066,8 @@
   // Start taps held in the FIR copies and the blind update off, so every symbol is
   // still checked while the partitions lock to a far-end sequence at an arbitrary
   // phase, ride out early, doubled and missing strobes, and lock again after a grid move.
+  // Each pair of partitions takes the samples of one subcarrier, one of the four with the
+  // largest carrier offsets, and must end with the same LS area after the relock.
   task automatic check_top_pilot_counters(string what);
     reg_expect(TOP_PILOT_EARLY, 32'(count_early), '1, {"PILOT_EARLY ", what});
     reg_expect(TOP_PILOT_LATE, 32'(count_late), '1, {"PILOT_LATE ", what});
@@ -967,6 +1105,7 @@
 
     set_ctrl_all(CTRL_RUN | CTRL_LS | CTRL_HOLD_FIR);
     reg_write32(TOP_PILOT_CTRL, 32'h1);
+    input_source = '{5, 5, 7, 7, 4, 4, 6, 6};
     check_data_on = 1;
     stream_file(0);
 
@@ -1006,6 +1145,11 @@
     if (forwarded_count < 48 || forwarded_count > 49)
       fail($sformatf("%0d pilots sent at the second check, expected 48 or 49", forwarded_count));
     check_ls_area("pilot_faults");
+
+    // An eighth of the sample size from here on, so that the sums of the acquisition after the
+    // grid move stay small against anything that the start of that acquisition leaves in them.
+    @(posedge clk);
+    input_shift = 3;
     stream_file_continue();
 
     wait_case_done();
@@ -1019,6 +1163,40 @@
       if (faults[n] != 1)
         fail($sformatf("partition %0d GRID_FAULT_COUNT is %0d after one grid move, expected 1", n, faults[n]));
     expect_locked_all(1, "at the end, after the grid move");
+    for (int n = 0; n < SUBCARRIERS; n += 2)
+      for (int j = 0; j < TAP_WORDS; j++) begin
+        int first_i;
+        int first_q;
+        int second_i;
+        int second_q;
+        tap_read(n, 16 + j, first_i, first_q);
+        tap_read(n + 1, 16 + j, second_i, second_q);
+        if (first_i != second_i || first_q != second_q)
+          fail($sformatf("LS word %0d reads (%0d, %0d) in partition %0d and (%0d, %0d) in partition %0d after the relock, with the same samples",
+                         16 + j, first_i, first_q, n, second_i, second_q, n + 1));
+      end
+    input_source = '{default: -1};
+    input_shift = 0;
+
+    // A carrier phase that steps by 120 degrees at two pilots after lock, with both loop gains
+    // at 0, drives the frequency of both outputs of every partition to its limit. The LS area
+    // must then hold the model's solution of the snapshot at pilot 40, whose references
+    // follow the limited frequency.
+    core_reset_begin(1);
+    wait_clk(58);
+    core_reset_release();
+    core_reset_settle();
+    load_case("freq_limit");
+    load_limits("freq_limit");
+    for (int n = 0; n < SUBCARRIERS; n++)
+      part_write(n, SHIFTS, 32'h0000_060A);
+    set_ctrl_all(CTRL_RUN | CTRL_LS | CTRL_FORCE_LS | CTRL_HOLD_FIR);
+    check_data_on = 1;
+    stream_file(0);
+    wait_case_done();
+    wait_clk(600);
+    expect_locked_all(1, "after two carrier phase steps");
+    check_ls_area("freq_limit");
   endtask
 
   // CONVERGENCE
@@ -1424,4 +1602,369 @@
     end
     input_copy = '{default: -1};
     input_silent = '{default: -1};
+  endtask
+
+  // ERROR PEAK
+  // Taps frozen on the start taps, so every symbol is still checked.
+  localparam int SWEEP_PARTITION = 5;
+  localparam int ACCESS_DELAY = 6;          // clk_reg edges from the chosen one to the one that takes the access
+  localparam int BURST = 40;                // full-scale symbols, all on a rising level
+  localparam int OFFSET_FIRST = 5;          // the top of the level meets the access near offset 10
+  localparam int OFFSET_LAST = 15;
+  localparam int SWEEP_OFFSETS = OFFSET_LAST - OFFSET_FIRST + 1;
+  localparam real REG_PERIOD_NS = 8.0;
+
+  // A clk_reg edge at this phase of clk (0 to 1 of a period after a rising clk edge) is
+  // usable when the clk edges up to each of the next register edges of an access count
+  // as they do at phase 0.25, none nearer than 2% of a period.
+  function automatic bit phase_usable(real phase);
+    for (int m = 0; m <= ACCESS_DELAY + 4; m++) begin
+      real edges;
+      edges = phase + REG_PERIOD_NS * m / period_ns;
+      if ($floor(edges) != $floor(0.25 + REG_PERIOD_NS * m / period_ns))
+        return 0;
+      if (edges - $floor(edges) < 0.02 || edges - $floor(edges) > 0.98)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // One trial on the sweep partition, from a zero level (restart) and a peak cleared at
+  // that level. At a clk_reg edge of usable phase the access is raised so that the edge
+  // ACCESS_DELAY register cycles later takes it, and BURST full-scale symbols start offset
+  // clk cycles after the first clk edge that follows the chosen clk_reg edge. The access
+  // thus meets the burst at a clk edge fixed by the offset alone, and we take it that a
+  // read and a write raised alike are taken at the same edge. A read of ERROR_LEVEL gives
+  // the level held before that edge, and a write of ERROR_PEAK is followed by a read of
+  // the peak once the level has passed its top.
+  task automatic peak_trial(bit write, int offset, output int value);
+    logic [31:0] data;
+    part_write(SWEEP_PARTITION, CTRL, CTRL_RESTART);
+    part_write(SWEEP_PARTITION, ERROR_PEAK, '0);
+    do
+      @(posedge clk_reg);
+    while (!phase_usable(($realtime - clk_rise_ns) / period_ns));
+    fork
+      begin
+        repeat (ACCESS_DELAY - 1) @(posedge clk_reg);
+        reg_access(write, part_addr(SWEEP_PARTITION, write ? ERROR_PEAK : ERROR_LEVEL), '0, data);
+      end
+      begin
+        @(posedge clk);
+        wait_clk(offset);
+        source_kind = SOURCE_CONSTANT;
+        wait_clk(BURST);
+        source_kind = SOURCE_ZERO;
+      end
+    join
+    if (write)
+      peak_read(SWEEP_PARTITION, value);
+    else
+      value = int'(data);
+  endtask
+
+  task automatic run_error_peak();
+    logic [31:0] patterns [SUBCARRIERS] = '{32'hFFFF_FFFF, 32'h0, 32'h0000_3FFF, 32'hFFFF_C000,
+                                            32'h5555_5555, 32'hAAAA_AAAA, 32'h0000_0001, 32'h8000_0000};
+    int levels [SUBCARRIERS];
+    int peaks [SUBCARRIERS];
+    int probes [SWEEP_OFFSETS];
+    int outcomes [SWEEP_OFFSETS];
+    int value;
+    int top;
+    int top_at;
+
+    set_ctrl_all(32'h0);
+    reg_write32(TOP_PILOT_CTRL, 32'h1);
+    check_data_on = 1;
+
+    // peaks from full-scale samples and lower levels from small samples after them, held
+    // still once the stream stops
+    stream_random(100, 31);
+    wait_valid_symbols(200);
+    stream_random(100, 3);
+    wait_valid_symbols(100);
+    stream_stop();
+    wait_clk(LATENCY_LIMIT + 8);
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      level_read(n, levels[n]);
+      peak_read(n, peaks[n]);
+      if (levels[n] == 0 || peaks[n] <= levels[n])
+        fail($sformatf("partition %0d ERROR_PEAK %0d and ERROR_LEVEL %0d, expected a peak above a level above 0",
+                       n, peaks[n], levels[n]));
+    end
+
+    // a restart zeroes the level and leaves the peak
+    part_write(4, CTRL, CTRL_RESTART);
+    wait_status_clear(4, STATUS_INIT_BUSY, 20, "init_busy after restart");
+    level_read(4, levels[4]);
+    if (levels[4] != 0)
+      fail($sformatf("partition 4 ERROR_LEVEL reads %0d after a restart, expected 0", levels[4]));
+    reg_expect(part_addr(4, ERROR_PEAK), 32'(peaks[4]), '1, "partition 4 ERROR_PEAK after a restart");
+
+    // A write of any value clears the peak of its own partition, which then takes the
+    // level held since the stream stopped. The other partitions keep theirs.
+    for (int k = 0; k < SUBCARRIERS; k++) begin
+      part_write(k, ERROR_PEAK, patterns[k]);
+      for (int n = 0; n < SUBCARRIERS; n++) begin
+        peak_read(n, value);
+        if (n <= k && value != levels[n])
+          fail($sformatf("partition %0d ERROR_PEAK reads %0d after its write of 0x%08h, expected the level %0d",
+                         n, value, patterns[n], levels[n]));
+        if (n > k && value != peaks[n])
+          fail($sformatf("partition %0d ERROR_PEAK reads %0d after a write to partition %0d, expected its own %0d",
+                         n, value, k, peaks[n]));
+      end
+      reg_expect(part_addr(k, ERROR_LEVEL), 32'(levels[k]), '1, $sformatf("partition %0d ERROR_LEVEL after a write of ERROR_PEAK", k));
+    end
+
+    // writes and reads swept over the rising level, one clk cycle a step
+    @(posedge clk);
+    for (int s = 0; s < SUBCARRIERS; s++)
+      constant_samples[48 * s +: 48] = {4{6'(-30), 6'(29)}};
+    stream_zero();
+    for (int i = 0; i < SWEEP_OFFSETS; i++) begin
+      peak_trial(0, OFFSET_FIRST + i, probes[i]);
+      peak_trial(1, OFFSET_FIRST + i, outcomes[i]);
+    end
+    stream_stop();
+
+    // A larger offset starts the burst later, so the access meets an earlier level. The
+    // level must rise to one top inside the sweep and fall after it, so that some writes
+    // meet a new peak and one meets the top itself.
+    top_at = 0;
+    for (int i = 1; i < SWEEP_OFFSETS; i++)
+      if (probes[i] > probes[top_at])
+        top_at = i;
+    top = probes[top_at];
+    note($sformatf("level %0d at the top, met by the access at offset %0d", top, OFFSET_FIRST + top_at));
+    if (top_at < 1 || top_at > SWEEP_OFFSETS - 3)
+      fail($sformatf("the top of the level is met at offset %0d, not inside the sweep with two rising steps after it",
+                     OFFSET_FIRST + top_at));
+    for (int i = 1; i < SWEEP_OFFSETS; i++)
+      if (i != top_at && !(i < top_at ? probes[i - 1] < probes[i] : probes[i] < probes[i - 1]))
+        fail($sformatf("ERROR_LEVEL met at offsets %0d and %0d is %0d and %0d, expected one step of a level that rises to %0d and then falls",
+                       OFFSET_FIRST + i - 1, OFFSET_FIRST + i, probes[i - 1], probes[i], top));
+
+    // A write that meets a rising level wins: the peak is 0 after that edge and then
+    // follows the level, up to its top. A write that meets the top itself leaves the
+    // level of the next edge, which the access one offset earlier reads.
+    for (int i = 1; i < SWEEP_OFFSETS; i++) begin
+      int expected;
+      expected = (i > top_at) ? top : probes[i - 1];
+      if (outcomes[i] != expected)
+        fail($sformatf("ERROR_PEAK reads %0d after a write at offset %0d that met the level %0d, expected %0d",
+                       outcomes[i], OFFSET_FIRST + i, probes[i], expected));
+    end
+    if (outcomes[0] >= probes[0])
+      fail($sformatf("ERROR_PEAK reads %0d after a write at offset %0d that met the falling level %0d, expected below it",
+                     outcomes[0], OFFSET_FIRST, probes[0]));
+  endtask
+
+  // LOCK LOSS
+  // The pilot_faults stimulus with the start taps held in the FIR copies, so that every symbol
+  // is still checked. The LS path of partition n is turned on just before pilot 2n + 1, so the
+  // partitions lock one at a time, at pilot 2n + 28. Lock is lost at the grid move and again
+  // when the stimulus starts over, and each time the partitions lock again.
+  localparam int LOCK_STAGGER = 2;          // pilots between the locks of neighbouring partitions
+  localparam int LOCK_HALT_LINES = 4;       // the stream halts this many lines before a lock pilot
+  localparam int LOCK_OFFSET_FIRST = 4;     // puts the read at the last cycle with locked low near the middle of the sweep
+  localparam real LOCK_GAP_NS = 1600.0;     // a lock lost and regained between two reads takes at least this
+
+  // Line of a pilot of the pilot_faults stimulus before the far end slips, counted from the
+  // line of pilot 35, which its limits give first.
+  function automatic int pilot_line(int pilot);
+    return int'(limit_memory[0]) + PILOT_INTERVAL * (pilot - 35);
+  endfunction
+
+  task automatic lost_expect(int partition, bit lost, bit locked, string what);
+    reg_expect(part_addr(partition, STATUS), {24'd0, lost, 6'd0, locked}, STATUS_LOCK_LOST | STATUS_LOCKED,
+               $sformatf("partition %0d STATUS %s", partition, what));
+  endtask
+
+  // A STATUS read of the partition that locks at the pilot after the halt. The read is raised so
+  // that the register edge ACCESS_DELAY cycles after one of usable phase takes it, and the stream
+  // goes on offset clk cycles after the clk edge that follows that register edge, as in the
+  // ERROR_PEAK trials. A larger offset thus moves the read one clk cycle earlier against the lock.
+  task automatic lock_edge_read(int partition, int offset, output logic [31:0] data);
+    do
+      @(posedge clk_reg);
+    while (!phase_usable(($realtime - clk_rise_ns) / period_ns));
+    fork
+      begin
+        repeat (ACCESS_DELAY - 1) @(posedge clk_reg);
+        reg_access(1'b0, part_addr(partition, STATUS), '0, data);
+      end
+      begin
+        @(posedge clk);
+        wait_clk(offset);
+        stream_on = 1;
+      end
+    join
+  endtask
+
+  // rst_reg_n alone while a read is in flight, with the stream running, and a read in the first
+  // register cycle after it. The reset comes the given number of register cycles into the access.
+  task automatic host_reset_in_read(logic [15:0] address, int cycles, logic [15:0] next_address, output logic [31:0] data);
+    bit seen;
+    @(posedge clk);
+    stream_on = 1;
+    reg_raise(1'b0, address, '0);
+    repeat (cycles) @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    reset_events++;
+    reg_req <= 1'b0;
+    repeat (6) @(negedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_raise(1'b0, next_address, '0);
+    reg_wait_ack(seen, REG_TIMEOUT);
+    data = reg_last_rdata;
+    if (!seen) begin
+      fail($sformatf("read of 0x%04h in the first register cycle after rst_reg_n: no reg_ack", next_address));
+      data = 'x;
+    end
+    reg_req <= 1'b0;
+    reg_wait_ack_low(seen, REG_TIMEOUT);
+    @(posedge clk);
+    stream_on = 0;
+  endtask
+
+  task automatic run_lock_lost();
+    logic [31:0] first [SUBCARRIERS];
+    logic [31:0] data;
+    realtime     read_ns [SUBCARRIERS];
+    int          faults [SUBCARRIERS];
+    int          last_low;
+
+    load_case("pilot_faults");
+    load_limits("pilot_faults");
+
+    // set after reset, and set again after a read while locked stays low
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      reg_expect(part_addr(n, STATUS), STATUS_LOCK_LOST, '1, $sformatf("partition %0d STATUS after reset", n));
+      lost_expect(n, 1, 0, "read again, not locked since reset");
+    end
+
+    // LS path off everywhere, then on in partition n while the stream halts before pilot 2n + 1
+    set_ctrl_all(CTRL_RUN | CTRL_HOLD_FIR);
+    reg_write32(TOP_PILOT_CTRL, 32'h1);
+    check_data_on = 1;
+    stream_file(0);
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      stream_halt_at(pilot_line(LOCK_STAGGER * n + 1) - 8);
+      part_write(n, CTRL, CTRL_RUN | CTRL_LS | CTRL_HOLD_FIR);
+      @(posedge clk);
+      stream_on = 1;
+    end
+
+    // One STATUS read of each partition near its lock, one clk cycle earlier against the lock
+    // from one partition to the next. A read returns the bit as set since reset and clears it,
+    // unless its own cycle has locked low, so the next read returns 1 exactly where the first
+    // returned locked low. The sweep must hold the read in the last cycle with locked low.
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      stream_halt_at(pilot_line(int'(limit_memory[4 + n]) + LOCK_STAGGER * n) - LOCK_HALT_LINES);
+      lock_edge_read(n, LOCK_OFFSET_FIRST + n, first[n]);
+    end
+    stream_halt_at(pilot_line(int'(limit_memory[4 + SUBCARRIERS - 1]) + LOCK_STAGGER * (SUBCARRIERS - 1) + 2));
+    last_low = -1;
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      note($sformatf("partition %0d STATUS 0x%02h at its lock, offset %0d", n, first[n], LOCK_OFFSET_FIRST + n));
+      if (first[n][7] !== 1'b1)
+        fail($sformatf("partition %0d STATUS 0x%02h at its lock, expected lock_lost set since reset", n, first[n]));
+      if (n > 0 && first[n - 1][0] === 1'b1 && first[n][0] === 1'b0)
+        last_low = n;
+      if (n > 0 && first[n - 1][0] === 1'b0 && first[n][0] === 1'b1)
+        fail($sformatf("partitions %0d and %0d read locked %b and %b, though the second read came a cycle earlier against its lock",
+                       n - 1, n, first[n - 1][0], first[n][0]));
+      lost_expect(n, !first[n][0], 1, first[n][0] ? "after a read in a cycle with locked high" : "after a read in a cycle with locked low");
+    end
+    if (last_low < 0)
+      fail("no read at lock met the last cycle with locked low, so the sweep missed the lock");
+    else
+      note($sformatf("partition %0d read in the last cycle with locked low", last_low));
+
+    // cleared and held since: a write of ones neither sets nor clears it
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      part_write(n, STATUS, '1);
+      lost_expect(n, 0, 1, "after a write of ones, locked since the read before");
+      read_ns[n] = $realtime;
+    end
+
+    // The far end slips: every partition loses lock at the grid move and locks again. Writes of
+    // STATUS between the reads must not hide the loss.
+    @(posedge clk);
+    stream_on = 1;
+    wait_case_done();
+    wait_clk(100);
+    read_counter_all(GRID_FAULT_COUNT, faults);
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      if (faults[n] != 1)
+        fail($sformatf("partition %0d GRID_FAULT_COUNT is %0d after the grid move, expected 1", n, faults[n]));
+      part_write(n, STATUS, '1);
+    end
+    for (int n = 0; n < SUBCARRIERS / 2; n++) begin
+      if ($realtime - read_ns[n] < LOCK_GAP_NS)
+        fail($sformatf("partition %0d read again after %0.0f ns, less than a lock loss and relock take", n, $realtime - read_ns[n]));
+      lost_expect(n, 1, 1, "after a lock loss and relock since the read before, and a write");
+      lost_expect(n, 0, 1, "read again");
+    end
+
+    // The stimulus from its start again: the top moves its grid after three strobes, and every
+    // partition loses lock at the fault and locks again before pilot 35. Partitions 4 to 7 have
+    // lost lock twice since their last read.
+    stream_file(0);
+    stream_halt_at(pilot_line(36) - LOCK_HALT_LINES);
+    read_counter_all(GRID_FAULT_COUNT, faults);
+    for (int n = 0; n < SUBCARRIERS; n++)
+      if (faults[n] != 2)
+        fail($sformatf("partition %0d GRID_FAULT_COUNT is %0d after the stimulus started again, expected 2", n, faults[n]));
+
+    // rst_reg_n alone with a STATUS read of partition 5 in flight, which may clear the bit
+    // without a response. The read in the first register cycle after it is partition 4's.
+    host_reset_in_read(part_addr(5, STATUS), 2, part_addr(4, STATUS), data);
+    if ((data & (STATUS_LOCK_LOST | STATUS_LOCKED)) !== (STATUS_LOCK_LOST | STATUS_LOCKED))
+      fail($sformatf("partition 4 STATUS 0x%02h in the first register cycle after rst_reg_n, expected locked and lock_lost after two losses", data));
+    part_read(5, STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("partition 5 STATUS 0x%02h after rst_reg_n, expected locked", data));
+    note($sformatf("partition 5 lock_lost %b after a read in flight at rst_reg_n", data[7]));
+    lost_expect(5, 0, 1, "read again after a read in flight at rst_reg_n");
+
+    // rst_reg_n alone with another read in flight leaves the cleared bit of partition 4 clear
+    host_reset_in_read(part_addr(6, MODULUS), 2, part_addr(4, STATUS), data);
+    if ((data & (STATUS_LOCK_LOST | STATUS_LOCKED)) !== STATUS_LOCKED)
+      fail($sformatf("partition 4 STATUS 0x%02h in the first register cycle after rst_reg_n, expected locked and lock_lost clear as before", data));
+    for (int n = 0; n < SUBCARRIERS; n++)
+      if (n != 4 && n != 5) begin
+        lost_expect(n, 1, 1, (n < 4) ? "after one lock loss since the read before" : "after two lock losses since the read before");
+        lost_expect(n, 0, 1, "read again");
+      end
+
+    // rst_n alone in mid-traffic, with every bit clear: a STATUS read held through it is taken
+    // after it and returns the bit set, and so does a read in the first register cycle after another
+    @(posedge clk);
+    stream_on = 1;
+    fork
+      core_reset_in_traffic(1);
+      begin
+        wait_clk(LATENCY_LIMIT + 12);
+        reg_raise(1'b0, part_addr(0, STATUS), '0);
+        expect_ack("STATUS read held through a core reset", REG_TIMEOUT, STATUS_LOCK_LOST, 0);
+        if ((reg_last_rdata & (STATUS_LOCK_LOST | STATUS_LOCKED)) !== STATUS_LOCK_LOST)
+          fail($sformatf("partition 0 STATUS 0x%02h from a read held through a core reset, expected lock_lost and not locked", reg_last_rdata));
+      end
+    join
+    core_reset_begin(1);
+    wait_clk(58);
+    core_reset_release();
+    fork
+      core_reset_settle();
+      begin
+        reg_raise(1'b0, part_addr(1, STATUS), '0);
+        expect_ack("STATUS read in the first register cycle after rst_n", REG_TIMEOUT, STATUS_LOCK_LOST, 0);
+        if ((reg_last_rdata & (STATUS_LOCK_LOST | STATUS_LOCKED)) !== STATUS_LOCK_LOST)
+          fail($sformatf("partition 1 STATUS 0x%02h in the first register cycle after rst_n, expected lock_lost and not locked", reg_last_rdata));
+      end
+    join
+    stream_stop();
   endtask

@@ -1,0 +1,2 @@
+../../../rtl/sc_regs.sv
+regs_lock_tb.sv
