@@ -293,8 +293,8 @@ Each shared resource has one rule. Where the order is free, the table says so.
    * - tap words
      - register access while BIST runs
      - The access is acknowledged. A write is lost and a read returns
-       undefined data, because the macro belongs to BIST. The start taps
-       written after BIST replace every tap word.
+       undefined data, because the macro belongs to BIST. No FIR copy
+       changes. The start taps written after BIST replace every tap word.
    * - working taps
      - revert wanted while the solver writes a solution
      - The revert waits for the last word of the solution and then copies the
@@ -315,6 +315,21 @@ Each shared resource has one rule. Where the order is free, the table says so.
      - Symbols keep flowing on the FIR copies held at the start of BIST. The
        blind update, the correlation engine and the solver stop. At the end
        of BIST each partition restarts as after ``CTRL.restart``.
+   * - FIR copies
+     - BIST start against tap writes
+     - The macros belong to BIST from the cycle after ``bist_run`` rises at
+       the partition's port. A working word written in an earlier cycle
+       reaches its FIR copy two cycles later. A write in that cycle or later,
+       by a blind update or register write already in flight too, reaches
+       neither the word nor its copy. No tap sequence starts from that
+       cycle, and one that runs stops there, so the copies can hold part of
+       it. They change next with the start taps after BIST.
+   * - LS solver
+     - BIST start during a solve
+     - The solver stops in the cycle in which the macros pass to BIST. A
+       solve still running then is abandoned and not counted in
+       ``SOLVE_COUNT``. One whose last word has left the solver by then is
+       counted.
    * - ``ERROR_PEAK``
      - register write in the same cycle as an ``ERROR_LEVEL`` above the held
        peak

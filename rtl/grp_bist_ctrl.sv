@@ -93,6 +93,7 @@ module grp_bist_ctrl (
             state       <= STATE_CLEAR;
             busy        <= 1'b1;
             done        <= 1'b0;
+            fail        <= 24'd0;
             command_run <= 1'b1;
           end
         end

@@ -16,6 +16,7 @@ module sc_tap_control #(
   input  logic [1:0]            orth_req,
   input  logic                  init_req,
   input  logic                  run,
+  input  logic                  bist_run,
   input  logic                  blind_en,
   input  logic                  hold_fir,
   input  logic [3:0]            step_shift,
@@ -289,10 +290,10 @@ module sc_tap_control #(
   logic blind_issue;
   logic drained;
 
-  assign revert_wanted = run & level_exceeded & ls_ready & (holdoff_count == 16'd0);
+  assign revert_wanted = run & ~bist_run & level_exceeded & ls_ready & (holdoff_count == 16'd0);
   assign sequence_wanted = revert_wanted | load_pending | swap_pending | orth_y_pending | orth_x_pending
                          | refresh_pending;
-  assign blind_issue = e_valid & run & blind_en & ~engine_active & ~sequence_wanted & ~register_read
+  assign blind_issue = e_valid & run & ~bist_run & blind_en & ~engine_active & ~sequence_wanted & ~register_read
                      & ~(register_write & (request_word == 5'(blind_count)));
   assign drained = ~stage1_valid & ~stage2_valid & ~stage3_valid;
 
@@ -411,11 +412,12 @@ module sc_tap_control #(
   // SEQUENCE CONTROL
   // Start order: revert, LS load, swap, orthogonal Y, orthogonal X, refresh.
   // A restart request aborts whatever runs and starts the start taps at once.
+  // BIST owns the macro, so it abandons a running sequence and starts none.
 
   logic           sequence_start;
   sequence_kind_t start_kind;
 
-  assign sequence_start = ~engine_active & sequence_wanted & drained;
+  assign sequence_start = ~engine_active & ~bist_run & sequence_wanted & drained;
 
   always_comb begin
     if (revert_wanted) begin
@@ -438,6 +440,8 @@ module sc_tap_control #(
       engine_active <= 1'b1;
       engine_kind <= KIND_INIT;
       engine_step <= '0;
+    end else if (bist_run) begin
+      engine_active <= 1'b0;
     end else if (init_req) begin
       engine_active <= 1'b1;
       engine_kind <= KIND_INIT;
@@ -534,8 +538,10 @@ module sc_tap_control #(
   end
 
   // FIR COPY BUS
-  // Copies follow every working word write except while hold_fir is high. The
-  // bus is registered so that the copy clock gates are enabled from flip-flops.
+  // Copies follow every working word write except while hold_fir or bist_run is
+  // high. A write in a BIST cycle is lost in the macro, so its copy must not
+  // change either. The bus is registered so that the copy clock gates are
+  // enabled from flip-flops.
 
   logic                 copy_from_write;
   logic [4:0]           copy_address;
@@ -556,7 +562,7 @@ module sc_tap_control #(
     if (!rst_n) begin
       copy_valid <= 1'b0;
     end else begin
-      copy_valid <= ~hold_fir & (copy_from_write | refresh_load) & (copy_address < 5'(WORDS));
+      copy_valid <= ~hold_fir & ~bist_run & (copy_from_write | refresh_load) & (copy_address < 5'(WORDS));
     end
   end
 

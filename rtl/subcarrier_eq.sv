@@ -282,6 +282,7 @@ module subcarrier_eq #(
   );
 
   // LS SOLVER
+  // BIST owns the tap macro, so it holds the solver in abort, and a solve in progress is abandoned uncounted.
 
   logic        sol_valid;
   logic [4:0]  sol_word;
@@ -300,7 +301,7 @@ module subcarrier_eq #(
     .snap_data   (snap_data),
     .snap_last   (snap_last),
     .pivot_level (pivot_level),
-    .abort       (corr_clear),
+    .abort       (corr_clear | in_bist_run),
     .sol_valid   (sol_valid),
     .sol_word    (sol_word),
     .sol_data    (sol_data),
@@ -338,7 +339,8 @@ module subcarrier_eq #(
     .swap_req     (swap_req),
     .orth_req     (orth_req),
     .init_req     (init_req),
-    .run          (ctrl_run & ~in_bist_run),
+    .run          (ctrl_run),
+    .bist_run     (in_bist_run),
     .blind_en     (ctrl_blind_en),
     .hold_fir     (ctrl_hold_fir),
     .step_shift   (step_shift),

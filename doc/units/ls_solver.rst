@@ -55,7 +55,7 @@ entry bank and of the factor registers for scan.
    * - ``abort``
      - 1
      - in
-     - pulse, the correlation clear: drops all work
+     - the correlation clear, or high throughout BIST: drops all work
    * - ``sol_valid``, ``sol_word``, ``sol_data``
      - 1, 5, 46
      - out

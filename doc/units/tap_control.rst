@@ -47,8 +47,8 @@ Ports
 ^^^^^
 
 All outputs are registers or decodes of registers, except the SRAM read
-port, which also depends on ``e_valid``, ``run`` and ``blind_en`` in the same
-cycle. ``taps_re`` and ``taps_we`` are held low during reset.
+port, which also depends on ``e_valid``, ``run``, ``bist_run`` and
+``blind_en`` in the same cycle. ``taps_re`` and ``taps_we`` are held low during reset.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +97,10 @@ cycle. ``taps_re`` and ``taps_we`` are held low during reset.
      - 1
      - in
      - ``CTRL`` fields
+   * - ``bist_run``
+     - 1
+     - in
+     - BIST owns the SRAM, from the partition's port register
    * - ``step_shift``
      - 4
      - in
@@ -145,9 +149,9 @@ cycle. ``taps_re`` and ``taps_we`` are held low during reset.
 Blind update
 ^^^^^^^^^^^^
 
-While ``run`` and ``blind_en`` are high, each valid error reads one working
-word j, with j stepping through 0 to 4 x ``TAPS`` - 1 and back to 0. With
-word j = (2p + q) x ``TAPS`` + k the update is
+While ``run`` and ``blind_en`` are high and ``bist_run`` is low, each valid
+error reads one working word j, with j stepping through 0 to 4 x ``TAPS`` - 1
+and back to 0. With word j = (2p + q) x ``TAPS`` + k the update is
 
   w_j <= sat23(w_j - ((e_p x conj(y_q[k])) >>> s))
 
@@ -163,8 +167,8 @@ at the earliest 4 x ``TAPS`` >= 8 cycles later, so the blind update never
 reads a word whose write is still pending.
 
 An error gets no update, and j does not advance, when the blind update is
-off, a sequence is wanted or running, or a register access takes the read
-port or writes word j in that cycle. A read-modify-write that is cancelled or
+off, ``bist_run`` is high, a sequence is wanted or running, or a register
+access takes the read port or writes word j in that cycle. A read-modify-write that is cancelled or
 loses its write cycle is not repeated, and the word waits for its next turn.
 
 Requesters and priority
@@ -207,8 +211,8 @@ Sequences
 A sequence reads its source word in step i and writes the target in step
 i + 2, so that two hold registers carry the data. A step that falls in a
 cycle with a solver word waits one cycle, read and write together. Sequences
-are started one at a time when the engine is idle and no blind
-read-modify-write is in flight, in this order:
+are started one at a time when the engine is idle, ``bist_run`` is low and no
+blind read-modify-write is in flight, in this order:
 
 #. revert, while wanted (see below),
 #. LS load, after the last word of a solution,
@@ -286,7 +290,7 @@ Revert and hold-off
 
 A revert is wanted when all of these hold:
 
-- ``run`` is high,
+- ``run`` is high and ``bist_run`` low,
 - ``err_level`` > ``revert_level`` in the previous cycle,
 - the LS area holds the start taps or a whole solution, so neither during
   the start taps nor from the first solver word of a solution to its last,
@@ -308,7 +312,8 @@ FIR copies
 ^^^^^^^^^^
 
 Every write of a working word, by any requester, reaches the word's FIR copy
-two cycles after the write cycle, except while ``hold_fir`` is high. The copy
+two cycles after the write cycle, except when ``hold_fir`` or ``bist_run`` is
+high in the write cycle. The copy
 update is registered so that the copy clock gates are enabled from
 flip-flops. When ``hold_fir`` falls, the
 copy refresh reloads every copy from its working word, so the FIR again uses
@@ -404,6 +409,8 @@ Requests that meet on one word
      - the sequence is abandoned and blind updates in flight are dropped, the start taps begin
    * - ``hold_fir`` high during any write of a working word
      - the SRAM word changes, the FIR copy does not until the refresh
+   * - ``bist_run`` high during any write of a working word
+     - the write goes to the SRAM, which BIST owns, and the FIR copy does not change
 
 Reset
 ^^^^^
@@ -413,8 +420,20 @@ issued and ``tap_req`` and solver words are ignored. Requests, sequences and
 blind updates in flight are lost, and ``tap_ack`` is not given for a request
 that was pending. The FIR copies are cleared. In the first cycle after reset
 the start taps begin, and a ``tap_req`` in that cycle is kept and served after
-them. During BIST the partition holds ``run`` low, and the end of BIST gives
-``init_req``.
+them. The end of BIST gives ``init_req``.
+
+BIST
+^^^^
+
+While ``bist_run`` is high the SRAM belongs to BIST, so a write is lost and a
+read returns BIST's data. Tap control then starts no sequence and abandons the
+one that runs, the start taps included, issues no blind read and wants no
+revert. No write in such a cycle reaches a FIR copy, so the copies keep the
+taps written before it. Register accesses are still served and acknowledged,
+solver words are still taken, and requests for a sequence are kept.
+``init_req`` in such a cycle clears as usual but starts no start taps. The
+partition gives ``init_req`` at the end of BIST, which replaces every word and
+copy.
 
 Verification
 ^^^^^^^^^^^^

@@ -101,7 +101,8 @@ Memory BIST
 ^^^^^^^^^^^
 
 One controller tests all 24 macros at once with March C-. A write of 1 to bit 0
-of ``BIST_CTRL`` starts it, and a start while it runs is ignored. It raises
+of ``BIST_CTRL`` starts it and clears the done and fail bits of
+``BIST_STATUS``, and a start while it runs is ignored. It raises
 ``bist_run``, sends ``bist_clear`` for one cycle to clear the partitions' fail
 flags, and then sends one command per cycle:
 
