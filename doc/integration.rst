@@ -608,7 +608,8 @@ bring-up is:
 #. Release ``rst_reg_n`` and ``rst_n`` with both clocks running.
 #. Optionally run memory BIST (``BIST_CTRL``), and read ``BIST_STATUS``.
 #. Set each partition's ``MODULUS`` for the format (2016 for BPSK, 4032 for
-   QPSK at the default output level), and the step sizes in ``SHIFTS``.
+   QPSK at the default output level), and the step sizes and the loop gains
+   (phase 0, frequency 3) in ``SHIFTS``.
 #. Start the sample stream with pilots. Each partition locks within about 80
    pilots and loads its first LS solution 64 pilots later.
 

@@ -13,7 +13,9 @@ The arithmetic is exact integer arithmetic without rounding or saturation, so
 the sums never drift. For the same reason bad content would stay for ever, so
 the sums are cleared and the window emptied after every reset and BIST run,
 which the engine sees itself, and on the ``clear`` pulse that the partition
-gives after a restart, grid fault or lock loss (design review DR-4).
+gives after a restart, grid fault or lock loss, which is ``init_req`` or the
+tracker's ``window_clear``, so a ``CTRL.restart`` clears with ``init_req`` and
+again two cycles later, and the solver aborts with each (design review DR-4).
 
 With N = 2 x ``TAPS`` regressor elements y_0 to y_(N-1), the entries are
 

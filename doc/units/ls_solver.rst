@@ -223,7 +223,9 @@ and the others when the update that makes them is written. The first pivot
 that fails stops the solve, and ``discard`` is pulsed instead of any tap
 word. A negative pivot (R not positive definite, as after a corrupted sum)
 therefore always discards. Because pivots are below 2^17 in units of R, a
-``pivot_level`` of 2^17 or more discards every snapshot.
+``pivot_level`` of 2^17 or more discards every snapshot. A write of
+``PIVOT_LEVEL`` during a solve may or may not apply to the pivots not yet
+checked.
 
 Schedule
 ^^^^^^^^
@@ -310,8 +312,9 @@ Control
   after ``sol_last`` or ``discard``.
 - ``abort`` ends any intake, solve or output at once. ``busy`` is low from the
   next cycle, and no ``sol_last``, ``accept`` or ``discard`` follows for that
-  snapshot. An abort during the output burst leaves the words before it
-  written, so the tap control takes a solution only with ``accept``.
+  snapshot. An abort during the output burst leaves the words before it,
+  and the word presented in its cycle, written, so the tap control takes a
+  solution only with ``accept``.
 - A snapshot that starts while a solve or the output runs is dropped up to and
   including its ``snap_last``, even if the solve ends before it does. It does
   not happen at the snapshot period.

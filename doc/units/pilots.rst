@@ -67,9 +67,9 @@ reaches 20. After every pilot the matches decide:
      - Y
      - ``orth_req[1]`` (X row from Y), acquisition starts again
    * - either
-     - none, for 64 pilots
+     - none, for 64 pilots in a row in which the other output matches
      - ``orth_req[0]``, acquisition starts again
-   * - none, for 64 pilots
+   * - none, for 64 pilots in a row in which the other output matches
      - either
      - ``orth_req[1]``, acquisition starts again
 
@@ -95,8 +95,8 @@ and the sign of its pilot is set to +1. The pilots are known from then on up
 to one sign per output, which the phase tracker absorbs. The tracker also
 starts its loops from the data:
 
-- frequency: the angle of S_p, in table steps of 1.4 degrees per pilot
-  interval, within 63 steps either way,
+- frequency: the angle of S_p with the lock pilot's product, in table steps
+  of 1.4 degrees per pilot interval, within 63 steps either way,
 - phase: the angle of zh_p at the lock pilot, in table steps.
 
 Both angles come from one successive approximation. It starts at index 0 and
@@ -130,9 +130,10 @@ Because -u(i) = u(i + 128) holds in the table, a sign is applied by turning
 the index. The error is about 0.77 ``|zh|`` / 63.5 times the phase error in phase
 units, so at the LS output level (``|z|`` = 254, ``|zh|`` = 63.5) the proportional
 gain is 0.77 at ``phase_gain`` = 0 and the integral gain 0.097 at
-``freq_gain`` = 3. We recommend these two as the reset values. The reference
-follows each pilot's own phase closely, which is what the LS cross-correlation
-needs, rather than smoothing it. With ``|z|`` near full scale (about 500),
+``freq_gain`` = 3. We recommend these two. The reset values are 4 and 8, so
+the host writes 0 and 3 at bring-up. The reference follows each pilot's own
+phase closely, which is what the LS cross-correlation needs, rather than
+smoothing it. With ``|z|`` near full scale (about 500),
 ``phase_gain`` = 1 tracks better.
 
 References and records
@@ -142,8 +143,8 @@ The reference of output p is ref_p = d_p u(phase_p[15:8]), 8-bit I and Q. A
 record (``rec_valid``, ``rec_regr``, ``rec_ref``) is given for every pilot
 while locked, the lock pilot included and the pilot at which lock is lost
 excluded. With ``force_ls`` high every pilot gives a record. Before lock, the
-sequences then run free from their reset state 1111111 and the phase is 0, so
-ref_p = d_p (127, 0).
+sequences then run free from their reset state 1111111, which only ``rst_n``
+restores, and the phase is 0, so ref_p = d_p (127, 0).
 
 Tolerated offset and linewidth
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

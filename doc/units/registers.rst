@@ -85,8 +85,10 @@ Each partition has its own copy. Addresses here are word addresses.
      - ``CTRL``
      - rw
      - 0x07
-     - [0] run, [1] blind update enable, [2] LS enable, [3] delay X, [4] delay
-       Y, [5] force LS, [6] hold FIR copies, [7] QPSK, [8] restart (write 1,
+     - [0] run, [1] blind update enable, [2] LS enable (with run, the pilot
+       tracker's enable; a solution already accepted is still loaded), [3]
+       delay X, [4] delay Y, [5] force LS, [6] hold FIR copies, [7] QPSK
+       (stored only; the format is set by ``MODULUS``), [8] restart (write 1,
        reads as 0)
    * - 0x001
      - ``MODULUS``
@@ -119,9 +121,10 @@ Each partition has its own copy. Addresses here are word addresses.
      - ro
      -
      - [0] locked, [1] window full, [2] sweep busy, [3] solver busy, [4] LS
-       taps loaded, [5] swapped since acquisition, [6] start taps being written,
-       [7] lock lost since the last ``STATUS`` read (1 after ``rst_n``, a read
-       clears it)
+       taps loaded, [5] tap rows swapped or restarted orthogonal since
+       ``rst_n``, ``CTRL.restart`` or the end of BIST, [6] start taps being
+       written, [7] lock lost since the last ``STATUS`` read (1 after
+       ``rst_n``, a read clears it)
    * - 0x009
      - ``SOLVE_COUNT``
      - ro
@@ -141,7 +144,7 @@ Each partition has its own copy. Addresses here are word addresses.
      - ``SWEEP_COUNT``
      - ro
      - 0
-     - correlation sweeps
+     - completed correlation sweeps
    * - 0x00D
      - ``GRID_FAULT_COUNT``
      - ro
@@ -179,7 +182,10 @@ Each partition has its own copy. Addresses here are word addresses.
      -
      - tap word j, Q part in [22:0]
 
-The six counters are 32 bits wide, count every event from reset and wrap. The
+The six counters are 32 bits wide, count every event from reset and wrap. A
+clear during a solve that fails its pivot check may come before or after the
+discard, and a clear within three cycles of a sweep's last write may come
+before or after its count, so either may or may not be counted. The
 ``SHIFTS`` reset value is 10 for s, 6 for k, 4 for the phase loop gain and 8
 for the frequency loop gain.
 

@@ -221,6 +221,9 @@ blind read-modify-write is in flight, in this order:
 #. orthogonal restart of the X row, after ``orth_req[1]``,
 #. copy refresh, after ``hold_fir`` falls.
 
+The next sequence can start in the cycle after the last write of the one
+before.
+
 The start taps are not in this list, because ``init_req`` and reset abandon
 whatever runs and start them at once.
 
@@ -231,7 +234,8 @@ whatever runs and start them at once.
      - moves, for k = 0 to ``TAPS`` - 1 and j = 0 to 4 x ``TAPS`` - 1
      - cycles
    * - start taps
-     - writes j and 16 + j, 1.0 at XX[c] and YY[c], 0 elsewhere
+     - writes j and then 16 + j, from j = 0 upward, 1.0 at XX[c] and YY[c], 0
+       elsewhere
      - 8 x ``TAPS``
    * - revert, LS load
      - 16 + j to j
@@ -240,13 +244,14 @@ whatever runs and start them at once.
      - j to j + 2 x ``TAPS`` and back, for j < 2 x ``TAPS``
      - 4 x ``TAPS`` + 2
    * - orthogonal, Y row
-     - YX[k] = -conj(XY[k]), YY[k] = conj(XX[k])
+     - YX[k] = -conj(XY[k]), YY[k] = conj(XX[k]), the target row in word order
      - 2 x ``TAPS`` + 2
    * - orthogonal, X row
-     - XX[k] = conj(YY[k]), XY[k] = -conj(YX[k])
+     - XX[k] = conj(YY[k]), XY[k] = -conj(YX[k]), the target row in word order
      - 2 x ``TAPS`` + 2
    * - copy refresh
-     - FIR copy of j from word j, no SRAM write
+     - FIR copy of j from word j, no SRAM write, the copy of j changes four
+       cycles after its read
      - 4 x ``TAPS`` + 2
 
 The centre tap is c = (``TAPS`` - 1) / 2 rounded down, so 0, 1 and 1 for
@@ -260,13 +265,16 @@ Start taps
 After reset and on every ``init_req`` the start taps are written into both the
 working and the LS area, and into the FIR copies unless ``hold_fir`` is high.
 ``init_busy`` is high from the first cycle after reset, or the cycle after
-``init_req``, for 8 x ``TAPS`` cycles. Until then the blind update, the other
-sequences and register access wait. ``init_req`` also drops the blind
-read-modify-writes in flight, clears the pending LS load, swap, orthogonal
-and refresh requests, the hold-off count and ``ls_loaded``. A register access
-that is pending is kept and runs after the start taps. Because the LS area
-also receives the start taps, a revert that comes before the first LS
-solution goes back to them, never to whatever BIST left in the macro.
+``init_req``, for 8 x ``TAPS`` cycles and one cycle more for each solver word
+written meanwhile. Until then the blind update, the other sequences and
+register access wait. ``init_req`` also drops the blind read-modify-writes in
+flight, clears the blind word pointer j, the pending LS load, swap,
+orthogonal and refresh requests, the hold-off count and ``ls_loaded``. The
+step of a running sequence in the cycle of ``init_req`` still takes place. A
+register access that is pending is kept and runs after the start taps.
+Because the LS area also receives the start taps, a revert that comes before
+the first LS solution goes back to them, never to whatever BIST left in the
+macro.
 
 LS load
 ^^^^^^^
@@ -293,7 +301,8 @@ A revert is wanted when all of these hold:
 - ``run`` is high and ``bist_run`` low,
 - ``err_level`` > ``revert_level`` in the previous cycle,
 - the LS area holds the start taps or a whole solution, so neither during
-  the start taps nor from the first solver word of a solution to its last,
+  the start taps nor from the cycle after the first solver word is written up
+  to the write of the last,
 - the hold-off count is zero.
 
 The revert copies the LS area into the working words and their FIR copies,
@@ -302,11 +311,12 @@ its last write the hold-off count is loaded with ``holdoff`` and then counts
 down once a cycle. The next revert can therefore be decided no earlier than
 ``holdoff`` + 1 cycles after the last write of the previous one. With
 ``holdoff`` = 0 and a level that stays high, reverts follow each other
-directly and the blind update makes no progress. A revert that becomes
-wanted while the solver streams a solution waits for its last word (design
-review DR-6). If the revert and the LS load of that solution are then both
-due, the revert runs first and the load follows, so both copy the same
-words.
+directly and the blind update makes no progress. A revert whose level is
+above the threshold while the solver streams a solution is not wanted until
+the cycle after the last word is written, and the blind update goes on
+meanwhile (design review DR-6). If the revert and the LS load of that
+solution are then both due, the revert runs first and the load follows, so
+both copy the same words.
 
 FIR copies
 ^^^^^^^^^^
@@ -409,6 +419,8 @@ Requests that meet on one word
      - the sequence is abandoned and blind updates in flight are dropped, the start taps begin
    * - ``hold_fir`` high during any write of a working word
      - the SRAM word changes, the FIR copy does not until the refresh
+   * - copy refresh pending when ``hold_fir`` rises again
+     - it runs, and loads no copy while ``hold_fir`` is high
    * - ``bist_run`` high during any write of a working word
      - the write goes to the SRAM, which BIST owns, and the FIR copy does not change
 
@@ -420,7 +432,8 @@ issued and ``tap_req`` and solver words are ignored. Requests, sequences and
 blind updates in flight are lost, and ``tap_ack`` is not given for a request
 that was pending. The FIR copies are cleared. In the first cycle after reset
 the start taps begin, and a ``tap_req`` in that cycle is kept and served after
-them. The end of BIST gives ``init_req``.
+them. The end of BIST gives ``init_req`` in the cycle after ``bist_run`` falls
+at the partition's port.
 
 BIST
 ^^^^

@@ -95,7 +95,8 @@ merged by OR. From the start of an access to its response the bus takes:
 Every ``cfg_valid`` gets exactly one ``cfg_ready`` from the partition, with
 ``cfg_rdata`` valid in that cycle. The partition answers in three cycles (input
 port register, register file, output port register) except for tap word
-accesses.
+accesses, which take six cycles for a ``TAP_Q`` write and seven for a tap read
+when tap control is free.
 
 Memory BIST
 ^^^^^^^^^^^
@@ -104,7 +105,8 @@ One controller tests all 24 macros at once with March C-. A write of 1 to bit 0
 of ``BIST_CTRL`` starts it and clears the done and fail bits of
 ``BIST_STATUS``, and a start while it runs is ignored. It raises
 ``bist_run``, sends ``bist_clear`` for one cycle to clear the partitions' fail
-flags, and then sends one command per cycle:
+flags, which drop at each partition's port three cycles after it, and then
+sends one command per cycle:
 
 .. list-table::
    :header-rows: 1
