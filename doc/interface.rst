@@ -296,9 +296,11 @@ Each shared resource has one rule. Where the order is free, the table says so.
        undefined data, because the macro belongs to BIST. No FIR copy
        changes. The start taps written after BIST replace every tap word.
    * - working taps
-     - revert wanted while the solver writes a solution
-     - The revert waits for the last word of the solution and then copies the
-       LS area, which now holds the new solution.
+     - error level above ``REVERT_LEVEL`` while the solver writes a solution
+     - From the cycle after the first word is written, no revert is wanted
+       until the cycle after the last. A revert decided in the cycle of the
+       first word waits for every word. Either way the revert copies the LS
+       area, which then holds the whole new solution.
    * - correlation sums and pilot window
      - a pilot while a sweep or a clear runs
      - The pilot is dropped. The sums and the window are unchanged by it.

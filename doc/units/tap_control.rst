@@ -222,7 +222,9 @@ blind read-modify-write is in flight, in this order:
 #. copy refresh, after ``hold_fir`` falls.
 
 The next sequence can start in the cycle after the last write of the one
-before.
+before. A register access that is waiting when a sequence becomes due goes
+first, unless a solver word is written in that cycle, in which case the
+access waits for the end of the sequence.
 
 The start taps are not in this list, because ``init_req`` and reset abandon
 whatever runs and start them at once.
@@ -409,8 +411,8 @@ Requests that meet on one word
      - kept, runs after the start taps
    * - second ``tap_req`` before ``tap_ack``
      - ignored, never acknowledged
-   * - revert wanted during a solution stream
-     - waits for ``sol_last``, then runs before the LS load
+   * - level above ``revert_level`` during a solution stream
+     - from the cycle after the first word is written, no revert is wanted until the cycle after the last, and it then runs before the LS load
    * - solver word during a sequence
      - the sequence step waits one cycle
    * - ``swap_req`` or ``orth_req`` during a sequence
