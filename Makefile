@@ -9,9 +9,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include tests/dft/dft.mk
 include flow/handoff.mk
-include flow/eco/eco.mk
 include flow/spare/spare.mk
-include flow/metal/metal.mk
 
 PYTHON ?= python3
 
@@ -72,65 +70,49 @@ bench-eq_group: $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/eq_group.toml --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF, EARLY
-# Constraints and taps of the placed partition, and constraints of the group's synthesized netlist. The 1.3
-# partition's configuration is checked on the twice-patched RTL's netlist; the group's netlist is the same in every
-# release.
+# Constraints and taps of the placed partition, and constraints of the group's synthesized netlist.
 
-early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv metal-tree metal-synth
+early: $(SC_BUILD)/place.odb abstract-subcarrier_eq $(EQ_BUILD)/synth/eq_group.v $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/subcarrier_eq.toml --early $(SC_BUILD)/place.def
 	signoff run signoff/eq_group.toml --early $(EQ_BUILD)/synth/eq_group.v
-	signoff run signoff/subcarrier_eq_metal.toml --early $(METAL_SC)/synth/subcarrier_eq.v
 
 # CONTINUOUS INTEGRATION
-# What is released is release 1.3: the unit tests and the bench checks run on the twice-patched copy of the tree,
-# with the 1.3 configurations. The frozen flow runs through global placement of the partition, with its floorplan
-# check and the placed netlist proved equal to the frozen RTL, and the early checks run on both levels.
+# The unit tests and the bench checks, the flow through global placement of the partition, with its floorplan check
+# and the placed netlist proved equal to the RTL, and the early checks on both levels.
 
-ci: macro-power-views metal-unit own-checks-test bench-subcarrier_eq_metal place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
+ci: macro-power-views unit own-checks-test bench-subcarrier_eq place-subcarrier_eq check-subcarrier_eq equivalence-subcarrier_eq ci-group
 	@echo "ci: all stages passed"
 
 # The group's checks in CI read partition views written from the placed partition.
 .PHONY: ci-group
 ci-group: place-subcarrier_eq
-	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group_metal early
+	$(MAKE) --no-print-directory SC_ABSTRACT_STAGE=place bench-eq_group early
 
 # SIGN-OFF, WHOLE
-# Release 1.3: both levels of 1.0.1 from a clean checkout to GDS, the 1.1 ECO on them, the spare stage on both 1.1
-# levels, the metal-only stage on the 1.2 partition and the group streamed again with it, the whole sign-off of each
-# 1.3 level (the partition first, since the group's levels check reads its run), then the spare check and its test,
-# the GDS layer comparison and its test, the timing through the change, the own checks, the DFT simulations and the
-# hand-off views on the 1.3 design, which read the sign-off runs, their stand-alone timing, and the pictures. With -j2
-# the group's layout goes on beside the partition's stages. The routed partition is held to the patched RTL by the
-# sign-off's rtl and equiv checks; the own proof (make metal-equivalence) ends undecided and is not part of the run.
+# Both levels from a clean checkout to GDS: the partition and then the group routed from the RTL, the spare stage on
+# each routed database, the whole sign-off of each level (the partition first, since the group's levels check reads
+# its run), then the spare check and its test, the clock report, the own checks, the DFT simulations, the hand-off
+# views and their stand-alone timing, which read the sign-off runs, and the pictures. With -j2 the group's layout goes
+# on beside the partition's sign-off.
 
-.PHONY: signoff signoff-1.2 signoff-1.1 signoff-1.0.1 signoff-subcarrier_eq signoff-eq_group
+.PHONY: signoff signoff-subcarrier_eq signoff-eq_group release-pictures
 
-signoff: signoff-eq_group_metal
-	$(MAKE) --no-print-directory -j1 -k metal-spare-check metal-spare-check-test metal-gds-layers metal-gds-layers-test \
-	    metal-timing metal-clock metal-own-checks metal-dft metal-handoff-timing metal-pictures
-
-# Release 1.2 as it was signed off, by its own configurations.
-signoff-1.2: signoff-eq_group_spare
-	$(MAKE) --no-print-directory -j1 -k spare-check spare-check-test spare-equivalence spare-clock spare-own-checks \
-	    spare-dft spare-handoff-timing spare-pictures
-
-# Release 1.1 as it was signed off, by its own configurations.
-signoff-1.1: signoff-eq_group_eco
-	$(MAKE) --no-print-directory -k eco-except-check eco-equivalence eco-clock eco-own-checks eco-dft eco-handoff-timing \
-	    eco-pictures
-
-# Release 1.0.1 as it was signed off, by its own configurations.
-signoff-1.0.1: signoff-eq_group
-	$(MAKE) --no-print-directory -k clock-eq_group own-checks dft handoff-timing handoff-timing-extraction
+signoff: signoff-eq_group
+	$(MAKE) --no-print-directory -j1 -k spare-check spare-check-test release-clock release-own-checks release-dft \
+	    release-handoff-timing release-handoff-timing-extraction release-pictures
 
 # A release run adds --release; sign-off records figures only in a run of its own (--only ... --record).
 SIGNOFF_FLAGS ?= -j 4
 
-signoff-subcarrier_eq: macro-power-views gds-subcarrier_eq handoff-subcarrier_eq
+# The configurations' [frozen] start is each level's final layout before the spare stage.
+signoff-subcarrier_eq: macro-power-views gds-subcarrier_eq spare-subcarrier_eq
 	signoff run signoff/subcarrier_eq.toml $(SIGNOFF_FLAGS)
 
-signoff-eq_group: signoff-subcarrier_eq abstract-subcarrier_eq gds-eq_group $(EQ_BUILD)/bumps.tsv
+signoff-eq_group: signoff-subcarrier_eq spare-eq_group $(EQ_BUILD)/bumps.tsv
 	signoff run signoff/eq_group.toml $(SIGNOFF_FLAGS)
 
+release-pictures: spare-pictures
+	$(RELEASE_MAKE) picture-eq_group
+
 clean:
-	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own build/eco build/spare build/metal
+	rm -rf build/unit build/subcarrier_eq build/eq_group build/signoff build/dft build/handoff build/handoff_timing build/handoff_extraction build/own build/spare

@@ -1,10 +1,31 @@
 include = "signoff/subcarrier_eq.limits.toml"
 design = "designs/subcarrier_eq.json"
 
+# RELEASE 1.4
+# The partition routed from the RTL, with 16 spare-cell clusters placed into free sites of its routed database by the
+# spare stage (specification, spare cells). The layout is the spare stage's.
+
 [files]
 synth = "build/subcarrier_eq/synth/subcarrier_eq.v"
-def = "build/subcarrier_eq/final/subcarrier_eq.def"
-gds = "build/subcarrier_eq/final/subcarrier_eq.gds"
+def = "build/spare/subcarrier_eq/final/subcarrier_eq.def"
+gds = "build/spare/subcarrier_eq/final/subcarrier_eq.gds"
+
+# Against the routed partition before the spare stage: nothing of it moves, and the layers that no tie net uses (the tie nets keep to M2
+# and M3) stay as they were, wires, vias and fill.
+
+[frozen]
+start = "build/subcarrier_eq/final/subcarrier_eq.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6"]
+except = [
+    "spare_c00_dff0", "spare_c00_dff1", "spare_c01_dff0", "spare_c01_dff1", "spare_c02_dff0", "spare_c02_dff1",
+    "spare_c03_dff0", "spare_c03_dff1", "spare_c04_dff0", "spare_c04_dff1", "spare_c05_dff0", "spare_c05_dff1",
+    "spare_c06_dff0", "spare_c06_dff1", "spare_c07_dff0", "spare_c07_dff1", "spare_c08_dff0", "spare_c08_dff1",
+    "spare_c09_dff0", "spare_c09_dff1", "spare_c10_dff0", "spare_c10_dff1", "spare_c11_dff0", "spare_c11_dff1",
+    "spare_c12_dff0", "spare_c12_dff1", "spare_c13_dff0", "spare_c13_dff1", "spare_c14_dff0", "spare_c14_dff1",
+    "spare_c15_dff0", "spare_c15_dff1",
+]
+reason = "spare cells go into free sites with every start cell and wire kept; their tie nets are routed on M2 and M3 alone. Sign-off counts every added flop as a change of the clock tree; the spare flops are listed, each with its clock pin tied low, so that they are on no clock net (make spare-check holds the list to the spare flops of the final database and shows them off every clock net)"
 
 # SCAN
 # The flops become scan flops after the floorplan and the chains are stitched after placement, so the synthesized
@@ -87,3 +108,31 @@ load_ff = 10
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# SPARE TARGETS
+# Nothing of the routed partition moves, goes or changes size, and exactly the specification's 16 clusters of 17
+# cells are added (specification, spare cells). Sign-off counts a net as rerouted when its wiring is not the start's,
+# which a new net's never is: the count is exactly the 32 tie nets, two a cluster, and any other net whose wiring
+# changed would raise it. The spare stage's splice stops if any net but a tie net changes.
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 32
+max = 32
+
+[[goal]]
+figure = "cells_added"
+min = 272
+max = 272

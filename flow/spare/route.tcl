@@ -69,6 +69,18 @@ set_routing_layers -signal M2-M3
 global_route -congestion_report_file $build/spare_congestion.rpt
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build/spare_route_drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M3
+
+# A route that ends with violations goes on from its own wires in a further call, up to three times.
+proc route_violations {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type} [read $file]]
+    close $file
+    return $count
+}
+for {set call 1} {$call <= 3 && [route_violations $build/spare_route_drc.rpt] > 0} {incr call} {
+    puts "spare: [route_violations $build/spare_route_drc.rpt] violations left, routing call [expr {$call + 1}]"
+    detailed_route -output_drc $build/spare_route_drc.rpt -verbose 1 -bottom_routing_layer M2 -top_routing_layer M3
+}
 set_thread_count $::env(FLOW_THREADS)
 
 set unrouted {}

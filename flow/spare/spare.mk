@@ -1,38 +1,23 @@
-# RELEASE 1.2: SPARE CELLS
-# Release 1.1 is rebuilt (1.0.1 and the ECO on it) and held to its manifest. The spare stage then places spare-cell
-# clusters into free sites of each level's routed 1.1 database, with every start cell and wire kept, and the frozen
-# final, stream, view and constraint stages run on its folders. Specification, spare cells.
+# SPARE CELLS
+# The spare stage places spare-cell clusters into free sites of each level's routed database, with every cell and wire
+# of the route kept, and the final, stream, view and constraint stages then run on its folders. Specification, spare
+# cells. The routed databases that it starts from are named by path, since the stages below run again in make calls
+# that point SC_BUILD and EQ_BUILD at the spare folders.
 
 SPARE_BUILD := build/spare
 SPARE_SC := $(SPARE_BUILD)/subcarrier_eq
 SPARE_EQ := $(SPARE_BUILD)/eq_group
-SPARE_MANIFEST := eco/release_1_1_manifest.txt
-SPARE_SIGNOFF_SC := $(SIGNOFF_OUT)/subcarrier_eq_spare
-SPARE_SIGNOFF_EQ := $(SIGNOFF_OUT)/eq_group_spare
+SPARE_FROM_SC := build/subcarrier_eq
+SPARE_FROM_EQ := build/eq_group
 
 # A spare stands only where fewer than this many of the row's M2 tracks carry other nets' wires above it.
-SPARE_BUSY_TRACKS := 3
+SPARE_BUSY_TRACKS := 2
 
 SPARE_SCRIPTS := flow/spare/place.tcl flow/spare/route.tcl flow/spare/splice.py flow/spare/finish.tcl $(LAYOUT_CHECK_HOOK)
 
-.PHONY: spare spare-start-check spare-subcarrier_eq spare-eq_group spare-check spare-check-test spare-pictures
-.PHONY: signoff-subcarrier_eq_spare signoff-eq_group_spare bench-subcarrier_eq_spare bench-eq_group_spare
+.PHONY: spare spare-subcarrier_eq spare-eq_group spare-check spare-check-test spare-pictures
 
 spare: spare-subcarrier_eq spare-eq_group
-
-# START
-# The spare stage begins from release 1.1: the rebuilt GDS of both levels must hash equal to its manifest.
-
-spare-start-check: eco-eq_group
-	@for gds in $(ECO_SC)/final/subcarrier_eq.gds:subcarrier_eq/subcarrier_eq.gds $(ECO_EQ)/final/eq_group.gds:eq_group.gds; do \
-	    file=$${gds%%:*}; name=$${gds#*:}; \
-	    expected=$$(awk -v name=$$name '$$3 == name {print $$2}' $(SPARE_MANIFEST)); \
-	    actual=$$(sha256sum $$file | cut -d' ' -f1); \
-	    if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-	        echo "spare: $$file is not release 1.1's $$name ($$actual, expected $${expected:-none})"; exit 1; \
-	    fi; \
-	    echo "spare: $$file equals release 1.1's $$name"; \
-	done
 
 # $(call spare_stage,LEVEL,START_DATABASE,FOLDER,MACRO_LEFS): the stage's three router sessions and the splice between
 # them. Part 1 places and connects, part 2 routes the tie nets in a scratch session, part 3 splices and fills.
@@ -50,37 +35,36 @@ define spare_stage
 endef
 
 # PARTITION
-# On the routed 1.1 partition. The synthesized netlist and constraints and the chain description are 1.1's.
+# On the routed partition. The synthesized netlist and constraints and the chain description are the route's.
 
 SPARE_SC_MACRO_LEFS := $(foreach macro,$(SC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(SPARE_SC)/spare.hash: spare-start-check content-check
-	$(call stamp,$@,$(ECO_SC)/route.odb $(ECO_SC)/scan_chains.txt $(SPARE_SCRIPTS),BUSY=$(SPARE_BUSY_TRACKS) THREADS=$(ROUTE_THREADS))
+$(SPARE_SC)/spare.hash: $(SPARE_FROM_SC)/route.odb content-check
+	$(call stamp,$@,$(SPARE_FROM_SC)/route.odb $(SPARE_FROM_SC)/scan_chains.txt $(SPARE_SCRIPTS),BUSY=$(SPARE_BUSY_TRACKS) THREADS=$(ROUTE_THREADS))
 
 $(SPARE_SC)/route.odb $(SPARE_SC)/scan_chains.txt &: $(SPARE_SC)/spare.hash
 	@mkdir -p $(SPARE_SC)
-	ln -sfn $(abspath $(ECO_SC)/synth) $(SPARE_SC)/synth
-	cp $(ECO_SC)/scan_chains.txt $(SPARE_SC)/scan_chains.txt
-	$(call spare_stage,subcarrier_eq,$(ECO_SC)/route.odb,$(SPARE_SC),$(SPARE_SC_MACRO_LEFS))
+	ln -sfn $(abspath $(SPARE_FROM_SC)/synth) $(SPARE_SC)/synth
+	cp $(SPARE_FROM_SC)/scan_chains.txt $(SPARE_SC)/scan_chains.txt
+	$(call spare_stage,subcarrier_eq,$(SPARE_FROM_SC)/route.odb,$(SPARE_SC),$(SPARE_SC_MACRO_LEFS))
 
-SPARE_SC_MAKE = $(MAKE) --no-print-directory SC_BUILD=$(SPARE_SC) SC_RTL="$(ECO_SC_RTL)" -o $(SPARE_SC)/route.odb \
-    -o $(SPARE_SC)/scan_chains.txt
+SPARE_SC_MAKE = $(MAKE) --no-print-directory SC_BUILD=$(SPARE_SC) -o $(SPARE_SC)/route.odb -o $(SPARE_SC)/scan_chains.txt
 
 spare-subcarrier_eq: $(SPARE_SC)/route.odb
 	$(SPARE_SC_MAKE) gds-subcarrier_eq picture-subcarrier_eq handoff-subcarrier_eq abstract-subcarrier_eq
 
 # GROUP
-# On the group's routed 1.1 database, which is 1.0.1's, with the 1.2 partition's views. Synthesis, bumps and the
-# chain description are 1.1's.
+# On the group's routed database, with the views of the partition with its spares. Synthesis, bumps and the chain
+# description are the route's: the spare flops join no chain, so the partition's chains are unchanged.
 
-$(SPARE_EQ)/spare.hash: spare-subcarrier_eq content-check
-	$(call stamp,$@,$(FROZEN_EQ)/route.odb $(ECO_EQ)/scan_chains.txt $(SPARE_SC)/views/subcarrier_eq.lef $(SPARE_SCRIPTS),BUSY=$(SPARE_BUSY_TRACKS) THREADS=$(ROUTE_THREADS))
+$(SPARE_EQ)/spare.hash: spare-subcarrier_eq $(SPARE_FROM_EQ)/route.odb $(SPARE_FROM_EQ)/bumps.tsv content-check
+	$(call stamp,$@,$(SPARE_FROM_EQ)/route.odb $(SPARE_FROM_EQ)/scan_chains.txt $(SPARE_SC)/views/subcarrier_eq.lef $(SPARE_SCRIPTS),BUSY=$(SPARE_BUSY_TRACKS) THREADS=$(ROUTE_THREADS))
 
-$(SPARE_EQ)/route.odb $(SPARE_EQ)/final/eq_group.def &: $(SPARE_EQ)/spare.hash $(FROZEN_EQ)/bumps.tsv
+$(SPARE_EQ)/route.odb $(SPARE_EQ)/final/eq_group.def &: $(SPARE_EQ)/spare.hash
 	@mkdir -p $(SPARE_EQ)/final
-	ln -sfn $(abspath $(FROZEN_EQ)/synth) $(SPARE_EQ)/synth
-	cp $(FROZEN_EQ)/bumps.tsv $(ECO_EQ)/scan_chains.txt $(SPARE_EQ)/
-	$(call spare_stage,eq_group,$(FROZEN_EQ)/route.odb,$(SPARE_EQ),$(SPARE_SC)/views/subcarrier_eq.lef)
+	ln -sfn $(abspath $(SPARE_FROM_EQ)/synth) $(SPARE_EQ)/synth
+	cp $(SPARE_FROM_EQ)/bumps.tsv $(SPARE_FROM_EQ)/scan_chains.txt $(SPARE_EQ)/
+	$(call spare_stage,eq_group,$(SPARE_FROM_EQ)/route.odb,$(SPARE_EQ),$(SPARE_SC)/views/subcarrier_eq.lef)
 
 SPARE_EQ_MAKE = $(SPARE_SC_MAKE) EQ_BUILD=$(SPARE_EQ) -o $(SPARE_EQ)/route.odb -o $(SPARE_EQ)/final/eq_group.def \
     -o $(SPARE_EQ)/bumps.tsv -o $(SPARE_EQ)/synth/eq_group.v -o $(SPARE_EQ)/scan_chains.txt
@@ -88,57 +72,40 @@ SPARE_EQ_MAKE = $(SPARE_SC_MAKE) EQ_BUILD=$(SPARE_EQ) -o $(SPARE_EQ)/route.odb -
 spare-eq_group: spare-subcarrier_eq $(SPARE_EQ)/route.odb
 	$(SPARE_EQ_MAKE) $(SPARE_EQ)/final/eq_group.gds
 
-# SIGN-OFF
-# The 1.2 configurations: the same locked limits, the 1.1 RTL and bench, and a [frozen] table against the 1.1
-# layout. The partition runs first, since the group's levels check reads its report.
+# CHECKS ON THE RELEASED DESIGN
+# The own checks, the DFT simulations, the hand-off views and their stand-alone timing, each on the spare stage's
+# databases and the sign-off runs of both levels, in make calls that point the level folders at the spare stage's.
 
-bench-subcarrier_eq_spare: eco-tree
-	signoff run signoff/subcarrier_eq_spare.toml --only lock,design,bench,mutants
-
-bench-eq_group_spare: eco-tree $(FROZEN_EQ)/bumps.tsv
-	signoff run signoff/eq_group_spare.toml --only lock,design,bench,coverage,mutants
-
-signoff-subcarrier_eq_spare: eco-tree macro-power-views spare-subcarrier_eq
-	signoff run signoff/subcarrier_eq_spare.toml $(SIGNOFF_FLAGS)
-
-signoff-eq_group_spare: signoff-subcarrier_eq_spare spare-eq_group $(FROZEN_EQ)/bumps.tsv
-	signoff run signoff/eq_group_spare.toml $(SIGNOFF_FLAGS)
-
-# CHECKS ON THE 1.2 DESIGN
-# The own checks, the DFT simulations, the hand-off views and their stand-alone timing, each on the 1.2 databases and
-# the 1.2 sign-off runs. The chains are 1.1's.
-
-SPARE_CHECK_MAKE = $(SPARE_EQ_MAKE) SC_SIGNOFF=$(SPARE_SIGNOFF_SC) EQ_SIGNOFF=$(SPARE_SIGNOFF_EQ) \
-    OWN_BUILD=$(SPARE_BUILD)/own SC_FLOORPLAN_DEF=$(FROZEN_SC)/floorplan.def \
-    SIGNOFF_PARASITICS=$(SPARE_SIGNOFF_EQ)/parasitics DFT_BUILD=$(SPARE_BUILD)/dft \
-    DFT_EQ_CHAINS=$(SPARE_EQ)/scan_chains.txt HANDOFF=$(SPARE_BUILD)/handoff HANDOFF_WORK=$(SPARE_EQ)/handoff \
-    HANDOFF_TIMING=$(SPARE_BUILD)/handoff_timing HANDOFF_EXTRACTION=$(SPARE_BUILD)/handoff_extraction \
-    SIGNOFF_RUN_SUFFIX=_spare HANDOFF_PARASITICS=signoff \
+RELEASE_MAKE = $(SPARE_EQ_MAKE) SC_FLOORPLAN_DEF=$(SPARE_FROM_SC)/floorplan.def DFT_EQ_CHAINS=$(SPARE_EQ)/scan_chains.txt \
+    HANDOFF_WORK=$(SPARE_EQ)/handoff HANDOFF_PARASITICS=signoff \
     HANDOFF_SPARES="$(SPARE_SC)/spare_cells.txt $(SPARE_EQ)/spare_cells.txt"
 
-.PHONY: spare-checks spare-own-checks spare-dft spare-handoff spare-handoff-timing spare-clock spare-ir-report
-.PHONY: spare-worst-paths
+.PHONY: release-clock release-own-checks release-dft release-handoff release-handoff-timing
+.PHONY: release-handoff-timing-extraction release-ir-report release-worst-paths
 
-spare-clock:
-	$(SPARE_CHECK_MAKE) clock-eq_group
+release-clock: spare-eq_group
+	$(RELEASE_MAKE) clock-eq_group
 
-spare-own-checks:
-	$(SPARE_CHECK_MAKE) own-checks
+release-own-checks: spare-eq_group
+	$(RELEASE_MAKE) own-checks
 
-spare-dft: spare-eq_group
-	$(SPARE_CHECK_MAKE) dft
+release-dft: spare-eq_group
+	$(RELEASE_MAKE) dft
 
-spare-handoff: spare-eq_group
-	$(SPARE_CHECK_MAKE) handoff
+release-handoff: spare-eq_group
+	$(RELEASE_MAKE) handoff
 
-spare-handoff-timing: spare-eq_group
-	$(SPARE_CHECK_MAKE) handoff-timing
+release-handoff-timing: spare-eq_group
+	$(RELEASE_MAKE) handoff-timing
 
-spare-ir-report:
-	$(SPARE_CHECK_MAKE) ir-report
+release-handoff-timing-extraction: spare-eq_group
+	$(RELEASE_MAKE) handoff-timing-extraction
 
-spare-worst-paths:
-	$(SPARE_CHECK_MAKE) worst-paths
+release-ir-report: spare-eq_group
+	$(RELEASE_MAKE) ir-report
+
+release-worst-paths: spare-eq_group
+	$(RELEASE_MAKE) worst-paths
 
 # SPARE CHECK
 # Each level's final database against the plan (specification, spare cells): clusters by master, the largest
@@ -165,7 +132,7 @@ spare-except-check: spare-eq_group
 	        flops = {line.split()[0] for line in open(sys.argv[2]) if not line.startswith("#") and line.split()[1].startswith("SDFH")}; \
 	        print(f"spare-except-check: {sys.argv[1]}: {len(listed)} listed, {len(flops)} spare flops"); \
 	        sys.exit(0 if listed == flops and flops else f"spare-except-check: FAIL: listed only {sorted(listed - flops)[:5]}, flops only {sorted(flops - listed)[:5]}")' \
-	        signoff/$${level}_spare.toml $(SPARE_BUILD)/$$level/spare_cells.txt || exit 1; \
+	        signoff/$${level}.toml $(SPARE_BUILD)/$$level/spare_cells.txt || exit 1; \
 	done
 
 SPARE_BREAKS := supply input output flop_clock chain master distance clock_buffer
@@ -210,9 +177,9 @@ doc/spare_eq_group.png: spare-eq_group flow/spare/picture.tcl
 	convert $@ -strip -colors 64 $@
 
 # EQUIVALENCE
-# The 1.2 partition's routed netlist against the patched RTL, as the 1.1 partition's is proved, with the patched
-# synthesis's hints. The spares drive nothing, so they must not change a single output or register.
+# The partition's routed netlist with its spares against the RTL, with synthesis's hints. The spares drive nothing,
+# so they must not change a single output or register.
 
 .PHONY: spare-equivalence
 spare-equivalence: spare-subcarrier_eq
-	$(call prove_equivalent,subcarrier_eq,TAPS=$(TAPS),$(ECO_SC_RTL),$(SC_LIBERTY),$(SPARE_SC)/final/subcarrier_eq.v,$(ECO_SC)/synth/stages,$(SPARE_BUILD)/equivalence,scan_out)
+	$(call prove_equivalent,subcarrier_eq,TAPS=$(TAPS),$(SC_RTL),$(SC_LIBERTY),$(SPARE_SC)/final/subcarrier_eq.v,$(SPARE_FROM_SC)/synth/stages,$(SPARE_BUILD)/equivalence,scan_out)
