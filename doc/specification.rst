@@ -150,16 +150,6 @@ south row and chains 4 to 7 through the north row, each with a top-level
 segment, and chain 8 holds the ``clk_reg`` registers. Clock gates take their
 test enable from ``scan_en`` or ``test_mode``.
 
-Release 1.1 adds the 14 ``ERROR_PEAK`` flops to each partition by an ECO on
-the routed database, after the chains were stitched. They are spread over the
-partition's four chains, so those stay within one flop of each other. Each
-group chain on ``clk`` passes the same partition chain in four placements, so
-after the ECO the group's chains of one clock differ by up to four flops
-instead of one. The ECO writes the partition's chain description, and
-the group's is rewritten from its release 1.0.1 description with the new
-partition chain lengths. The shift tests of both levels read these
-descriptions.
-
 One March C- controller at the top tests all 24 macros at once, at speed, by
 broadcasting commands on the ``bist_`` bus. Each partition compares its own
 read data.
@@ -173,8 +163,8 @@ entry-stream assertion, which needed a reset history that the RTL can't hold
 are fixed with it:
 
 - the partition, ``subcarrier_eq``: a die of 103.14 x 103.14 um (10,638 um2)
-  around a core of 100.98 x 100.98 um, which its netlist fills to 53.8% at the
-  floorplan (54% as planned), with signals on M2 to M6;
+  around a core of 100.98 x 100.98 um, which the frozen netlist filled to
+  53.8% at the floorplan (54% as planned), with signals on M2 to M6;
 - the group, ``eq_group``: a die of 472.93 x 236.52 um (111,857 um2), with the
   eight placements in two rows, 4.86 um channels, a 30.24 um spine and 22.90 um
   end columns, with signals on M2 to M7.
@@ -185,19 +175,44 @@ utilization of the fixed core and fails above 55%, where the netlist would no
 longer fit the outline that 54% gave.
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and enters the design review with that reason before it is made. One such
-change followed (design review, changes after RTL freeze): the test-mode reset
-bypass is built from kit cells, so that functional timing sees no path from
-``rst_n`` through it.
+and enters the design review with that reason before it is made. The changes
+since the freeze are:
+
+- The test-mode reset bypass is built from kit cells, so that functional
+  timing sees no path from ``rst_n`` through it (design review, changes after
+  RTL freeze).
+- ``ERROR_PEAK`` (interface specification, registers) and
+  ``STATUS.lock_lost`` (below), reviewed as the changes of releases 1.1 and
+  1.3 (design review, release 1.1 ECO review and release 1.3 metal-only ECO
+  review).
+- Memory BIST holds the FIR tap copies, stops tap control's sequences and
+  aborts the LS solver (tap control, BIST), and a BIST start clears the fail
+  bits of ``BIST_STATUS``.
+
+Releases
+--------
+
+Every function of the release is in the RTL, and make lays both levels out
+from it, the partition first and then the group. The spare stage then places
+the spare-cell clusters into each level's routed database (spare cells), and
+sign-off, the hand-off views and the checks on the released design run on
+the spare stage's databases. Every spare of release 1.4 is unused.
+
+Releases 1.1 to 1.3 were changes on routed databases: a functional ECO that
+added ``ERROR_PEAK``, the spare cells, and a metal-only change that built
+``STATUS.lock_lost`` from eleven spares of one cluster. Their records are the
+run records "Release 1.1", "Release 1.2" and "Release 1.3". Each earlier
+release is built by make at its own commit: 1.3 at ``fb65d09``, 1.2 at
+``bb2bbdd``, 1.1 at ``6227e63``, 1.0.1 at ``3baae1b`` and 1.0 at ``b7a4a83``.
 
 Status bit lock_lost
 --------------------
 
 ``STATUS.locked`` (bit 0) is a level, so a host that polls it misses a lock
-loss that recovers between two reads, and no counter records one. Release 1.3
-adds bit 7 of ``STATUS``, ``lock_lost``, which holds every such loss until the
-host has read it. Only ``sc_regs`` changes, by one flop, its next-state logic
-and one term of bit 7 of the read data.
+loss that recovers between two reads, and no counter records one. Bit 7 of
+``STATUS``, ``lock_lost``, holds every such loss until the host has read it.
+It is one flop of ``sc_regs``, with its next-state logic and one term of bit 7
+of the read data.
 
 Function
 ~~~~~~~~
@@ -218,7 +233,7 @@ which are unchanged.
 ``locked`` is low while the pilot tracker acquires, so the bit is set by a
 lock loss and also by everything that restarts acquisition: a grid fault,
 ``CTRL.restart``, the end of a BIST run and ``rst_n``. A write of ``STATUS``
-still does nothing, and its response carries zero data.
+does nothing, and its response carries zero data.
 
 Resets and races
 ~~~~~~~~~~~~~~~~
@@ -250,221 +265,17 @@ Resets and races
 The interface description gives these outcomes with its reset and request
 rules.
 
-Why the flop has no reset branch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The bit after reset
+~~~~~~~~~~~~~~~~~~~
 
-The bit is held in a spare scan flop, which has no reset pin, and the change
-may not add a cell. The RTL is written as the spares implement it, with the
-next state above and no reset branch, so that the routed netlist is equal to
-the RTL. The bit is still known after ``rst_n``. The pilot tracker's
-``locked_state`` has a synchronous reset, so ``locked`` is low from the first
-reset edge on and the second edge sets ``lock_lost``. Every reset lasts at
-least six cycles of the slower clock, far longer than these two edges. In the
-first reset cycle ``locked`` can still be high, and T holds ``rst_n``, so a
-read held into that cycle neither clears the bit nor loads it into
-``cfg_rdata``. The four-state simulation of release 1.3 must find the bit
-known after reset.
-
-Release 1.3 metal-only change
------------------------------
-
-Release 1.2 is frozen as release 1.1 was. Make rebuilds it, and both levels'
-GDS must match a committed 1.2 manifest before the 1.3 stage starts. Release
-1.3 makes the ``lock_lost`` change on the routed 1.2 partition with spare cells
-alone. No cell is added, removed, moved or resized, and only metal and vias
-change. The group keeps its own netlist, placement and wiring, and is streamed
-and timed again with the 1.3 partition.
-
-Mapping onto spare_c10
-~~~~~~~~~~~~~~~~~~~~~~
-
-The change uses eleven spares of ``spare_c10``, the cluster nearest the
-``cfg_rdata[7]`` flop (9.8 um on average). T is the accepted ``STATUS`` read
-defined above, and the flop's QN is ``~lock_lost``. The address 0x008 is
-decoded from three nets of the release 1.0 register decode, which had far
-more slack than the read cones of release 1.1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 16 48
-
-   * - spare
-     - master
-     - function
-     - pins and nets
-   * - ``spare_c10_inv1``
-     - ``INVx2_ASAP7_75t_R``
-     - ``locked``
-     - A on ``~locked`` (QN of the pilot tracker's ``locked_state`` flop), Y
-       on the new net ``lock_locked``
-   * - ``spare_c10_oai221_0``
-     - ``OAI221xp5_ASAP7_75t_R``
-     - read without write, out of reset
-     - A1 on ``rst_n``, B1 on ``cfg_valid`` (the registered input), C on
-       ``~cfg_write`` (QN of the registered ``cfg_write``), A2 and B2 stay on
-       the tie-low net. Y is ``~(rst_n & cfg_valid & ~cfg_write)``.
-   * - ``spare_c10_aoi221_0``
-     - ``AOI221x1_ASAP7_75t_R``
-     - read, low address bits
-     - A1 on the OAI221's output, B1 on ``cfg_addr[0] | cfg_addr[1]``, C on
-       ``tap_finish`` (``tap_pending & tap_ack``), A2 and B2 stay on the
-       tie-high net
-   * - ``spare_c10_nor0``
-     - ``NOR2x1_ASAP7_75t_R``
-     - address bits 2 to 9
-     - A on ``~(cfg_addr[7:2] == 6'b000010)``, B on
-       ``cfg_addr[8] | cfg_addr[9]``
-   * - ``spare_c10_oai22_1``
-     - ``OAI22x1_ASAP7_75t_R``
-     - ``~T``
-     - A1 on the AOI221's output, B1 on the NOR2's output, A2 and B2 stay on
-       the tie-low net
-   * - ``spare_c10_inv2``
-     - ``INVx2_ASAP7_75t_R``
-     - T
-     - A on the OAI22's output, Y on the new net ``lock_status_read``
-   * - ``spare_c10_dff0``
-     - ``SDFHx1_ASAP7_75t_R``
-     - the ``lock_lost`` flop
-     - D on ``lock_next``, CLK on ``lock_clock``, SE on the scan enable of its
-       chain neighbours, SI on the QN of the chain flop before it. QN is
-       ``~lock_lost`` and also drives the next chain flop's SI.
-   * - ``spare_c10_inv0``
-     - ``INVx2_ASAP7_75t_R``
-     - ``lock_lost``
-     - A on QN, Y on the new net ``lock_lost``
-   * - ``spare_c10_oai22_0``
-     - ``OAI22x1_ASAP7_75t_R``
-     - next state
-     - A1 on QN, A2 on T, B1 on ``lock_locked``, B2 stays on the tie-low net.
-       Y is ``~((~lock_lost | T) & locked)``, which is
-       ``~locked | (lock_lost & ~T)``.
-   * - ``spare_c10_ao32_0``
-     - ``AO32x1_ASAP7_75t_R``
-     - read term
-     - A1 on ``lock_lost``, A2 on T, B1 on the bit-7 read-multiplexer term
-       that the change taps, A3 and B2 stay on the tie-high net. Y is
-       ``(lock_lost & T) | term`` and takes over the tapped load.
-   * - ``spare_c10_clkbuf``
-     - ``BUFx12f_ASAP7_75t_SL``
-     - spare clock buffer
-     - A on the input net of the nearest leaf driver of the ungated core
-       clock, Y on the new net ``lock_clock``
-
-The inputs that stay tied keep the value that lets their gate act as the
-smaller gate of the table. ``flow/metal/mapping.txt`` holds the table pin by
-pin, and both the stage and the spare check read it.
-
-Taps
-~~~~
-
-Each tapped signal is found in the routed 1.2 netlist by its logic function,
-evaluated from the cells' Liberty functions, and every net with that function
-is a candidate. Of those with a pin within 20 um of the cluster the stage
-takes the one with the most setup slack, since a new branch slows every path
-through its net. The first version tapped the 1.1 read cone's
-``~(cfg_addr == 0x008)`` net, which had +28.2 ps at SS. Its new branch took
-the ``cfg_rdata[0]`` path to -0.9 ps on the router's extraction, so the address
-now comes from the three nets of the register decode.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 22 16 16
-
-   * - signal
-     - net
-     - setup slack at SS in 1.2
-     - nearest pin to the cluster
-   * - ``~locked``
-     - ``_1439_``
-     - +293.6 ps
-     - 19.6 um
-   * - ``rst_n``
-     - ``net1395``
-     - +217.0 ps
-     - 2.2 um
-   * - ``cfg_valid``
-     - ``net2397``
-     - +488.7 ps
-     - 3.8 um
-   * - ``~cfg_write``
-     - ``_1435_``
-     - +175.7 ps
-     - 3.7 um
-   * - ``cfg_addr[0] | cfg_addr[1]``
-     - ``u_regs._0257_``
-     - +251.7 ps
-     - 3.4 um
-   * - ``~(cfg_addr[7:2] == 6'b000010)``
-     - ``u_regs._0250_``
-     - +311.5 ps
-     - 11.2 um
-   * - ``cfg_addr[8] | cfg_addr[9]``
-     - ``u_regs._0236_``
-     - +301.7 ps
-     - 6.1 um
-   * - ``tap_finish``
-     - ``u_regs._0226_``
-     - +413.6 ps
-     - 4.6 um
-
-The flop's clock comes from the cluster's spare clock buffer, fed from
-``clknet_4_4__f_clk``, the input net of ``clkbuf_leaf_55_clk`` (2.8 um away),
-so no leaf net gains a sink and the flop runs on every cycle. That net gains
-the buffer's pin, which moves the clock of the 288 flops under its leaf
-drivers. Their worst hold at FF went from +13.3 ps to +12.5 ps on the
-router's extraction, against the partition's +6.9 ps.
-
-The flop is stitched into chain 2, one of the two shorter partition chains,
-between ``u_regs.holdoff[7]`` and ``u_regs.holdoff[8]``, so the chains hold
-1,468 flops in three and 1,467 in one and stay within one flop of each other.
-The grown chain gains one inverting flop. The group's chains through it gain
-four flops, and the stage writes both chain descriptions.
-
-Where the read term goes
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Bit 7 of word 0x008 reads a constant 0 in release 1.2, and release 1.1
-replaced the read cones whole, so no net of the read multiplexer carries that
-bit alone. The plan put the term ``T & lock_lost`` on the D net of the
-``cfg_rdata[7]`` flop. In the routed 1.2 partition that net is driven by a
-weak OAI221 from the late read-multiplexer input, with +39.7 ps of setup at SS
-(router's extraction), and an AO32 there and its detour to the nearest
-cluster cost more than that.
-
-One level earlier, the read multiplexer's OAI31 beside the cluster ORs three
-terms, and any of them can take ``T & lock_lost``. Under T every other term of
-bit 7 is 0, so ``cfg_rdata[7]`` loads ``lock_lost`` and nothing else, and with
-T low nothing changes. T holds every qualifier of the response, so a read held
-into the first reset cycle or met by a tap response loads what the RTL loads.
-The stage finds such inputs by simulating the cone, takes one within 15 um of
-the cluster with at least 100 ps of slack, and prefers a net whose old wiring
-keeps to M3 and below, since its wire is routed again whole. That is the
-third input, ``eco_net_448`` at +119.8 ps. After the change it has +56.3 ps,
-and ``cfg_rdata[7]`` has +37.0 ps (+39.7 ps before).
-
-Wiring
-~~~~~~
-
-No wire of the layout moves. New nets are routed whole. A net that gains a pin
-keeps its wiring and gains a branch from its old pin nearest the new pin. A
-net that loses a pin loses only the stub to it, and a net whose only other
-pin is its driver is routed again from the driver. Signal wiring keeps to M2
-and M3 and the clock nets to M4 and M5, so V5 and M6 are unchanged. The two
-tie nets of ``spare_c10`` are routed again whole, because their remaining
-wires ran across the inputs that left them and shut those pins in. In all 25
-nets change.
-
-Spares left
-~~~~~~~~~~~
-
-After the change ``spare_c10`` keeps ``buf0``, ``oai22_2``, ``aoi22_0`` and
-``dff1``, with its two tie cells, all still tied and with open outputs. The
-other 15 partition clusters and all 22 group clusters are untouched.
-Dont_touch is set again on every spare, used or not. The spare check holds the
-unused spares to the spare rules and the used ones to the table above, pin by
-pin, with the flop on the spare clock buffer and in its chain. The hand-off
-spare list marks each used spare with the function that it took.
+The flop has no reset branch, and the bit is still known after ``rst_n``. The
+pilot tracker's ``locked_state`` has a synchronous reset, so ``locked`` is low
+from the first reset edge on and the second edge sets ``lock_lost``. Every
+reset lasts at least six cycles of the slower clock, far longer than these two
+edges. In the first reset cycle ``locked`` can still be high, and T holds
+``rst_n``, so a read held into that cycle neither clears the bit nor loads it
+into ``cfg_rdata``. The four-state simulation must find the bit known after
+reset.
 
 Unit sections
 -------------

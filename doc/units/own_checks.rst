@@ -156,7 +156,7 @@ counted from the clock pin at the southwest corner. Insertion is the latest late
 arrival, and skew is the latest late arrival less the earliest early arrival
 over all registers, which is stricter than the skew between launch and capture
 of each path. The registers are the flops and every clock pin of the SRAMs
-(5,861 a partition: the pilot window's clock and both clocks of each register
+(in a partition, the pilot window's clock and both clocks of each register
 file). Clock gates are left out. A table with
 the earliest and latest arrival for the top and each placement goes beside the
 report.
@@ -214,7 +214,7 @@ or unreadable report, and on figures that disagree with the run's
 Status
 ^^^^^^
 
-The scripts were developed on the placed databases of both levels and on
-inputs made for them. No routed run of either level exists yet, so none of the
-targets above has been judged. The partition's present floorplan (103.14 um on
-a side) starts at 53.8%.
+``make signoff`` runs the checks on the released design, the spare stage's
+databases of both levels and their sign-off runs (``make release-own-checks``).
+``make release-worst-paths`` and ``make release-ir-report`` run the two
+generators on the same runs. Each release's results are in its run record.

@@ -1,20 +1,21 @@
 Spare cells
 ~~~~~~~~~~~
 
-Release 1.2 places clusters of unconnected spare cells into free sites of both
-levels' routed release 1.1 databases, so that a change found after tapeout can
-be made in metal and vias alone. Every cell and wire of release 1.1 stays as it
+The spare stage places clusters of unconnected spare cells into free sites of
+both levels' routed databases, so that a change found after tapeout can be
+made in metal and vias alone. Every cell and wire of the route stays as it
 was, and no function changes: a spare's inputs are tied and its outputs are
-open. Release 1.1 itself is frozen as release 1.0.1 was, and make rebuilds it
-and holds both levels' GDS to its manifest before the spare stage starts.
+open. The final, stream, view and constraint stages then run on the spare
+stage's databases. Every spare of release 1.4 is unused.
 
 The cluster
 ^^^^^^^^^^^
 
-The best record of what a register-level change needs is the release 1.1
-ECO: its copied cones hold 297 cells, and beside them the ECO stage added 14
-flops, a clock leaf buffer, a scan-enable buffer and six hold buffers. The
-cones' masters by function:
+The mix follows the best record of what a register-level change needs, the
+functional ECO of release 1.1 (run record "Release 1.1"). Its copied cones
+held 297 cells, and beside them the ECO stage added 14 flops, a clock leaf
+buffer, a scan-enable buffer and six hold buffers. The cones' masters by
+function:
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +101,9 @@ buffer and a tie cell of each kind, a cluster has 17 cells:
        are
      - 2
      - CLK, D, SE, SI low
-   * - the level's clock leaf master: ``BUFx12f_ASAP7_75t_SL`` in the
-       partition (280 of its 284 leaf buffers), ``BUFx10_ASAP7_75t_R`` at the
-       group (31 of its 96 leaf buffers, the most common master)
+   * - the master of most of the level's clock leaf buffers:
+       ``BUFx12f_ASAP7_75t_SL`` in the partition, ``BUFx10_ASAP7_75t_R`` at
+       the group
      - 1
      - A low
    * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
@@ -115,7 +116,7 @@ sits at the value that lets its gate serve as a smaller gate once a change
 takes over some of its inputs: 0 into an OR, 1 into an AND. A spare flop's
 clock, data, scan input and scan enable are low, so it is on no clock tree and
 in no chain, and the chains, their descriptions and the clock trees stay
-exactly as in release 1.1. A cluster is 2.42 um2 in the partition and 2.36 um2
+as the route left them. A cluster is 2.42 um2 in the partition and 2.36 um2
 at the group.
 
 Where
@@ -126,7 +127,7 @@ grid of 25.25 um squares, and each cluster's point is a square's centre, 12.62
 um plus a multiple of 25.25 um from the core's corner in x and y. The nominal
 largest distance from a standard-cell site to a point is then 25.2 um
 (Manhattan). The window SRAM's halo covers the south-west point, whose cluster
-stands about 8 um away, so the measured largest distance is 27.1 um; the spare
+stands about 8 um away, so the largest distance is about 27 um; the spare
 check's limit is 28 um. The 272 cells add 38.7 um2 to a core of 10,197 um2,
 0.38 points of utilization.
 
@@ -141,19 +142,21 @@ Group, 22 clusters:
 - one at the median place of the register port's and BIST controller's cells,
   (121.77, 107.46) um in the spine's south half.
 
-No top standard cell is then more than 35.4 um (Manhattan) from a cluster; the
-spare check's limit is 50 um. The 374 cells add 52.0 um2. The partitions'
-placements do not change.
+The spare check's limit from a top standard cell to its nearest cluster is
+50 um (Manhattan). The 374 cells add 52.0 um2. The partitions' placements do
+not change.
 
 Each new cell goes to the free site nearest its cluster's point, with every
 start cell locked. Every wire stays, so a spare may only stand where M2 is free
 enough above it: around each point, a bin of four sites over which other nets
-use three or more of the row's M2 tracks is kept free of spares while they are
+use two or more of the row's M2 tracks is kept free of spares while they are
 legalized, and a cell that still has a pin with no free M2 track across it
 (54 nm clear either side), or whose own M2 shapes (the scan flop's) would touch
 another net's wire, is taken back to its point and legalized again with its
-last site barred. The tie nets are routed on M2 and M3 alone, so every layer
-from V3 up is release 1.1's in both levels.
+last site barred. The tie nets are routed on M2 and M3 alone, and while
+violations remain the route goes on from its own wires in up to three further
+calls. Every layer from V3 up is therefore that of the routed layout before
+the spare stage, in both levels.
 
 The spare check
 ^^^^^^^^^^^^^^^
@@ -163,9 +166,16 @@ clusters counted by master, one spare clock buffer of the leaf master in each,
 the largest distance to a cluster, every spare input on its own cluster's tie
 net and no tie net leaving its cluster, every new cell's VDD and VSS pins on
 the supply nets, no spare output connected, no spare clock pin on a clock net,
-no spare flop in the chain description, and every new cell dont_touch.
+no spare flop in the chain description, and every new cell dont_touch. It
+also holds the ``except`` list of the ``[frozen]`` table in each level's
+sign-off configuration to exactly the spare flops of its final database.
 ``make spare-check-test`` makes eight broken copies of the partition's
 database (a spare supply pin left open, an input on another cluster's tie net,
 an output driving another spare, a spare flop on a clock leaf, a spare flop in
 the chain description, a spare missing, a corner cluster moved away, the spare
 clock buffer missing) and sees the check fail on each.
+
+After a metal-only change the check takes the change's mapping, its list of
+used spares and its tap nets. It then holds each used spare to the mapping
+pin by pin, each used flop to its cluster's spare clock buffer and to its
+place in the chain description, and every other spare to the rules above.

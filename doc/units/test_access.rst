@@ -32,67 +32,47 @@ alone, so no chain mixes the two domains.
      - clock
      - path
      - length (flops)
-     - release 1.0.1 (flops)
    * - ``subcarrier_eq``
-     - 0 and 1
+     - 0, 1 and 2
      - ``clk``
      - own flops
      - 1,468 each
-     - 1,464
    * - ``subcarrier_eq``
-     - 2 and 3
+     - 3
      - ``clk``
      - own flops
-     - 1,467 each
-     - 1,464
+     - 1,467
    * - ``eq_group``
-     - 0 and 1
+     - 0, 1 and 2
      - ``clk``
-     - ``u_sc0`` to ``u_sc3``, then 232 top flops
-     - 6,104 each
-     - 6,088
+     - ``u_sc0`` to ``u_sc3``, then 231 top flops
+     - 6,103 each
    * - ``eq_group``
-     - 2 and 3
+     - 3
      - ``clk``
-     - ``u_sc0`` to ``u_sc3``, then 232 top flops
-     - 6,100 each
-     - 6,088
+     - ``u_sc0`` to ``u_sc3``, then 235 top flops
+     - 6,103
    * - ``eq_group``
-     - 4 and 5
+     - 4, 5 and 6
      - ``clk``
-     - ``u_sc4`` to ``u_sc7``, then 232 top flops
-     - 6,104 each
-     - 6,088
+     - ``u_sc4`` to ``u_sc7``, then 231 top flops
+     - 6,103 each
    * - ``eq_group``
-     - 6 and 7
+     - 7
      - ``clk``
-     - ``u_sc4`` to ``u_sc7``, then 232 top flops
-     - 6,100 each
-     - 6,088
+     - ``u_sc4`` to ``u_sc7``, then 235 top flops
+     - 6,103
    * - ``eq_group``
      - 8
      - ``clk_reg``
      - register port host half
      - 83
-     - 83
 
-The lengths are those of the release 1.1 design, built at ``TAPS`` = 2. The
-stitch balances the chains of one clock to within one flop, counting the
-partitions' chains, and writes a chain description (``scan_chains.txt`` beside
-the placed database) that lists each chain's ports, length and inversions and
-each flop in order with its polarity. The last column gives the lengths of
-release 1.0.1, before the ECO.
-
-The ECO of release 1.1 adds the 14 ``ERROR_PEAK`` flops after the chains were
-stitched. They are spread 4, 4, 3 and 3 over partition chains 0 to 3, and each
-group is inserted between two flops of its chain, at the link that passes
-nearest the register block. The partition chains therefore stay within one
-flop of each other. Each group chain on ``clk`` passes the same partition chain
-in four placements and gains four times what that chain gained (16 or 12
-flops), so the group's chains on ``clk`` now differ by up to four flops. The
-ECO stage writes the partition's chain description. The group is not placed
-again, so make rewrites the group's description from its frozen one with the
-new partition chain lengths. The shift tests read both descriptions.
+The lengths are those of the design built at ``TAPS`` = 2. The stitch
+balances the chains of one clock to within one flop, counting the partitions'
+chains, and writes a chain description (``scan_chains.txt`` beside the placed
+database) that lists each chain's ports, length and inversions and each flop
+in order with its polarity.
 
 The partition's chains take strips of the core a quarter wide, in the order of
 their pins on the north edge. A chain runs away from the pin edge over the half
@@ -234,6 +214,7 @@ Running the tests
 ``make dft`` runs all of them. ``scan-subcarrier_eq``, ``scan-eq_group``,
 ``bist-eq_group`` and ``four-state-eq_group`` run one each. The netlists are
 written from the final databases by default (the partition's final stage and
-the group's routed stage), so ``make dft`` and ``make signoff`` test the final
-netlists. ``DFT_SC_DATABASE`` and ``DFT_EQ_DATABASE`` select an earlier stage.
+the group's routed stage). ``make release-dft``, which ``make signoff`` runs,
+tests the final netlists of the spare stage's databases. ``DFT_SC_DATABASE``
+and ``DFT_EQ_DATABASE`` select an earlier stage.
 Each run takes under 15 seconds.
