@@ -8,13 +8,18 @@ block with its own power grid up to M9.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``, the group's from its routed database and the partition's
-from its final one. ``MANIFEST.txt`` lists every file with its size and
-SHA-256, under the commit that built it (with ``-dirty`` when the work tree had
-changes). Both GDS files are streamed without a write time, so two builds of
-one commit give the same bytes for every view and their manifests compare
-line by line (see "Reproducible views" below).
+``make release-handoff`` builds the views of the release into
+``build/handoff/`` from the spare stage's databases, the group's from its
+routed database and the partition's from its final one. Each corner's SPEF is
+copied from the sign-off run of its level, so the views follow both sign-off
+runs, and ``make signoff`` builds them in that order. Each level's spare-cell
+list goes beside its views. ``MANIFEST.txt`` lists all 24 files with their
+size and SHA-256, under the commit that built them (with ``-dirty`` when the
+work tree had changes).
+
+``make handoff`` alone writes the same 22 views of the layout before the spare
+stage into the same folder, with the router's one extraction under every
+corner's name and no spare lists. These are not the released views.
 
 .. list-table:: Group views, in ``build/handoff/``
    :header-rows: 1
@@ -45,15 +50,18 @@ line by line (see "Reproducible views" below).
        are instances of ``subcarrier_eq``.
    * - SPEF
      - ``eq_group_SS.spef``, ``eq_group_TT.spef``, ``eq_group_FF.spef``
-     - the top's nets with couplings, extracted from the routed database.
-       ASAP7 has one set of extraction rules, so the three files are one
-       extraction.
+     - the top's nets with couplings, as the group's sign-off run extracted
+       them for its timing at each corner
    * - SDC
      - ``eq_group_func.sdc``, ``eq_group_shift.sdc``
      - ``write_sdc`` from a session on the routed group with the SPEF above,
        one a mode, so that every variable and port budget stands as a number.
        The driving cells are named without their library, so that the files
        serve every corner.
+   * - spare cells
+     - ``eq_group_spares.txt``
+     - the spare stage's list from the final database: instance, master, the
+       place of its lower left corner in um, orientation and cluster
 
 .. list-table:: Partition views, in ``build/handoff/subcarrier_eq/``
    :header-rows: 1
@@ -79,7 +87,7 @@ line by line (see "Reproducible views" below).
    * - SPEF
      - ``subcarrier_eq_SS.spef``, ``subcarrier_eq_TT.spef``,
        ``subcarrier_eq_FF.spef``
-     - the final stage's extraction, the same file under each corner's name
+     - the partition's sign-off extraction at each corner, as for the group
    * - SDC
      - ``subcarrier_eq_func.sdc``, ``subcarrier_eq_shift.sdc``
      - ``write_sdc`` from a session on the final database with the SPEF
@@ -87,6 +95,9 @@ line by line (see "Reproducible views" below).
        stands as a number, each budget counted from one register's clock pin
        (``-reference_pin``). They source no file; the stage stops if a written
        line sources one or a budget lacks its reference pin.
+   * - spare cells
+     - ``subcarrier_eq_spares.txt``
+     - as for the group
 
 A few points need care when the views are used:
 
@@ -101,37 +112,31 @@ A few points need care when the views are used:
   worst paths of each path group, port slacks differed by up to 1.3 ps at SS
   and 12 ps at FF, where the two pins share different lengths of the clock
   tree with the launching registers.
-- From release 1.1 each corner's SPEF is the extraction that sign-off's
-  timing read at that corner, copied from the sign-off run of its level
-  (``make eco-handoff`` after the sign-off runs). In release 1.0.1 every
-  corner had the router's one extraction, which gives the partition's nets a
-  median 15% more capacitance than sign-off's (2% less resistance) and read
-  the group's hold up to 8 ps more optimistic (see "Stand-alone timing").
 - Supply shapes reach up to 23 nm beyond the north and south edges of the
   outline (the M9 straps 9 nm), and the LEF's pins and obstructions show them
   as they are.
 
-The measured figures below come from the release 1.0.1 sign-off runs (commit
-``3baae1b``) of both levels, and from the flat timing and the own checks on the
-same runs, unless they name release 1.1. Release 1.1 changed the partition
-inside (the ``ERROR_PEAK`` ECO) and kept its ports, pins, outline and timing
-figures within a few tenths of a picosecond (README, targets and results).
+The measured figures in these notes come from the release 1.0.1 sign-off runs
+(commit ``3baae1b``) of both levels, and from the flat timing and the own
+checks on the same runs, unless they name another run. Release 1.4 is a new
+layout from the RTL, so they are not its figures.
 
 Stand-alone timing
 ------------------
 
-``make handoff-timing`` shows that the views stand alone. It runs one timing
-session for each level, mode and corner, as sign-off times them, in the
-router's timer. Each session reads only the files in ``build/handoff``
-(netlist, SPEF and SDC of its level; at the group the partition's Liberty view
-of the corner, and the group's own Liberty view, whose pins it holds to the
-netlist's ports) and the kit's cell and SRAM libraries: no file of
+``make release-handoff-timing`` shows that the released views stand alone
+(``make handoff-timing`` does the same for the views of ``make handoff``). It
+runs one timing session for each level, mode and corner, as sign-off times
+them, in the router's timer. Each session reads only the files in
+``build/handoff`` (netlist, SPEF and SDC of its level; at the group the
+partition's Liberty view of the corner, and the group's own Liberty view,
+whose pins it holds to the netlist's ports) and the kit's cell and SRAM libraries: no file of
 ``constraints/`` and nothing of the sign-off command. The target fails on a
 missing view, on a timing view of the manifest that no session read, on a
 file read from outside the folder, on a driver with loads but no parasitics,
 and on any warning of a session.
 
-.. list-table:: Worst slack of the stand-alone sessions and of the sign-off runs (ps), release 1.0.1 run
+.. list-table:: Worst slack of the stand-alone sessions and of the sign-off runs in ps (release 1.0.1 run)
    :header-rows: 1
 
    * - level
@@ -201,8 +206,9 @@ and on any warning of a session.
      - 17.8
      - 12.3
 
-TT in shift mode differs from sign-off as in func mode. Every difference over
-1.1 ps comes from the SPEF. ``make handoff-timing-extraction`` runs the
+In that run the hand-off SPEF was the router's extraction. TT in shift mode
+differs from sign-off as in func mode. Every difference over 1.1 ps comes from
+the SPEF. ``make handoff-timing-extraction`` runs the
 same sessions on a copy of the folder in which each SPEF is replaced by the
 sign-off run's own extraction of the same level and corner, and there every
 slack of both levels, modes and corners lies within 1.1 ps of sign-off's (the
@@ -219,48 +225,38 @@ up to 10.7 ps better on the hand-off SPEF). The group's worst hold path
 differs too: on the hand-off SPEF it is a scan hop inside
 ``u_sample_fanout`` (17.8 ps at FF), while sign-off's path from
 ``u_reset.partition_stage[6]`` to ``u_sample_fanout.out_data[137]`` (12.3 ps)
-reads 19.9 ps there (a scratch OpenSTA session on the same files). A chip
-team that timed the group on the 1.0.1 hand-off SPEF had therefore to keep
-8 ps of hold margin beyond sign-off's.
+reads 19.9 ps there (a scratch OpenSTA session on the same files). Timing the
+group on the router's extraction therefore needs 8 ps of hold margin beyond
+sign-off's. The released views carry sign-off's own extraction of each corner
+and need no such margin.
 
-From release 1.1 the hand-off SPEF of each corner is sign-off's own
-extraction at that corner, so this margin is no longer needed. In the release
-1.1 run, ``make eco-handoff-timing`` on the 1.1 views gave 12 passing sessions, every slack within 1.6 ps of sign-off's (against 4.6 ps at the partition and 10.7 ps at the group on the 1.0.1 views).
+Spare cells and metal-only changes
+----------------------------------
 
-Release 1.1 views
------------------
-
-``make eco-handoff`` writes the views of release 1.1 into
-``build/eco/handoff/``, from the ECO partition's databases and the group's
-1.0.1 database with the ECO partition's views, once both ECO sign-off runs
-have written their extractions (``make signoff`` does this). Against the 1.0.1
-manifest, these views changed: both GDS files, the partition's netlist, the Liberty
-views and SPEF of both levels (the group's Liberty carries the partition's
-new timing, and every SPEF is now sign-off's). These have the same bytes as in
-1.0.1: both LEF files, the group's netlist and the constraints of both levels
-in both modes. The group's netlist, LEF, outline, pins and placement
-are those of 1.0.1, and no port of either level changed.
-
-Release 1.2 views and spare cells
----------------------------------
-
-``make spare-handoff`` writes the views of release 1.2 into
-``build/spare/handoff/``, from both levels' databases after the spare stage,
-once both 1.2 sign-off runs have written their extractions (``make signoff``
-does this). The manifest holds 24 files: the 22 views and a spare-cell list
-of each level, ``eq_group_spares.txt`` and ``subcarrier_eq/subcarrier_eq_spares.txt``,
-written from the final database: instance, master, the place of its lower
-left corner in um, orientation and cluster. The outlines, pins, ports, clock
-trees and chains are release 1.1's (specification, spare cells).
+Both levels carry clusters of spare cells for a later change in metal and
+vias alone: 16 in the partition and 22 at the group, of 17 cells each
+(specification, spare cells). In release 1.4 every spare is unused, with its
+inputs tied and its output open, and the spare lists in the hand-off give each
+spare's place and cluster. The outlines, pins, ports, clock trees and chains
+are those of the routed layout before the spare stage.
 
 A metal-only change uses the spares as follows.
 
 - Layers. Base layers and the placement are fixed: a metal-only change alters
   only metal and vias. The spare stage routed its tie nets on M2 and M3, and
-  everything from V3 up is release 1.1's; a change should keep its own wiring
-  as low as it can and leave the supply straps (M1 rails, M2 to M9 grid, the
-  group's M9 straps under the bumps) and the clock trunks on M4 to M7 as they
-  are. Any change reruns the sign-off of the level that it touches.
+  everything from V3 up is the routed layout's before the spare stage. A
+  change should keep its signal wiring on M2 and M3 and its clock branches on
+  M4 and M5 where it can, and leave the supply straps (M1 rails, M2 to M9
+  grid, the group's M9 straps under the bumps) and the clock trunks on M4 to
+  M7 as they are. Any change reruns the sign-off of the level that it
+  touches, with a ``[frozen]`` table against the layout before it.
+- Taps. Find each signal that the change needs in the routed netlist by its
+  logic function, evaluated from the cells' Liberty functions, since the
+  netlist's names do not say which net carries it. Of the candidates near the
+  cluster take the one with the most setup slack, because a new branch slows
+  every path through its net. A new term ORed into a flop's D cone can go one
+  gate earlier where the D net itself has too little slack for the added
+  gate and its detour.
 - Taking a spare off its tie net. Each cluster ``spare_cNN`` has a low net
   ``spare_cNN_lo`` from its TIELO and a high net ``spare_cNN_hi`` from its
   TIEHI. Cut the spare input's via or stub to the tie net, leave the tie net
@@ -268,60 +264,39 @@ A metal-only change uses the spares as follows.
   output to its loads. The tie inputs sit at their gate's non-controlling
   value, so a gate whose other inputs stay tied acts as a smaller gate (an
   OAI22 with A2 and B2 low is a NAND2 of A1 and B1).
+- Wiring. No wire of the layout moves. New nets are routed whole. A net that
+  gains a pin keeps its wiring and gains a branch from its old pin nearest the
+  new pin; that pin may be shut in by the net's own wires, so be ready to
+  start from the next one. A net that loses a pin loses only the stub to it,
+  and a net whose only other pin is its driver is routed again from the
+  driver. A tie net whose remaining wire runs across an input that leaves it
+  is routed again whole.
 - Spare flops (design review, DR-16). Never join a spare flop to an existing
   leaf net: the partition's hold margin is about 6 ps and an added sink and
   wire slow the leaf. Feed the cluster's spare clock buffer from the input net
   of the nearest leaf driver that carries the right clock (``clk`` or
   ``clk_reg``) behind the right clock gate, drive the spare flops' CLK from
-  that buffer, and stitch the flops into a chain of that clock (SI from the
-  chain, the next cell's SI from the flop's QN, SE from the scan enable),
-  then rewrite the level's chain description and, for the partition, the
-  group's, as release 1.1 did. The design then stays full scan.
-- The spares and tie nets are dont_touch in the databases; a change in the
-  router must lift that first.
-
-Release 1.3 views and the used spares
--------------------------------------
-
-``make metal-handoff`` writes the views of release 1.3 into
-``build/metal/handoff/``, from the 1.3 partition's database and the group's
-1.2 database, once both 1.3 sign-off runs have written their extractions
-(``make signoff`` does this). The manifest holds the same 24 files as in 1.2.
-The partition's spare list gains a last column, the function that each spare
-of ``spare_c10`` took in the ``STATUS.lock_lost`` change (``lock_lost``,
-``read_term``, ``lock_clock`` and so on), or ``unused``
-(specification, release 1.3 metal-only change).
-
-Of the 24 files, 8 have the same bytes as in 1.2: the group's netlist, LEF,
-SS and TT Liberty, both group constraint files, the group's spare list and the
-partition's LEF, so the group's outline, pins and ports and the partition's
-abstract are 1.2's. The group's three SPEF files differ from 1.2's in their
-date line alone. Changed are both GDS files, the partition's netlist, its
-three Liberty views, its three SPEF files, its spare list (the new column) and
-its two constraint files, in which the clock-arrival reference register of
-the port budgets is now another flop, and the group's FF
-Liberty view, which takes the partition's. (Compared between the hand-off
-manifests of the 1.2 and 1.3 release runs.)
-
-Spares left after 1.3: ``spare_c10`` keeps ``buf0``, ``oai22_2``,
-``aoi22_0`` and ``dff1`` with its two tie cells; its tie nets were routed
-again in 1.3, since their old wires ran across the inputs that left them. The
-other 15 partition clusters and all 22 group clusters are as 1.2 left them.
-The rules of the section above held for the 1.3 change, with two additions.
-A branch to a new pin starts at the net's old pin nearest it, and its first
-old pin may be shut in by the net's own wires, so be ready to start from the
-next one. A tie net whose remaining wire runs across an input that leaves it
-must be routed again whole.
+  that buffer, and stitch the flops into a shorter chain of that clock (SI
+  from the chain, the next cell's SI from the flop's QN, SE from the scan
+  enable), so that the chains stay within one flop of each other. Then
+  rewrite the level's chain description and, for the partition, the group's
+  with the new partition chain lengths. The design then stays full scan.
+- The spares and tie nets are dont_touch in the databases. A change in the
+  router must lift that first and set it again on every spare, used or not.
+- Give the spare check the change's mapping (specification, spare cells), and
+  mark each used spare in the hand-off spare list with the function that it
+  took.
 
 Reproducible views
 ------------------
 
-The views carry no time stamp, so two builds of one commit from empty build
-folders give the same bytes. Two such builds of ``3baae1b``, the release run's
-clone and a second fresh clone with ``make handoff``, gave identical SHA-256
-for all 22 views of the manifest (run record "Release 1.0.1"). Apart from the
-two GDS files, which lost their time stamps, and the partition's two new
-constraint files, every view has the same bytes as in release 1.0.
+Both GDS files are streamed without a write time, and no other view carries a
+time stamp of its own. The SPEF files are copied from the sign-off runs and
+keep the date line of their extraction, so two builds of one commit from
+empty build folders give the same bytes for every view but the six SPEF
+files. Two builds of ``3baae1b`` with ``make handoff``, whose SPEF files were
+the router's, gave identical SHA-256 for all 22 views (run record "Release
+1.0.1").
 
 Outline and pins
 ----------------
@@ -414,7 +389,7 @@ The supply current is the group's power on the power-virus run
 in mode ``func``, over the SS supply of 0.63 V. VDD carries it in and VSS
 carries it out.
 
-.. list-table:: Power and current at SS, 0.63 V
+.. list-table:: Power and current at SS, 0.63 V (release 1.0.1 run)
    :header-rows: 1
 
    * - part
@@ -454,7 +429,7 @@ the mean, of each register's early and late arrival, is the top row's: the
 port registers from which the port budgets are counted. ``clk_reg`` has one
 row, the register port's 88 flops, all in the top.
 
-.. list-table:: Clock arrival from the clock pin
+.. list-table:: Clock arrival from the clock pin (release 1.0.1 run)
    :header-rows: 1
 
    * - clock
@@ -503,8 +478,8 @@ The constraints of both modes give every data and scan port a budget against
 a clock, and count it from the mean arrival of that clock at the group's port
 registers (``at_mean_arrival`` of the sign-off command). The chip's register
 at the other end of a port should therefore see its clock edge at that mean
-arrival. The release run finds the port registers of ``clk`` within 9.1 ps of
-the mean at SS.
+arrival. The release 1.0 run found the port registers of ``clk`` within
+9.1 ps of the mean at SS.
 
 .. list-table:: Port budgets in ``constraints/eq_group.sdc``
    :header-rows: 1
@@ -621,10 +596,8 @@ Test
 
 Both levels are full scan. Scan shift runs both clocks at 10 ns with
 ``scan_en`` and ``test_mode`` high, which opens every clock gate. The group
-has nine chains, stitched through the partitions' own chains. Release 1.1
-added the 14 ``ERROR_PEAK`` flops of each partition to its four chains (4, 4,
-3 and 3), so the partition's chains 0 and 1 hold 1,468 flops and chains 2 and
-3 hold 1,467, against 1,464 each in release 1.0.1.
+has nine chains, stitched through the partitions' own chains. The
+partition's chains 0 to 2 hold 1,468 flops and chain 3 holds 1,467.
 
 .. list-table:: Scan chains of the routed group
    :header-rows: 1
@@ -634,17 +607,13 @@ added the 14 ``ERROR_PEAK`` flops of each partition to its four chains (4, 4,
      - path
      - length (flops)
      - ``scan_out`` gives
-   * - 0, 1, 4 and 5
+   * - 0 to 7
      - ``clk``
-     - chain i of ``u_sc0`` to ``u_sc3`` (chains 0 and 1) or chain i - 4 of
-       ``u_sc4`` to ``u_sc7`` (chains 4 and 5), then 232 top flops
-     - 6,104 each (6,088 in 1.0.1)
-     - ``scan_in`` as shifted in
-   * - 2, 3, 6 and 7
-     - ``clk``
-     - as chains 0 and 1, through partition chains 2 and 3
-     - 6,100 each (6,088 in 1.0.1)
-     - ``scan_in`` as shifted in
+     - chain i of ``u_sc0`` to ``u_sc3`` (chains 0 to 3) or chain i - 4 of
+       ``u_sc4`` to ``u_sc7`` (chains 4 to 7), then 231 top flops, or 235
+       after partition chain 3
+     - 6,103 each
+     - the complement of ``scan_in``
    * - 8
      - ``clk_reg``
      - the register port's ``clk_reg`` flops
@@ -653,22 +622,20 @@ added the 14 ``ERROR_PEAK`` flops of each partition to its four chains (4, 4,
 
 Every flop inverts the shifted bit once, so a chain of odd length delivers the
 complement of what entered. The chain description (``scan_chains.txt``) gives
-each flop's position and polarity. In release 1.1 the ECO stage writes the
-partition's, and make rewrites the group's from its 1.0.1 description with
-the new partition chain lengths; the group's layout and stitching are
-unchanged. The shift
-simulation of the final netlists passes on all nine chains (``make dft``). The
-test access section of the specification describes the stitch.
+each flop's position and polarity. ``make release-dft`` simulates the shift
+through all nine chains of the released netlists. The test access section of
+the specification describes the stitch.
 
 Memory BIST runs at speed on ``clk`` and is driven through the register port,
 with both domains out of reset. A write of 1 to bit 0 of ``BIST_CTRL`` (byte
 address 0x030) starts one March C- run over all 24 SRAMs, which takes 1,288
 ``clk`` cycles. ``BIST_STATUS`` (0x034) then shows busy in bit 0, done in bit 1
 and a fail in any macro in bit 2, and bit 8 + 3n + m is the fail flag of macro
-m of partition n. A clean run reads 0x00000002. While BIST runs the symbols
-keep flowing on the FIR copies held at its start and the adaptation stops, and
-at its end every partition restarts with its start taps and acquires the pilots
-again. Tap words written during BIST are lost.
+m of partition n. A start clears the done and fail bits, and a clean run reads
+0x00000002. While BIST runs the symbols keep flowing on the FIR copies held at
+its start and the adaptation stops, and at its end every partition restarts
+with its start taps and acquires the pilots again. Tap words written during
+BIST are lost.
 
 Estimates and unchecked items
 -----------------------------
@@ -684,14 +651,14 @@ Estimates and unchecked items
   activity), and the activity comes from a simulation without cell delays, so
   glitch power is left out.
 - DRC runs on the windows that sign-off draws (231 of the group's 1,152 and
-  36 of the partition's 121 a run). With the release runs and review runs of
-  seeds 1 to 10 on the partition and 1 to 5 on the group, 107 of the
-  partition's windows (88.4%) and 673 of the group's (58.4%) have been
-  checked, none with a marker outside the stock classes; the rest of each die
-  has not. The group's windows over a partition hold only the top's shapes,
-  since the partition's own runs check its inside. ASAP7 has no LVS deck, so the
-  GDS's metal and vias were traced to the cells' pins and no device was
-  extracted. The SRAMs have no layout and count as their LEF pins.
+  36 of the partition's 121 a run). On the release 1.0.1 layout, the release
+  runs and review runs of seeds 1 to 10 on the partition and 1 to 5 on the
+  group checked 107 of the partition's windows (88.4%) and 673 of the group's
+  (58.4%), none with a marker outside the stock classes; the rest of each die
+  was not checked. The group's windows over a partition hold only the top's
+  shapes, since the partition's own runs check its inside. ASAP7 has no LVS
+  deck, so the GDS's metal and vias were traced to the cells' pins and no
+  device was extracted. The SRAMs have no layout and count as their LEF pins.
 - ASAP7 has one set of extraction rules, so a single extraction serves SS, TT
   and FF, at the same wire capacitance.
 - The hand-off timing views leave out the bounds on the ``clk`` and
