@@ -223,8 +223,8 @@ module sc_regs (
 
   // LOCK LOSS
   // Set after every cycle with locked low and cleared by an accepted STATUS read, which returns the value from before
-  // its edge. A set in the read's own cycle wins. The bit is held in a spare flop without a reset pin, so it has no
-  // reset branch: locked is low throughout rst_n, so the bit reads 1 after it.
+  // its edge. A set in the read's own cycle wins. It needs no reset branch: locked is low throughout rst_n, so the bit
+  // reads 1 after it.
 
   logic status_read;
   logic lock_lost;
