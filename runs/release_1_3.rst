@@ -249,6 +249,24 @@ rule.
        is the make's exit 2. The rule now names only the 1.3 database
        (fixed after ``772b8e8``), and the hand-off timing is listed below
 
+Second release run
+------------------
+
+The same ``make -j2 -k signoff SIGNOFF_FLAGS="-j 8 --release"`` in a fresh
+clone of ``fb65d09``, which holds the fixed rule, with an empty build folder,
+started 2026-12-22 23:07 UTC and run without a stop, ended at 23:59 with
+**exit 0** (52 minutes on this machine). Every step above ran again with the
+same verdicts and figures: the 1.0.1, 1.1 and 1.2 GDS equal their
+manifests, SIGNOFF PASS at both levels with ``--release`` (partition 30
+checks, record 21 of 21, setup +23.1 ps and hold +6.9 ps, 16.82 mW; group 31
+checks, levels and record 23 of 23, +82.2 ps and +12.3 ps, 143.33 mW), the
+spare check and the GDS layer comparison with their tests, flat timing, the
+per-placement IR, scan shift, BIST and four-state, and this time the hand-off
+(24 views) and its stand-alone timing (12 sessions, PASS). Excerpts:
+``runs/excerpts/subcarrier_eq_metal_release_1_3_fb65d09.txt``,
+``runs/excerpts/eq_group_metal_release_1_3_fb65d09.txt`` and
+``runs/excerpts/release_1_3_fb65d09_own_checks.txt``.
+
 Before and after
 ----------------
 
@@ -321,15 +339,8 @@ no run has a marker outside the stock classes
 Not checked
 -----------
 
-- The release run ended with exit 2 (above), so the issue's one
-  uninterrupted run with exit 0 is still to be made, on the commit with the
-  fixed rule; both sign-offs passed with ``--release`` in it.
-- The stand-alone timing of the hand-off views did not run in the release
-  run. Run after it in the same clone with the fixed rule (``make
-  metal-handoff-timing``, so not part of the uninterrupted run), its 12
-  sessions pass, and the manifest (marked ``-dirty`` by the fix) holds the 24
-  files, 8 of them 1.2's byte for byte.
-
+- The first release run ended with exit 2 (above); the second, on the commit
+  with the fixed rule, ended with exit 0 and ran the hand-off timing too.
 - The own equivalence proof of the routed partition against the patched RTL
   ended undecided (above); sign-off's ``rtl`` and ``equiv`` hold it.
 - DRC covers 104 of the partition's 121 windows and not the whole die; the

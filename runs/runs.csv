@@ -67,3 +67,6 @@ release-7,subcarrier_eq_metal,signoff,23.1,0,6.9,0,0,5140,release 1.3 run at 772
 release-8,eq_group_metal,signoff,82.2,0,12.3,0,0,1395,release 1.3 run at 772b8e8: SIGNOFF PASS with --release (31 pass; frozen; levels; goals 0 added/removed/resized; record 23/23); power 143.33 mW; IR 0.965%; whole make 1 h 31 min exit 2 (metal-handoff-timing stopped on a rule fault; every other check passed)
 own-7,both,signoff,,,,,,,release 1.3 make: metal spare check and its broken copy; GDS layer comparison (9 layers; all metal or via) and its 9 test cases; timing through the change; clock report; flat timing (func SS 21.7/21.0; func FF 291.2/6.9; shift SS 609.8/21.0; FF 784.8/6.9); per-placement IR (8.93/10.70 mV); layout figures; all pass
 dft-8,both,final,,,,,,,release 1.3 make: scan shift of both levels with the grown chains; BIST; four-state RTL and netlist all pass
+release-9,subcarrier_eq_metal,signoff,23.1,0,6.9,0,0,5140,second release 1.3 run at fb65d09 (fresh clone; empty build): SIGNOFF PASS with --release (30 pass; frozen 2 excepted; goals 25 nets; record 21/21); power 16.82 mW
+release-10,eq_group_metal,signoff,82.2,0,12.3,0,0,1395,second release 1.3 run at fb65d09: SIGNOFF PASS with --release (31 pass; levels; record 23/23); power 143.33 mW; whole make 52 min exit 0
+own-8,both,signoff,,,,,,,second release 1.3 make at fb65d09: spare check and GDS layer comparison with their tests; flat timing as release-8's run; per-placement IR; hand-off 24 views and 12 stand-alone sessions PASS
