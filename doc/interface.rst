@@ -325,13 +325,21 @@ Each shared resource has one rule. Where the order is free, the table says so.
        by a blind update or register write already in flight too, reaches
        neither the word nor its copy. No tap sequence starts from that
        cycle, and one that runs stops there, so the copies can hold part of
-       it. They change next with the start taps after BIST.
+       it. They change next with the start taps after BIST, or, while
+       ``CTRL.hold_fir`` is high, with the copy refresh after it falls.
    * - LS solver
      - BIST start during a solve
      - The solver stops in the cycle in which the macros pass to BIST. A
        solve still running then is abandoned and not counted in
        ``SOLVE_COUNT``. One whose last word has left the solver by then is
        counted.
+   * - ``REVERT_COUNT``, ``STATUS`` [5]
+     - BIST start during a revert, and swap or orthogonal requests during
+       BIST
+     - A revert that has started before the macros pass to BIST is counted,
+       even if BIST stops it. A swap or orthogonal request during BIST sets
+       ``STATUS`` [5] although no sequence runs, and the end of BIST clears
+       the bit.
    * - ``ERROR_PEAK``
      - register write in the same cycle as an ``ERROR_LEVEL`` above the held
        peak

@@ -213,7 +213,7 @@ module sc_tap_control #(
   assign sequence_read_go = sequence_read & ~stall;
   assign sequence_write_go = sequence_write & ~stall;
   assign refresh_load = sequence_put & (engine_kind == KIND_REFRESH) & ~stall;
-  assign sequence_finished = engine_active & ~stall & (step_index == sequence_last);
+  assign sequence_finished = engine_active & ~stall & ~bist_run & (step_index == sequence_last);
 
   assign sequence_source = source_word(engine_kind, step_index);
   assign hold_selected = hold_data[engine_step[0]];
@@ -237,8 +237,9 @@ module sc_tap_control #(
   end
 
   // REGISTER ACCESS
-  // A tap access waits while a sequence runs or a solver word is written. A read
-  // also waits while the blind update writes the same word.
+  // A tap access waits while a sequence runs, a solver word is written or
+  // init_req is high, so that one pending at init_req runs after the start taps.
+  // A read also waits while the blind update writes the same word.
 
   logic register_go;
   logic register_read;
@@ -247,7 +248,7 @@ module sc_tap_control #(
   logic request_accept;
   logic blind_same_word;
 
-  assign register_go = request_valid & ~engine_active & ~solver_valid;
+  assign register_go = request_valid & ~engine_active & ~solver_valid & ~init_req;
   assign blind_same_word = stage3_valid & (request_word == 5'(stage3_word));
   assign register_read = register_go & ~request_write & ~blind_same_word;
   assign register_write = register_go & request_write;

@@ -443,12 +443,16 @@ BIST
 While ``bist_run`` is high the SRAM belongs to BIST, so a write is lost and a
 read returns BIST's data. Tap control then starts no sequence and abandons the
 one that runs, the start taps included, issues no blind read and wants no
-revert. No write in such a cycle reaches a FIR copy, so the copies keep the
+revert. The step of the first such cycle is lost like any write in it, so the
+abandoned sequence never finishes: it sets neither ``ls_loaded`` nor the
+hold-off. No write in such a cycle reaches a FIR copy, so the copies keep the
 taps written before it. Register accesses are still served and acknowledged,
 solver words are still taken, and requests for a sequence are kept.
 ``init_req`` in such a cycle clears as usual but starts no start taps. The
-partition gives ``init_req`` at the end of BIST, which replaces every word and
-copy.
+partition gives ``init_req`` at the end of BIST, which replaces every word,
+and every copy unless ``hold_fir`` is high. A register access that is pending
+in the cycle of ``init_req`` waits for the start taps, as at any other
+``init_req``.
 
 Verification
 ^^^^^^^^^^^^
@@ -458,15 +462,41 @@ testbench ``tests/unit/tap_control/tb_tap_control.sv`` replays vectors that
 ``gen.py`` writes from the model, and compares every cycle the SRAM read and
 write ports, ``tap_ack`` with its data, ``revert``, ``init_busy``,
 ``ls_loaded`` and all FIR copies, and at the end the whole SRAM. The SRAM is a
-behavioural 1R1W model that starts from random contents. The testbench also
-fails on a read and a write of one word in one cycle. The stimulus covers the
+behavioural 1R1W model that starts from random contents. While ``bist_run`` is
+high it takes BIST's accesses from the vectors instead of the unit's, one
+random read or write of a random word a cycle, so a write of the unit is lost
+and a read returns BIST's data. Outside BIST the testbench also fails on a
+read and a write of one word in one cycle. The stimulus covers the
 blind update with random errors and saturation, register writes and reads
 aimed at words in each stage of the blind pipeline, LS loads with and without
 gaps, a revert that waits for a solution, hold-off, swap, both orthogonal
 restarts from extreme taps, a swap stalled by solver words, ``hold_fir`` and
 the refresh, ``init_req`` during the blind update and during a sequence, and
-a reset in mid-traffic with a request in the first cycle after it. ``gen.py``
-refuses to write vectors that miss any of these events.
+a reset in mid-traffic with a request in the first cycle after it. It also
+raises ``bist_run``:
+
+- in the first cycle after reset, and at the first, a middle and the last
+  step of the start taps and of every other sequence,
+- with every stage of the blind update full and a blind write in the cycle
+  before BIST,
+- with a register write served in the cycle before BIST, whose copy still
+  changes, and one taken then and served in BIST,
+- around register reads and writes, ``init_req``, and reverts wanted,
+- with solutions whose words cross into BIST, end in it, or end just before
+  it,
+- and ends it with the partition's ``init_req`` or without it, so that
+  requests kept through BIST run afterwards.
+
+``gen.py`` refuses to write vectors that miss any of these events. The model
+takes the step of a sequence in the first BIST cycle as made at the ports, so
+a sequence whose last step falls there counts as finished (``ls_loaded``, the
+hold-off, the LS area as a revert source), as the RTL does. The test fails on
+a tap control that sees BIST only as ``run`` held low, and on copies of the
+present one that let a write of a BIST cycle reach its FIR copy, keep a
+sequence running into BIST, start one in BIST, issue blind reads in BIST, or
+start the start taps on an ``init_req`` in BIST. Dropping ``bist_run`` from the
+wanted revert alone changes nothing at the ports, because no sequence starts
+in BIST.
 
 .. code-block:: sh
 
