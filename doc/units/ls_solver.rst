@@ -373,14 +373,22 @@ and compares every tap word bit for bit, the word order, ``sol_last`` and
 ``accept``, ``busy`` in every cycle, and the cycle of ``sol_last`` or
 ``discard``. ``gen.py FOLDER --taps T`` writes the vectors, and the testbench
 (parameter ``TAPS``, plusarg ``+vectors=FOLDER``) ends with ``BENCH PASS`` or
-fails. The 30 cases per ``TAPS`` cover well-conditioned channel and random
+fails. The 37 cases per ``TAPS`` cover well-conditioned channel and random
 snapshots, nearly singular R, the full-scale corner, arbitrary (not positive
 definite) entries, discards at the first pivot, at the smallest one and at
 the last, a stream with gaps, aborts in the solve and in the output burst,
-and a snapshot during a solve. ``gen.py`` also solves the 300 random
+and a snapshot during a solve. Six more hold ``abort`` high for 41 cycles, as
+BIST does: from the middle of the intake, where the stream stops with it,
+from the solve, from the output burst, from the cycle before ``sol_last``,
+which leaves no ``sol_last`` or ``accept``, and from the cycle of
+``sol_last``, whose solution still counts. Each is followed by a case that
+must solve normally, and the testbench checks that an abort changes no output
+in its own cycle. ``gen.py`` also solves the 300 random
 snapshots of Accuracy with the model and fails when the largest error is above
-1e-3 or fewer than 150 solutions count. A corrupted expected word, and a model
-with y and w in Q10.8, were each seen to fail.
+1e-3 or fewer than 150 solutions count. A corrupted expected word, a model
+with y and w in Q10.8, a solver that takes ``abort`` one cycle late and one
+that withdraws the ``sol_last`` and ``accept`` of the abort's own cycle were
+each seen to fail.
 
 Trial synthesis
 ^^^^^^^^^^^^^^^

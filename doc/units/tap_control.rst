@@ -484,19 +484,19 @@ raises ``bist_run``:
 - around register reads and writes, ``init_req``, and reverts wanted,
 - with solutions whose words cross into BIST, end in it, or end just before
   it,
+- with a register read and a register write taken in the last BIST cycle,
+  so that they are pending in the cycle of the partition's ``init_req``,
 - and ends it with the partition's ``init_req`` or without it, so that
   requests kept through BIST run afterwards.
 
-``gen.py`` refuses to write vectors that miss any of these events. The model
-takes the step of a sequence in the first BIST cycle as made at the ports, so
-a sequence whose last step falls there counts as finished (``ls_loaded``, the
-hold-off, the LS area as a revert source), as the RTL does. The test fails on
-a tap control that sees BIST only as ``run`` held low, and on copies of the
-present one that let a write of a BIST cycle reach its FIR copy, keep a
-sequence running into BIST, start one in BIST, issue blind reads in BIST, or
-start the start taps on an ``init_req`` in BIST. Dropping ``bist_run`` from the
-wanted revert alone changes nothing at the ports, because no sequence starts
-in BIST.
+``gen.py`` refuses to write vectors that miss any of these events. The test
+fails on a tap control that sees BIST only as ``run`` held low, and on copies
+of the present one that let a write of a BIST cycle reach its FIR copy, keep a
+sequence running into BIST, start one in BIST, issue blind reads in BIST,
+start the start taps on an ``init_req`` in BIST, finish a sequence whose last
+step falls in the first BIST cycle, or serve a register access in the cycle of
+``init_req``. Dropping ``bist_run`` from the wanted revert alone changes
+nothing at the ports, because no sequence starts in BIST.
 
 .. code-block:: sh
 

@@ -148,6 +148,7 @@ class Inputs:
     orth_req: int = 0
     init_req: int = 0
     run: int = 1
+    bist_run: int = 0
     blind_en: int = 1
     hold_fir: int = 0
     step_shift: int = 10
@@ -157,6 +158,15 @@ class Inputs:
     tap_write: int = 0
     tap_word: int = 0
     tap_wdata: int = 0
+
+
+@dataclass
+class BistAccess:
+    # BIST's own access to the macro in a cycle with bist_run high
+    read: int = 0
+    write: int = 0
+    word: int = 0
+    data: int = 0
 
 
 @dataclass
@@ -227,6 +237,7 @@ class TapControl:
         self.hold_fir_last = 0
         self.copy_bus = Stage()
         self.copies = [0] * self.words
+        self.bist_last = 0
 
     def outputs(self):
         return Outputs(
@@ -238,18 +249,20 @@ class TapControl:
             ls_loaded=self.ls_loaded,
         )
 
-    def revert_wanted(self, run):
-        return bool(run and self.level_exceeded and self.ls_ready and self.holdoff_count == 0)
+    def revert_wanted(self, run, bist_run=0):
+        return bool(run and not bist_run and self.level_exceeded and self.ls_ready and self.holdoff_count == 0)
 
-    def sequence_wanted(self, run):
-        return self.revert_wanted(run) or any(self.pending.values())
+    def sequence_wanted(self, run, bist_run=0):
+        return self.revert_wanted(run, bist_run) or any(self.pending.values())
 
-    def cycle(self, inputs):
+    def cycle(self, inputs, bist=None):
         # one clock cycle: the outputs seen during it, then the state after its edge
         out = self.outputs()
         if not inputs.rst_n:
             self.reset()
             return out
+        if inputs.bist_run:
+            self.bist_events(inputs)
 
         taps = self.taps
         words = self.words
@@ -300,7 +313,11 @@ class TapControl:
         register_read = False
         register_write = False
         if self.request.valid and not self.active:
-            if solver_write:
+            if inputs.init_req:
+                events.add("register_wait_init")
+                if self.bist_last and not inputs.bist_run:
+                    events.add("bist_end_register_wait")
+            elif solver_write:
                 events.add("register_wait_solver")
             elif self.request_write:
                 register_write = True
@@ -315,8 +332,9 @@ class TapControl:
             return register_write and self.request.word == word
 
         # BLIND UPDATE
-        wanted = self.sequence_wanted(inputs.run)
-        blind_ready = bool(inputs.e_valid and inputs.run and inputs.blind_en and not self.active and not wanted)
+        wanted = self.sequence_wanted(inputs.run, inputs.bist_run)
+        blind_ready = bool(inputs.e_valid and inputs.run and not inputs.bist_run and inputs.blind_en
+                           and not self.active and not wanted)
         blind_issue = blind_ready and not register_read and not cancelled(self.count)
         if blind_ready and register_read:
             events.add("blind_yield_read")
@@ -341,7 +359,8 @@ class TapControl:
 
         copy_next = Stage()
         copy_source = put if put is not None and put[2] else refresh_load
-        if copy_source is not None and copy_source[0] < words and not inputs.hold_fir:
+        # a write in a BIST cycle is lost in the macro and reaches no copy
+        if copy_source is not None and copy_source[0] < words and not inputs.hold_fir and not inputs.bist_run:
             copy_next = Stage(1, copy_source[0], copy_word(copy_source[1]))
 
         # BLIND PIPELINE
@@ -386,18 +405,21 @@ class TapControl:
         self.hold_read = step_read[1] if step_read is not None else None
 
         # SEQUENCE PROGRESS
+        # The step of a BIST cycle still drives the ports, but the sequence is abandoned without finishing.
         finished = None
         drained = not (stage1.valid or stage2.valid or stage3.valid)
         start = None
         if self.active:
-            if not stall:
+            if inputs.bist_run:
+                self.active = 0
+            elif not stall:
                 if self.step == sequence_last(self.kind, taps):
                     finished = self.kind
                     self.active = 0
                 else:
                     self.step += 1
-        elif wanted and drained:
-            if self.revert_wanted(inputs.run):
+        elif wanted and drained and not inputs.bist_run:
+            if self.revert_wanted(inputs.run, inputs.bist_run):
                 start = REVERT
             else:
                 start = next(kind for kind in (LOAD, SWAP, ORTH_Y, ORTH_X, REFRESH) if self.pending[kind])
@@ -427,6 +449,8 @@ class TapControl:
             events.add("revert_wait_ls")
         if inputs.run and self.level_exceeded and self.ls_ready and self.holdoff_count:
             events.add("revert_holdoff")
+        if inputs.run and inputs.bist_run and self.level_exceeded and self.ls_ready and not self.holdoff_count:
+            events.add("bist_revert_held")
         self.level_exceeded = int(inputs.err_level > inputs.revert_level)
 
         # REQUESTS
@@ -443,9 +467,12 @@ class TapControl:
         self.solver_last = inputs.sol_last
 
         # RESTART
+        # In a BIST cycle init_req clears as usual but starts no start taps.
         if inputs.init_req:
             events.add("init_req")
-            self.active = 1
+            if self.bist_last and not inputs.bist_run:
+                events.add("bist_end_init")
+            self.active = int(not inputs.bist_run)
             self.kind = INIT
             self.step = 0
             self.hold_read = None
@@ -464,9 +491,48 @@ class TapControl:
             self.copies[self.copy_bus.word] = self.copy_bus.data
         self.copy_bus = copy_next
 
+        if self.bist_last and not inputs.bist_run and not inputs.init_req and any(self.pending.values()):
+            events.add("bist_end_kept")
+        self.bist_last = inputs.bist_run
+
         # SRAM
+        # While bist_run is high the macro takes BIST's accesses and ignores tap control's.
+        if inputs.bist_run:
+            if bist is not None and bist.read:
+                self.read_data = self.memory[bist.word]
+            if bist is not None and bist.write:
+                self.memory[bist.word] = bist.data
+            return out
         if read is not None:
             self.read_data = self.memory[read]
         if memory_write:
             self.memory[put[0]] = put[1]
         return out
+
+    def bist_events(self, inputs):
+        # what a BIST cycle meets, for the bench's coverage report
+        events = self.events
+        first = not self.bist_last
+        if self.active:
+            events.add("bist_abandon_%d" % self.kind)
+        if first and any(stage.valid for stage in self.stages):
+            events.add("bist_edge_blind")
+        if first and self.copy_bus.valid:
+            events.add("bist_edge_copy")
+        if first and self.request.valid and self.request_write:
+            events.add("bist_edge_register_write")
+        if self.stages[2].valid:
+            events.add("bist_blind_write")
+        if self.request.valid and not self.active and not self.solver.valid and not inputs.init_req:
+            if self.request_write:
+                events.add("bist_register_write")
+            elif not (self.stages[2].valid and self.stages[2].word == self.request.word):
+                events.add("bist_register_read")
+        if self.solver.valid:
+            events.add("bist_edge_solver" if first else "bist_solver_word")
+            if self.solver_last:
+                events.add("bist_solver_last")
+        if any(self.pending.values()):
+            events.add("bist_request_kept")
+        if inputs.init_req:
+            events.add("bist_init_req")

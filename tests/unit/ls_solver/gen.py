@@ -15,6 +15,7 @@ CASE_WORDS = 32
 WINDOW = 64
 ACCURACY_SNAPSHOTS = 300
 ACCURACY_LIMIT = 1e-3
+BIST_HOLD = 40
 TAP_LIMIT = 1 << 22
 
 
@@ -117,7 +118,7 @@ class Cases:
         self.accepted = 0
         self.discarded = 0
 
-    def add(self, entries, level, gaps=0, abort=0, overlap=0, delay=0):
+    def add(self, entries, level, gaps=0, abort=0, overlap=0, delay=0, hold=0, intake=0):
         result = solve(self.taps, entries, level)
         if result['accept']:
             cycles = schedule(self.taps)
@@ -126,7 +127,7 @@ class Cases:
             cycles = schedule(self.taps, result['failed'])
             self.discarded += 1
         info = level | (cycles << 24) | (int(result['accept']) << 36) | (gaps << 37) | (abort << 38)
-        info |= (overlap << 39) | (delay << 40) | (1 << 63)
+        info |= (overlap << 39) | (delay << 40) | (hold << 52) | (intake << 60) | (1 << 63)
         self.info.append(info)
         packed = [(i & 0xFFFFFF) | ((q & 0xFFFFFF) << 24) for i, q in entries]
         self.snapshots.append(packed + [0] * (CASE_ENTRIES - len(packed)))
@@ -168,6 +169,14 @@ class Cases:
             self.add(channel_case(rng, taps, 10, 0.5), 0, abort=1, delay=delay)
         self.add(channel_case(rng, taps, 10, 0.5), 0, overlap=1, delay=20)
         self.add(channel_case(rng, taps, 12, 0.3), 0)
+
+        # abort held high as through BIST: in the intake, where the stream stops with it, in the solve, in
+        # the output burst, in the cycle before sol_last, and in the cycle of sol_last, which still counts
+        entries = entry_count(taps)
+        self.add(channel_case(rng, taps, 10, 0.5), 0, abort=1, delay=entries // 2, hold=BIST_HOLD, intake=1)
+        for delay in (5, total // 2, total - 3, total - 2, total - 1):
+            self.add(channel_case(rng, taps, 10, 0.5), 0, abort=1, delay=delay, hold=BIST_HOLD)
+        self.add(channel_case(rng, taps, 10, 0.5), 0)
         assert len(self.info) <= MAX_CASES
 
     def write(self, folder):

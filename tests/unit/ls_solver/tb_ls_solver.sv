@@ -55,7 +55,9 @@ module tb_ls_solver;
   // Case word: [23:0] pivot_level, [35:24] cycles from snap_last to sol_last
   // or discard, [36] accepted, [37] gaps in the stream, [38] abort,
   // [39] a second snapshot during the solve, [51:40] delay of the abort or of
-  // the second snapshot after snap_last, [63] marker.
+  // the second snapshot after snap_last, [59:52] further cycles that the abort
+  // stays high, [60] abort at entry [51:40] of the stream, which stops there,
+  // [63] marker.
 
   logic [63:0] settings [2];
   logic [63:0] info [MAX_CASES];
@@ -114,6 +116,18 @@ module tb_ls_solver;
     end
   endtask
 
+  // An abort acts from the next cycle. What the solver presents in the abort's own
+  // cycle, a last word and its accept among them, still stands.
+  task automatic set_abort(input bit value);
+    logic [4:0] presented;
+    presented = {sol_valid, sol_last, accept, discard, busy};
+    abort = value;
+    #1;
+    if (value && {sol_valid, sol_last, accept, discard, busy} !== presented) begin
+      mismatch($sformatf("case %0d: abort changed the outputs of its own cycle", case_number));
+    end
+  endtask
+
   // SNAPSHOT STREAM
 
   int overlap_entry;
@@ -140,6 +154,8 @@ module tb_ls_solver;
     bit          abort_case;
     bit          overlap;
     int          delay;
+    int          hold;
+    bit          intake_abort;
     int          cycle;
     bit          done;
 
@@ -152,10 +168,15 @@ module tb_ls_solver;
     abort_case = word[38];
     overlap = word[39];
     delay = int'(word[51:40]);
+    hold = int'(word[59:52]);
+    intake_abort = word[60];
     next_word = 0;
 
     // stream, one entry a cycle, or every other cycle with gaps
     for (int e = 0; e < ENTRIES; e++) begin
+      if (intake_abort && e == delay) begin
+        break;
+      end
       if (gaps && e % 2 == 1) begin
         idle_stream();
         step();
@@ -170,15 +191,27 @@ module tb_ls_solver;
     end
     idle_stream();
 
+    // An abort in the intake comes with the first entry that is not sent, as the stream stops for BIST,
+    // and holds. Nothing may follow it.
+    if (intake_abort) begin
+      for (int k = 0; k <= hold; k++) begin
+        set_abort(1'b1);
+        step();
+        expect_busy = 1'b0;
+        check_busy("abort in the intake");
+        check_quiet("abort in the intake");
+      end
+      abort = 1'b0;
+      aborted++;
+    end
+
     // snap_last is high in cycle 0. Inputs set before the step of loop cycle
     // t are sampled at the end of cycle t, and what is seen after that step
     // is the output in cycle t + 1.
-    done = 1'b0;
+    done = intake_abort;
     overlap_entry = -1;
     for (cycle = 1; cycle < 1000 && !done; cycle++) begin
-      if (abort_case && cycle == delay + 1) begin
-        abort = 1'b1;
-      end
+      set_abort(abort_case && cycle >= delay + 1 && cycle <= delay + 1 + hold);
       if (overlap && cycle == delay + 1) begin
         overlap_entry = 0;
       end
@@ -233,9 +266,12 @@ module tb_ls_solver;
     end
 
     // busy falls after the last word, the discard or the abort, and a
-    // snapshot that came during the solve leaves no trace
+    // snapshot that came during the solve leaves no trace. An abort that is
+    // still held, or that comes in the cycle of sol_last, goes on here.
     expect_busy = 1'b0;
-    for (int quiet = 0; quiet < (overlap ? QUIET : 3); quiet++) begin
+    for (int quiet = 0; quiet < (overlap ? QUIET : 3 + hold); quiet++) begin
+      set_abort(abort_case && !intake_abort && cycle >= delay + 1 && cycle <= delay + 1 + hold);
+      cycle++;
       if (overlap_entry >= 0 && overlap_entry < ENTRIES) begin
         drive_entry(c, overlap_entry, 1'b1);
         overlap_entry++;
@@ -243,6 +279,7 @@ module tb_ls_solver;
         idle_stream();
       end
       step();
+      abort = 1'b0;
       check_quiet("after the case");
       check_busy("after the case");
     end

@@ -155,8 +155,11 @@ module sram_bist_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic run_bist(output int cycles);
+  // A start clears done and the fail bits, and a second start at cycle restart_at of the run is ignored.
+  task automatic run_bist(output int cycles, input int restart_at = -1);
+    bit stale_seen;
     cycles = 0;
+    stale_seen = 0;
     start <= 1'b1;
     @(negedge clk);
     start <= 1'b0;
@@ -164,6 +167,12 @@ module sram_bist_tb;
     if (!busy)
       fail_check("BIST not busy after start");
     while (busy) begin
+      if ((done !== 1'b0 || fail !== 24'd0) && !stale_seen) begin
+        fail_check($sformatf("done %b and fail bits 0x%06h while busy, expected both cleared by the start",
+                             done, fail));
+        stale_seen = 1;
+      end
+      start <= (cycles == restart_at);
       @(negedge clk);
       cycles++;
       if (cycles > 5000) begin
@@ -171,6 +180,7 @@ module sram_bist_tb;
         break;
       end
     end
+    start <= 1'b0;
     if (!done)
       fail_check("BIST done not set at the end");
 
@@ -188,6 +198,7 @@ module sram_bist_tb;
   // SEQUENCE
 
   int          cycles;
+  int          clean_cycles;
   logic [63:0] word;
 
   initial begin
@@ -241,6 +252,7 @@ module sram_bist_tb;
     // a clean run passes and touches every word of every macro ten times
     run_bist(cycles);
     $display("BIST run: %0d cycles from start to done", cycles);
+    clean_cycles = cycles;
     expect_fail("clean run", 24'd0);
     if (window_reads != 640 || window_writes != 640 || window_highest != 127)
       fail_check($sformatf("window saw %0d reads and %0d writes up to word %0d",
@@ -275,9 +287,10 @@ module sram_bist_tb;
     expect_fail("window bit 63 stuck at 1 in partition 1", 24'd1 << 3);
 
     // the next clean run clears the flags, while the functional side of partition 0
-    // writes every macro in every cycle, which the wrappers must keep out
+    // writes every macro in every cycle, which the wrappers must keep out, and a
+    // second start in mid-run changes nothing
     fork
-      run_bist(cycles);
+      run_bist(cycles, 600);
       begin
         cycle(4);
         repeat (1200) begin
@@ -300,6 +313,8 @@ module sram_bist_tb;
       end
     join
     expect_fail("clean run after faults, with functional writes", 24'd0);
+    if (cycles != clean_cycles)
+      fail_check($sformatf("run with a second start took %0d cycles, the clean run %0d", cycles, clean_cycles));
 
     // the functional side has the macros back, which BIST left all zero
     win_ce    <= 1'b1;

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from eqmodel import tap_control as tc  # noqa: E402
 
-INPUT_DIGITS = 80
+INPUT_DIGITS = 96
 EXPECT_DIGITS = 108
 MAX_REGRESSOR_BITS = 96
 
@@ -21,6 +21,7 @@ INPUT_FIELDS = [
     ("run", 1), ("blind_en", 1), ("hold_fir", 1), ("step_shift", 4),
     ("revert_level", 20), ("holdoff", 16),
     ("tap_req", 1), ("tap_write", 1), ("tap_word", 5), ("tap_wdata", 46),
+    ("bist_run", 1), ("bist_read", 1), ("bist_write", 1), ("bist_word", 5), ("bist_data", 46),
 ]
 
 # bit fields of one expected line, low to high
@@ -36,7 +37,11 @@ COVERAGE = [
     "sequence_stall", "drain_wait",
     "start_%d" % tc.REVERT, "start_%d" % tc.LOAD, "start_%d" % tc.SWAP, "start_%d" % tc.ORTH_Y,
     "start_%d" % tc.ORTH_X, "start_%d" % tc.REFRESH, "revert_wait_ls", "revert_holdoff", "init_req",
-]
+    "bist_edge_blind", "bist_edge_copy", "bist_edge_register_write", "bist_blind_write", "bist_register_write",
+    "bist_register_read", "bist_edge_solver", "bist_solver_word", "bist_solver_last", "bist_request_kept",
+    "bist_init_req", "bist_end_init", "bist_end_kept", "bist_revert_held", "register_wait_init",
+    "bist_end_register_wait",
+] + ["bist_abandon_%d" % kind for kind in (tc.INIT, tc.REVERT, tc.LOAD, tc.SWAP, tc.ORTH_Y, tc.ORTH_X, tc.REFRESH)]
 
 
 def pack(values, fields):
@@ -53,14 +58,15 @@ class Bench:
         self.taps = taps
         self.words = 4 * taps
         self.rng = np.random.default_rng(seed)
+        self.bist_rng = np.random.default_rng([seed, 1])
         memory = [self.random_word() for _ in range(tc.SRAM_WORDS)]
         self.memory_init = list(memory)
         self.model = tc.TapControl(taps, memory)
         self.lines_in = []
         self.lines_out = []
         self.known = False
-        self.setting = dict(run=1, blind_en=1, hold_fir=0, step_shift=5, revert_level=(1 << 20) - 1,
-                            holdoff=0, err_level=100)
+        self.setting = dict(run=1, bist_run=0, blind_en=1, hold_fir=0, step_shift=5,
+                            revert_level=(1 << 20) - 1, holdoff=0, err_level=100)
         self.valid_rate = 0.9
         self.error_scale = 2048
         self.last_out = None
@@ -92,8 +98,17 @@ class Bench:
             values["tap_write"] = int(self.rng.integers(0, 2))
             values["tap_word"] = int(self.rng.integers(0, 32))
             values["tap_wdata"] = self.random_word()
+
+        # BIST's own macro access: one read or write a cycle, or none, and noise outside BIST. It draws from
+        # its own generator, so that the stimulus before the BIST cases stays as it was.
+        operation = int(self.bist_rng.integers(0, 10))
+        values["bist_read"] = int(operation < 4)
+        values["bist_write"] = int(4 <= operation < 9)
+        values["bist_word"] = int(self.bist_rng.integers(0, 32))
+        values["bist_data"] = int(self.bist_rng.integers(0, 1 << 46))
+        bist = tc.BistAccess(values["bist_read"], values["bist_write"], values["bist_word"], values["bist_data"])
         inputs = tc.Inputs(**{name: values.get(name, 0) for name in tc.Inputs.__dataclass_fields__})
-        out = self.model.cycle(inputs)
+        out = self.model.cycle(inputs, bist)
         expect = dict(vars(out))
         expect["check"] = int(self.known)
         if not out.tap_ack:
@@ -123,6 +138,22 @@ class Bench:
                 return
             self.tick()
         raise RuntimeError("sequence did not finish")
+
+    def wait_step(self, kind, step, limit=200):
+        # stops before the cycle in which the sequence of this kind makes this step
+        for _ in range(limit):
+            if self.model.active and self.model.kind == kind and self.model.step == step:
+                return
+            self.tick()
+        raise RuntimeError("sequence %d did not reach step %d" % (kind, step))
+
+    def bist(self, cycles, end_init=True):
+        # The partition gives init_req in the first cycle after BIST.
+        self.setting["bist_run"] = 1
+        self.run(cycles)
+        self.setting["bist_run"] = 0
+        if end_init:
+            self.tick(init_req=1)
 
     def access(self, write, word, data=0, limit=200):
         self.tick(tap_req=1, tap_write=write, tap_word=word, tap_wdata=data)
@@ -301,7 +332,180 @@ def build(taps, seed):
     bench.solution([1] * words)
     bench.wait_idle()
     bench.run(40)
+
+    build_bist(bench)
     return bench
+
+
+def build_bist(bench):
+    taps = bench.taps
+    words = bench.words
+    rng = bench.rng
+
+    # BIST DURING THE START TAPS
+    # From the first cycle after reset, at the first step, and between the two unit taps.
+    bench.reset()
+    bench.bist(20)
+    bench.wait_init()
+    bench.run(10)
+    for step in (0, 2 * tc.centre(taps) + 3, 8 * taps - 1):
+        bench.tick(init_req=1)
+        bench.wait_step(tc.INIT, step)
+        bench.bist(int(rng.integers(8, 24)))
+        bench.wait_init()
+        bench.run(10)
+
+    # BLIND READ-MODIFY-WRITES IN FLIGHT
+    # Errors in every cycle, so that every stage holds a word and a blind write lands just before BIST.
+    bench.valid_rate = 1.0
+    for _ in range(3):
+        bench.run(int(rng.integers(20, 40)))
+        bench.bist(int(rng.integers(10, 30)))
+        bench.wait_init()
+    bench.valid_rate = 0.9
+    bench.run(30)
+
+    # REGISTER WRITES AT THE BIST EDGE
+    # One served in the cycle before BIST, whose copy still changes, and one taken then but served in BIST.
+    bench.setting["blind_en"] = 0
+    bench.tick(tap_req=1, tap_write=1, tap_word=1, tap_wdata=bench.random_tap())
+    bench.tick()
+    bench.bist(12)
+    bench.wait_init()
+    bench.run(5)
+    bench.tick(tap_req=1, tap_write=1, tap_word=3 * taps + tc.centre(taps), tap_wdata=bench.random_tap())
+    bench.bist(12)
+    bench.wait_init()
+    bench.setting["blind_en"] = 1
+    bench.run(20)
+
+    # REGISTER ACCESS INSIDE BIST
+    # Acknowledged, the write lost, the read returns BIST's data.
+    bench.setting["bist_run"] = 1
+    bench.run(5)
+    bench.access(1, 2, bench.random_tap())
+    bench.access(0, 2)
+    bench.access(1, tc.LS_BASE + 1, bench.random_tap())
+    bench.access(0, 20)
+    bench.run(5)
+    bench.setting["bist_run"] = 0
+    bench.tick(init_req=1)
+    bench.wait_init()
+    bench.access(0, 2)
+    bench.run(20)
+
+    # REGISTER ACCESS PENDING AT THE END OF BIST
+    # Taken in the last BIST cycle, it waits in the cycle of the partition's init_req and runs
+    # after the start taps.
+    for write in (1, 0):
+        bench.setting["bist_run"] = 1
+        bench.run(6)
+        bench.tick(tap_req=1, tap_write=write, tap_word=3 * taps + tc.centre(taps), tap_wdata=bench.random_tap())
+        bench.setting["bist_run"] = 0
+        bench.tick(init_req=1)
+        bench.wait_init()
+        bench.run(10)
+
+    # REGISTER ACCESS PENDING AT THE END OF BIST
+    # Taken in the last BIST cycle, so that it is pending in the cycle of init_req with the engine idle. A write
+    # and a read, each served after the start taps.
+    for write in (1, 0):
+        bench.setting["bist_run"] = 1
+        bench.run(6)
+        bench.tick(tap_req=1, tap_write=write, tap_word=taps, tap_wdata=bench.random_tap())
+        bench.setting["bist_run"] = 0
+        bench.tick(init_req=1)
+        bench.wait_init()
+        bench.run(10)
+
+    # EACH SEQUENCE CUT BY BIST
+    # Blind update off, so that the sequences start at once. Each is cut at its first step, at a random
+    # step and at its last.
+    bench.setting["blind_en"] = 0
+    kinds = (tc.REVERT, tc.LOAD, tc.SWAP, tc.ORTH_Y, tc.ORTH_X, tc.REFRESH)
+    for kind in kinds:
+        last = tc.sequence_last(kind, taps)
+        for step in (0, int(rng.integers(1, last)), last):
+            start_sequence(bench, kind)
+            bench.wait_step(kind, step)
+            bench.bist(int(rng.integers(6, 20)))
+            stop_sequence(bench, kind)
+            bench.wait_init()
+            bench.run(8)
+    bench.setting["blind_en"] = 1
+    bench.run(20)
+
+    # SOLVER WORDS AROUND THE BIST EDGE
+    # A solution whose stream crosses into BIST, one whose last word comes in BIST, and one that ends just
+    # before BIST, so that its load is due when BIST begins.
+    for first_bist_word in (words // 2, words - 1, words):
+        for j in range(words):
+            if j == first_bist_word:
+                bench.setting["bist_run"] = 1
+            bench.tick(sol_valid=1, sol_word=j, sol_data=bench.random_tap(1 << 22), sol_last=int(j == words - 1))
+        bench.setting["bist_run"] = 1
+        bench.run(8)
+        bench.setting["bist_run"] = 0
+        bench.tick(init_req=1)
+        bench.wait_init()
+        bench.run(20)
+
+    # INIT_REQ INSIDE BIST
+    # It clears the requests and starts nothing; at the end of BIST once with the partition's init_req and
+    # once without, which leaves the blind update to run on BIST's words.
+    for end_init in (True, False):
+        bench.setting["bist_run"] = 1
+        bench.run(4)
+        bench.tick(init_req=1, swap_req=1)
+        bench.run(6)
+        bench.bist(3, end_init)
+        bench.run(30)
+    bench.tick(init_req=1)
+    bench.wait_init()
+
+    # REQUESTS KEPT THROUGH BIST
+    # Swap and orthogonal requests and a solution's load taken in BIST run after it, when no init_req comes.
+    bench.setting["blind_en"] = 0
+    bench.setting["bist_run"] = 1
+    bench.run(3)
+    bench.tick(swap_req=1)
+    bench.run(3)
+    bench.tick(orth_req=3)
+    bench.solution([0] * words)
+    bench.run(4)
+    bench.setting["bist_run"] = 0
+    bench.wait_idle()
+    bench.setting["blind_en"] = 1
+    bench.run(20)
+    bench.tick(init_req=1)
+    bench.wait_init()
+    bench.run(40)
+
+
+def start_sequence(bench, kind):
+    taps = bench.taps
+    if kind == tc.REVERT:
+        bench.setting["revert_level"] = 1000
+        bench.setting["err_level"] = 5000
+        bench.setting["holdoff"] = 0
+    elif kind == tc.LOAD:
+        bench.solution([0] * bench.words)
+    elif kind == tc.SWAP:
+        bench.tick(swap_req=1)
+    elif kind == tc.ORTH_Y:
+        bench.tick(orth_req=1)
+    elif kind == tc.ORTH_X:
+        bench.tick(orth_req=2)
+    elif kind == tc.REFRESH:
+        bench.setting["hold_fir"] = 1
+        bench.access(1, 2 * taps, bench.random_tap())
+        bench.setting["hold_fir"] = 0
+
+
+def stop_sequence(bench, kind):
+    if kind == tc.REVERT:
+        bench.setting["revert_level"] = (1 << 20) - 1
+        bench.setting["err_level"] = 100
 
 
 def write(bench, folder):

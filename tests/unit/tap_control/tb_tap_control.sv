@@ -12,7 +12,12 @@ module tb_tap_control;
   // Fields from the most significant end, as gen.py packs them from the least.
 
   typedef struct packed {
-    logic        pad;
+    logic [10:0] pad;
+    logic [45:0] bist_data;
+    logic [4:0]  bist_word;
+    logic        bist_write;
+    logic        bist_read;
+    logic        bist_run;
     logic [45:0] tap_wdata;
     logic [4:0]  tap_word;
     logic        tap_write;
@@ -69,6 +74,7 @@ module tb_tap_control;
   logic [1:0]           orth_req = '0;
   logic                 init_req = 1'b0;
   logic                 run = 1'b0;
+  logic                 bist_run = 1'b0;
   logic                 blind_en = 1'b0;
   logic                 hold_fir = 1'b0;
   logic [3:0]           step_shift = '0;
@@ -78,6 +84,10 @@ module tb_tap_control;
   logic                 tap_write = 1'b0;
   logic [4:0]           tap_word = '0;
   logic [45:0]          tap_wdata = '0;
+  logic                 bist_read = 1'b0;
+  logic                 bist_write = 1'b0;
+  logic [4:0]           bist_word = '0;
+  logic [45:0]          bist_data = '0;
   logic                 taps_re;
   logic [4:0]           taps_raddr;
   logic [45:0]          taps_rdata;
@@ -108,6 +118,7 @@ module tb_tap_control;
     .orth_req     (orth_req),
     .init_req     (init_req),
     .run          (run),
+    .bist_run     (bist_run),
     .blind_en     (blind_en),
     .hold_fir     (hold_fir),
     .step_shift   (step_shift),
@@ -133,18 +144,23 @@ module tb_tap_control;
   );
 
   tb_tap_memory u_tap_memory (
-    .clk   (clk),
-    .re    (taps_re),
-    .raddr (taps_raddr),
-    .rdata (taps_rdata),
-    .we    (taps_we),
-    .waddr (taps_waddr),
-    .wdata (taps_wdata)
+    .clk        (clk),
+    .re         (taps_re),
+    .raddr      (taps_raddr),
+    .rdata      (taps_rdata),
+    .we         (taps_we),
+    .waddr      (taps_waddr),
+    .wdata      (taps_wdata),
+    .bist_run   (bist_run),
+    .bist_read  (bist_read),
+    .bist_write (bist_write),
+    .bist_word  (bist_word),
+    .bist_data  (bist_data)
   );
 
   // VECTORS
 
-  logic [319:0] stimulus [MAX_CYCLES];
+  logic [383:0] stimulus [MAX_CYCLES];
   logic [431:0] expected [MAX_CYCLES];
   logic [31:0]  setup [2];
   logic [45:0]  memory_initial [32];
@@ -198,10 +214,10 @@ module tb_tap_control;
   endtask
 
   // SRAM RULE
-  // The design never reads and writes one word in the same cycle.
+  // The design never reads and writes one word in the same cycle while it owns the SRAM.
 
   always @(posedge clk) begin
-    if (running && taps_re && taps_we && taps_raddr == taps_waddr) begin
+    if (running && !bist_run && taps_re && taps_we && taps_raddr == taps_waddr) begin
       mismatch($sformatf("read and write of tap word %0d in one cycle at %0t", taps_raddr, $time));
     end
   end
@@ -256,6 +272,7 @@ module tb_tap_control;
       orth_req = line.orth_req;
       init_req = line.init_req;
       run = line.run;
+      bist_run = line.bist_run;
       blind_en = line.blind_en;
       hold_fir = line.hold_fir;
       step_shift = line.step_shift;
@@ -265,6 +282,10 @@ module tb_tap_control;
       tap_write = line.tap_write;
       tap_word = line.tap_word;
       tap_wdata = line.tap_wdata;
+      bist_read = line.bist_read;
+      bist_write = line.bist_write;
+      bist_word = line.bist_word;
+      bist_data = line.bist_data;
       #1;
       check_outputs(cycle);
     end
