@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=registers",
       "+test=datapath",
-      "+test=bist",
+      "+test=bist+bist_traffic+bist_status",
       "+test=resets",
       "+test=taps",
       "+test=pilot_faults",

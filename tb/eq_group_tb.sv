@@ -182,6 +182,18 @@ module eq_group_tb;
   logic [319:0] ring_data [RING];
   int           ring_line [RING];
 
+  // FIR copies of one partition cut by BIST in its start taps: candidate P_m holds the start
+  // taps in words below m and the old copies above, and the copies may only move up from one
+  // candidate to the next
+  bit           cut_on = 0;
+  int           cut_part = 0;
+  int           cut_state = 0;
+  bit           cut_failed = 0;
+  taps_t        cut_old_i;
+  taps_t        cut_old_q;
+  bit           ring_cut_check [RING];
+  logic [39:0]  ring_cut [RING][TAP_WORDS + 1];
+
   bit           check_valid_on = 0;
   bit           expect_quiet = 0;
   bit           check_data_on = 0;
@@ -237,6 +249,16 @@ module eq_group_tb;
   endfunction
 
   function automatic logic [39:0] golden_symbol(int s);
+    taps_t taps_i;
+    taps_t taps_q;
+    for (int j = 0; j < TAP_WORDS; j++) begin
+      taps_i[j] = copy_i[s][j];
+      taps_q[j] = copy_q[s][j];
+    end
+    return golden_symbol_taps(s, taps_i, taps_q);
+  endfunction
+
+  function automatic logic [39:0] golden_symbol_taps(int s, taps_t taps_i, taps_t taps_q);
     logic [39:0] word;
     for (int p = 0; p < 2; p++) begin
       longint acc_i;
@@ -255,8 +277,8 @@ module eq_group_tb;
           h = delay_on[s][q] ? k + 1 : k;
           yi = history_i[s][q][h];
           yq = history_q[s][q][h];
-          wi = copy_i[s][j];
-          wq = copy_q[s][j];
+          wi = taps_i[j];
+          wq = taps_q[j];
           acc_i += wi * yi - wq * yq;
           acc_q += wi * yq + wq * yi;
         end
@@ -500,6 +522,7 @@ module eq_group_tb;
     ring_pilot[slot] = 1'b0;
     ring_check_valid[slot] = check_valid_on;
     ring_check_data[slot] = 1'b0;
+    ring_cut_check[slot] = 1'b0;
     ring_check_pilot[slot] = 1'b0;
     ring_line[slot] = line;
     if (valid) begin
@@ -517,6 +540,18 @@ module eq_group_tb;
         for (int s = 0; s < SUBCARRIERS; s++)
           blind_model_step(s, ring_data[slot][40 * s +: 40]);
       ring_check_data[slot] = check_data_on && (history_cycles >= HISTORY_CYCLES);
+      if (cut_on && history_cycles >= HISTORY_CYCLES) begin
+        ring_cut_check[slot] = 1'b1;
+        for (int m = 0; m <= TAP_WORDS; m++) begin
+          taps_t taps_i;
+          taps_t taps_q;
+          for (int j = 0; j < TAP_WORDS; j++) begin
+            taps_i[j] = (j < m) ? tap_copy(start_tap_i(j)) : tap_copy(cut_old_i[j]);
+            taps_q[j] = (j < m) ? 0 : tap_copy(cut_old_q[j]);
+          end
+          ring_cut[slot][m] = golden_symbol_taps(cut_part, taps_i, taps_q);
+        end
+      end
       if (expected_loaded && line >= 0 && history_cycles >= HISTORY_CYCLES && ring_data[slot] !== expected_memory[line][319:0])
         fail($sformatf("bench golden FIR disagrees with the model's expected symbols at stimulus line %0d", line));
     end
@@ -546,6 +581,20 @@ module eq_group_tb;
                          symbol_field(ring_data[slot], s, 0, 0), symbol_field(ring_data[slot], s, 0, 1),
                          symbol_field(ring_data[slot], s, 1, 0), symbol_field(ring_data[slot], s, 1, 1),
                          input_cycle));
+    if (ring_cut_check[slot] && !cut_failed) begin
+      int found;
+      found = -1;
+      for (int m = TAP_WORDS; m >= cut_state; m--)
+        if (sym_data[40 * cut_part +: 40] === ring_cut[slot][m])
+          found = m;
+      if (found < 0) begin
+        fail($sformatf("subcarrier %0d symbol X (%0d, %0d) Y (%0d, %0d) fits no FIR copies from %0d start-tap words on (sample cycle %0d)",
+                       cut_part, symbol_field(sym_data, cut_part, 0, 0), symbol_field(sym_data, cut_part, 0, 1),
+                       symbol_field(sym_data, cut_part, 1, 0), symbol_field(sym_data, cut_part, 1, 1), cut_state, input_cycle));
+        cut_failed = 1;
+      end else
+        cut_state = found;
+    end
     if (ring_line[slot] >= 0 && ring_line[slot] < CASE_DEPTH) begin
       capture_seen[ring_line[slot]] = 1;
       for (int s = 0; s < SUBCARRIERS; s++)
@@ -791,6 +840,7 @@ module eq_group_tb;
   endtask
 
   int          reg_waited = 0;
+  int          reg_ack_waited = 0;       // of the last acknowledge, for the checks of a run
 
   task automatic reg_wait_ack(output bit seen, input int limit);
     seen = 0;
@@ -799,6 +849,7 @@ module eq_group_tb;
       if (reg_ack === 1'b1) begin
         seen = 1;
         reg_waited = i + 1;
+        reg_ack_waited = i + 1;
         reg_last_rdata = reg_rdata;
         return;
       end
@@ -1066,6 +1117,8 @@ module eq_group_tb;
       "registers":     run_registers();
       "datapath":      run_datapath();
       "bist":          run_bist();
+      "bist_traffic":  run_bist_traffic();
+      "bist_status":   run_bist_status();
       "resets":        run_resets();
       "taps":          run_taps();
       "pilot_faults":  run_pilot_faults();

@@ -3,6 +3,7 @@ package eq_group_tb_pkg;
   // SIZES
   localparam int TAPS = 2;                        // the value the design is built with
   localparam int TAP_WORDS = 4 * TAPS;
+  typedef int taps_t [TAP_WORDS];                 // FIR copies of one partition, one part
   localparam int CENTRE = (TAPS == 2) ? 0 : 1;
   localparam int SUBCARRIERS = 8;
   localparam int HISTORY_CYCLES = (TAPS + 2) / 2;  // valid cycles before the FIR window is known

@@ -595,6 +595,300 @@
     stream_stop();
   endtask
 
+  // BIST IN TRAFFIC
+  // The macros pass to BIST a few cycles after the start is raised, and a run lasts 1,288 cycles
+  // from its start pulse, so the FIR copies hold from before the acknowledge until at least
+  // BIST_HELD_CYCLES after the raise. Symbols are checked on the held copies over that span.
+  localparam int BIST_HELD_CYCLES = 1250;
+  localparam int BIST_PILOT_OFFSET = 78;
+  localparam int BIST_RUN_CYCLES = 1288;
+  localparam int BIST_SECOND_DELAY = 12;
+  localparam int TAP_PART = 0;       // tap words written and read in BIST
+  localparam int REVERT_PART = 1;    // reverts back to back when BIST starts
+  localparam int CUT_PART = 2;       // a solve running when BIST starts
+  localparam int SOLVED_PART = 3;    // a solve loaded before BIST
+  longint bist_raise_cycle;
+
+  task automatic wait_pilots(int count);
+    int target;
+    target = forwarded_count + count;
+    while (forwarded_count < target)
+      @(posedge clk);
+  endtask
+
+  // In BIST no sequence or solver word holds a tap access back, so it is acknowledged about as
+  // soon as a plain register access.
+  task automatic bist_tap_ack_check(string what);
+    if (reg_ack_waited > 8)
+      fail($sformatf("partition %0d tap %s in BIST acknowledged %0d register cycles after reg_req, expected 8 at most",
+                     TAP_PART, what, reg_ack_waited));
+  endtask
+
+  task automatic bist_start();
+    bist_raise_cycle = cycle;
+    reg_write32(TOP_BIST_CTRL, 32'h1);
+  endtask
+
+  task automatic bist_held_end();
+    while (cycle < bist_raise_cycle + BIST_HELD_CYCLES)
+      @(posedge clk);
+    data_check_off();
+  endtask
+
+  // Polls BIST_STATUS until busy falls. Every read while busy must show busy alone. Where the
+  // polls begin late in the run, none may see busy.
+  task automatic bist_wait_done(string what, logic [31:0] expected, bit busy_seen, output longint elapsed,
+                                output int busy_reads);
+    logic [31:0] data;
+    busy_reads = 0;
+    for (int i = 0; i < 200; i++) begin
+      reg_read32(TOP_BIST_STATUS, data);
+      if (!data[0])
+        break;
+      busy_reads++;
+      if (data !== 32'h1)
+        fail($sformatf("%s: BIST_STATUS reads 0x%08h while busy, expected 0x00000001 (done and fail bits cleared by the start)",
+                       what, data));
+    end
+    elapsed = cycle - bist_raise_cycle;
+    if (data !== expected)
+      fail($sformatf("%s: BIST_STATUS reads 0x%08h after the run, expected 0x%08h", what, data, expected));
+    if (busy_seen && busy_reads == 0)
+      fail($sformatf("%s: BIST_STATUS never showed busy", what));
+  endtask
+
+  // After BIST every partition restarts on its start taps.
+  task automatic bist_restart_settle();
+    for (int n = 0; n < SUBCARRIERS; n++)
+      wait_status_clear(n, STATUS_INIT_BUSY, 20, "init_busy after BIST");
+    @(posedge clk);
+    for (int n = 0; n < SUBCARRIERS; n++)
+      golden_set_start_taps(n);
+    data_check_on_after(20);
+  endtask
+
+  task automatic run_bist_traffic();
+    logic [31:0] random_state;
+    logic [31:0] data;
+    logic [31:0] reverts_before;
+    longint elapsed;
+    longint pilot_cycle;
+    longint first_edge;
+    int gap;
+    int busy_reads;
+    int pilots_before;
+    int sweeps;
+    random_state = 32'hB157_0A11;
+    data_check_off();
+    pilots_before = forwarded_count;
+
+    // SETUP
+    // Blind update off everywhere. Partition 0 gets random working taps, and partition 1
+    // random LS words, which reverts back to back copy into its working words as soon as
+    // the error level is above 0. Partitions 2 and 3 solve with force_ls.
+    set_ctrl_all(CTRL_RUN | CTRL_LS);
+    reg_write32(TOP_PILOT_CTRL, 32'h1);
+    for (int j = 0; j < TAP_WORDS; j++) begin
+      int value_i;
+      int value_q;
+      value_i = sign_extend(next_random(random_state), TAP_BITS) >>> 1;
+      value_q = sign_extend(next_random(random_state), TAP_BITS) >>> 1;
+      tap_write(TAP_PART, j, value_i, value_q);
+      copy_i[TAP_PART][j] = tap_copy(value_i);
+      copy_q[TAP_PART][j] = tap_copy(value_q);
+      value_i = sign_extend(next_random(random_state), TAP_BITS) >>> 1;
+      value_q = sign_extend(next_random(random_state), TAP_BITS) >>> 1;
+      tap_write(REVERT_PART, 16 + j, value_i, value_q);
+      copy_i[REVERT_PART][j] = tap_copy(value_i);
+      copy_q[REVERT_PART][j] = tap_copy(value_q);
+    end
+    part_write(REVERT_PART, HOLDOFF, 32'd1);
+    part_write(REVERT_PART, REVERT_LEVEL, 32'h0);
+    for (int n = CUT_PART; n <= SOLVED_PART; n++) begin
+      part_write(n, PIVOT_LEVEL, 32'h0);
+      part_write(n, CTRL, CTRL_RUN | CTRL_LS | CTRL_FORCE_LS);
+    end
+
+    // PILOTS
+    // Partition 3 takes its fourth pilot as the fourth of the stream. Partition 2 restarts
+    // after the third, so its fourth is the seventh. The stream pauses for the restart and
+    // again once partition 3 has loaded its solution, whose working taps are then read.
+    stream_random(100, 31);
+    wait_pilots(3);
+    wait_valid_symbols(PILOT_INTERVAL - 6);
+    stream_stop();
+    part_write(CUT_PART, CTRL, CTRL_RUN | CTRL_LS | CTRL_FORCE_LS | CTRL_RESTART);
+    wait_status_clear(CUT_PART, STATUS_INIT_BUSY, 20, "init_busy after restart");
+    stream_random(100, 31);
+    wait_pilots(1);
+    wait_valid_symbols(3 * PILOT_INTERVAL - 6);
+    stream_stop();
+    part_read(SOLVED_PART, SOLVE_COUNT, data);
+    if (data != 1)
+      fail($sformatf("partition %0d SOLVE_COUNT reads %0d after its fourth pilot with force_ls, expected 1", SOLVED_PART, data));
+    golden_taps_from_registers(SOLVED_PART);
+    part_read(REVERT_PART, REVERT_COUNT, data);
+    if (data == 0)
+      fail($sformatf("partition %0d: no revert with REVERT_LEVEL 0", REVERT_PART));
+    check_data_on = 1;
+    stream_random(100, 31);
+
+    // BIST
+    // The macros must pass to BIST while partition 2 solves its seventh pilot's snapshot. At
+    // TAPS = 2 that pilot's sweep ends about 75 cycles after the pilot goes in, its solution
+    // would follow 78 cycles later, and the next pilot's sweep would end at 139 cycles. Raised
+    // 78 cycles after the pilot, BIST begins about 100 cycles after it.
+    wait_pilots(1);
+    pilot_cycle = cycle;
+    sweeps = forwarded_count - pilots_before;
+    wait_clk(BIST_PILOT_OFFSET);
+    note($sformatf("BIST raised %0d cycles after partition %0d's fourth pilot", cycle - pilot_cycle, CUT_PART));
+    bist_start();
+
+    // a working word of partition 0 written with 1.0 - 1.0j at about the 200th command, and read
+    while (cycle < bist_raise_cycle + 200)
+      @(posedge clk);
+    tap_write(TAP_PART, TAP_WORDS - 1, TAP_ONE, -TAP_ONE);
+    bist_tap_ack_check("write");
+    tap_write(TAP_PART, 16 + CENTRE, -TAP_ONE, TAP_ONE);
+    bist_tap_ack_check("write of an LS word");
+    begin
+      int value_i;
+      int value_q;
+      tap_read(TAP_PART, TAP_WORDS - 1, value_i, value_q);
+    end
+    bist_tap_ack_check("read");
+
+    // no revert starts and no solve is counted in BIST
+    part_read(REVERT_PART, REVERT_COUNT, reverts_before);
+    part_read(CUT_PART, SOLVE_COUNT, data);
+    if (data != 0)
+      fail($sformatf("partition %0d SOLVE_COUNT reads %0d in BIST, expected 0: the solve running when BIST started is abandoned", CUT_PART, data));
+    part_read(CUT_PART, DISCARD_COUNT, data);
+    if (data != 0)
+      fail($sformatf("partition %0d DISCARD_COUNT reads %0d in BIST, expected 0", CUT_PART, data));
+    part_read(CUT_PART, SWEEP_COUNT, data);
+    if (data != sweeps)
+      fail($sformatf("partition %0d SWEEP_COUNT reads %0d in BIST, expected %0d: BIST did not start between the snapshot and its solution",
+                     CUT_PART, data, sweeps));
+    part_read(SOLVED_PART, SOLVE_COUNT, data);
+    if (data != 1)
+      fail($sformatf("partition %0d SOLVE_COUNT reads %0d in BIST, expected the 1 solution before it", SOLVED_PART, data));
+    reg_expect(TOP_BIST_STATUS, 32'h1, '1, "BIST_STATUS while BIST runs");
+    for (int n = CUT_PART; n <= SOLVED_PART; n++)
+      part_write(n, CTRL, CTRL_RUN | CTRL_LS);
+    part_read(REVERT_PART, REVERT_COUNT, data);
+    if (data != reverts_before)
+      fail($sformatf("partition %0d REVERT_COUNT went from %0d to %0d in BIST, where no revert may start", REVERT_PART, reverts_before, data));
+
+    bist_held_end();
+    bist_wait_done("BIST in traffic", 32'h2, 0, elapsed, busy_reads);
+    bist_restart_settle();
+    wait_valid_symbols(300);
+    part_read(REVERT_PART, REVERT_COUNT, data);
+    if (data == reverts_before)
+      fail($sformatf("partition %0d REVERT_COUNT stays at %0d after BIST with REVERT_LEVEL 0", REVERT_PART, data));
+    part_read(CUT_PART, SOLVE_COUNT, data);
+    if (data != 0)
+      fail($sformatf("partition %0d SOLVE_COUNT reads %0d after BIST, expected 0", CUT_PART, data));
+
+    // A SECOND BIST IN THE START TAPS AFTER THE FIRST
+    // Partition 0 holds random working taps. The register port takes the second start so
+    // many register cycles after the first that the second BIST begins at the partitions
+    // BIST_SECOND_DELAY cycles after the first ends there, while the start taps of its end
+    // are written. Partition 0's copies must then hold start taps in the words written
+    // before the second BIST and its old taps in the rest.
+    stream_stop();
+    set_ctrl_all(CTRL_RUN | CTRL_LS);
+    for (int j = 0; j < TAP_WORDS; j++) begin
+      cut_old_i[j] = sign_extend(next_random(random_state), TAP_BITS) >>> 1;
+      cut_old_q[j] = sign_extend(next_random(random_state), TAP_BITS) >>> 1;
+      tap_write(TAP_PART, j, cut_old_i[j], cut_old_q[j]);
+      copy_i[TAP_PART][j] = tap_copy(cut_old_i[j]);
+      copy_q[TAP_PART][j] = tap_copy(cut_old_q[j]);
+    end
+    cut_part = TAP_PART;
+    cut_state = 0;
+    cut_failed = 0;
+    stream_random(100, 31);
+    wait_valid_symbols(100);
+
+    @(posedge clk_reg);
+    first_edge = reg_cycle;
+    bist_raise_cycle = cycle;
+    reg_raise(1'b1, TOP_BIST_CTRL, 32'h1);
+    expect_ack("first BIST start", REG_TIMEOUT, '0, 0);
+    while (cycle < bist_raise_cycle + 600)
+      @(posedge clk);
+    check_subcarrier[TAP_PART] = 0;
+    cut_on = 1;
+    gap = int'($floor(real'(BIST_RUN_CYCLES + 1 + BIST_SECOND_DELAY) * period_ns / 8.0 + 0.5));
+    while (reg_cycle < first_edge + gap)
+      @(posedge clk_reg);
+    bist_raise_cycle = cycle;
+    reg_raise(1'b1, TOP_BIST_CTRL, 32'h1);
+    expect_ack("second BIST start", REG_TIMEOUT, '0, 0);
+    while (cycle < bist_raise_cycle + BIST_HELD_CYCLES)
+      @(posedge clk);
+    cut_on = 0;
+    wait_clk(LATENCY_LIMIT + 8);
+    note($sformatf("second BIST taken %0d register cycles after the first: partition %0d held %0d start-tap words",
+                   gap, TAP_PART, cut_state));
+    if (!cut_failed && (cut_state == 0 || cut_state == TAP_WORDS))
+      fail($sformatf("partition %0d held %0d of %0d start-tap words in the second BIST, expected part of them",
+                     TAP_PART, cut_state, TAP_WORDS));
+    bist_wait_done("second BIST, started in the start taps", 32'h2, 0, elapsed, busy_reads);
+    bist_restart_settle();
+    check_subcarrier[TAP_PART] = 1;
+    wait_valid_symbols(200);
+    stream_stop();
+  endtask
+
+  // BIST_STATUS
+  // A start clears done and the fail bits, which otherwise hold the last run's result.
+  task automatic run_bist_status();
+    logic [23:0] planted;
+    logic [31:0] failed;
+    longint elapsed;
+    longint first_elapsed;
+    int busy_reads;
+
+    set_ctrl_all(32'h0);
+    reg_write32(TOP_PILOT_CTRL, 32'h1);
+    check_data_on = 1;
+    stream_random(100, 31);
+    reg_expect(TOP_BIST_STATUS, 32'h0, '1, "BIST_STATUS after reset");
+
+    planted = '0;
+    for (int n = 0; n < SUBCARRIERS; n++) begin
+      part_write(n, BIST_INJECT, 32'(1 | ((n % 3) << 1)));
+      planted[3 * n + (n % 3)] = 1'b1;
+    end
+    failed = {planted, 8'h06};
+    bist_start();
+    bist_wait_done("BIST with a planted fault in every partition", failed, 1, first_elapsed, busy_reads);
+
+    // held through other accesses, then cleared by the next start
+    for (int n = 0; n < SUBCARRIERS; n++)
+      part_write(n, BIST_INJECT, 32'h0);
+    wait_clk(300);
+    reg_expect(TOP_BIST_STATUS, failed, '1, "BIST_STATUS after the faults are removed, before the next start");
+    bist_start();
+    reg_expect(TOP_BIST_STATUS, 32'h1, '1, "BIST_STATUS in the first read after the next start");
+
+    // a second start in mid-run is ignored
+    while (cycle < bist_raise_cycle + 600)
+      @(posedge clk);
+    reg_write32(TOP_BIST_CTRL, 32'h1);
+    bist_wait_done("BIST after the faults are removed", 32'h2, 1, elapsed, busy_reads);
+    if (elapsed > first_elapsed + 150 || elapsed < first_elapsed - 150)
+      fail($sformatf("BIST with a second start in mid-run ended %0d cycles after its start, the run before it %0d", elapsed, first_elapsed));
+    note($sformatf("BIST_STATUS read busy %0d times in the second run", busy_reads));
+    reg_expect(TOP_BIST_STATUS, 32'h2, '1, "BIST_STATUS held after the run");
+    wait_valid_symbols(300);
+    stream_stop();
+  endtask
+
   // RESETS
   // A core reset in mid-traffic. The stream turns to zero samples at the reset so
   // that the reset-default CTRL (run, blind, ls) cannot move the taps, until CTRL
@@ -1509,7 +1803,7 @@
   // shows no pilot for 64 pilots. Partitions 0 to 2 and 6 must rebuild the Y row
   // from the X row, and 3 to 5 and 7 the X row from the Y row. The FIR copies hold the start
   // taps, so every symbol is still checked, while the rows are rebuilt in the SRAM
-  // from values written before, -1.0 among them.
+  // from values written reverts_before, -1.0 among them.
   function automatic void orthogonal_row(int partition, int word, output int value_i, output int value_q);
     int base;
     base = partition * 97 + word * 31;
@@ -1905,7 +2199,7 @@
     for (int n = 0; n < SUBCARRIERS / 2; n++) begin
       if ($realtime - read_ns[n] < LOCK_GAP_NS)
         fail($sformatf("partition %0d read again after %0.0f ns, less than a lock loss and relock take", n, $realtime - read_ns[n]));
-      lost_expect(n, 1, 1, "after a lock loss and relock since the read before, and a write");
+      lost_expect(n, 1, 1, "after a lock loss and relock since the read reverts_before, and a write");
       lost_expect(n, 0, 1, "read again");
     end
 

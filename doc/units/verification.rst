@@ -196,6 +196,20 @@ Runs
        both tap areas and the FIR copies, and not locked, and every symbol is
        checked again.
      - R2-4
+   * - ``bist_traffic``
+     - After ``bist`` in its run. BIST with samples in every cycle while
+       partitions hold written taps, write taps in BIST, revert back to back,
+       solve a snapshot and load a solution, each symbol checked on the FIR
+       copies held at the start of BIST. Then a second BIST that begins while
+       the start taps of the first one's end are written (see BIST in
+       traffic).
+     - R2-4
+   * - ``bist_status``
+     - After ``bist_traffic`` in its run. ``BIST_STATUS`` holds the planted
+       fault map until the next start, reads 0x00000001 in every read while
+       that run is busy and 0x00000002 after it, and a second start in
+       mid-run is ignored.
+     -
    * - ``resets``
      - Requests held through ``rst_n`` (a read returns the value after the
        reset, a write takes effect), reads in flight at ``rst_n``, ``rst_n``
@@ -386,7 +400,8 @@ Design review coverage
      - convergence runs (one exchanged channel), ``orthogonal`` (both outputs
        on one sequence, each way)
    * - R2-4
-     - ``bist``
+     - ``bist``, ``bist_traffic`` (start taps after BIST in traffic, and
+       after a BIST that cut them)
    * - R2-5
      - convergence runs (lock under carrier offset)
    * - R2-6
@@ -597,6 +612,142 @@ copies.
 The 12 runs take 17.0 s of CPU against 14.1 s for the 1.2 bench
 (``pilot_faults`` from about 1.0 s to 2.2 s).
 
+BIST in traffic
+^^^^^^^^^^^^^^^
+
+``bist_traffic`` and ``bist_status`` run after ``bist`` in one run
+(``+test=bist+bist_traffic+bist_status``, with both resets between tests),
+since a bench has twelve runs at most. The samples flow in every cycle, the
+blind update is off, and the partitions other than those in the table stay
+on their start taps with ``CTRL`` = 0x05, so every symbol of every
+partition is checked through each BIST run.
+
+The bench does not see the cycle in which the macros pass to BIST. BIST
+cannot begin before the start is raised and has begun before its
+acknowledge, and it lasts 1,288 cycles from its start pulse. Symbols are
+therefore checked on the copies held from before the raise until 1,250
+cycles after it, and on the start taps once ``STATUS.init_busy`` has cleared
+after BIST.
+
+In the first BIST run four partitions are at work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - before BIST
+     - in BIST
+     - checked
+   * - 0
+     - random working taps
+     - at about the 200th command, working word 7 written with 1.0 - 1.0j
+       (``TAP_I`` then ``TAP_Q``), an LS word written, word 7 read
+     - every symbol on the taps written before BIST, each tap access
+       acknowledged within 8 register cycles
+   * - 1
+     - random LS words, ``REVERT_LEVEL`` 0 and ``HOLDOFF`` 1, so that
+       reverts follow each other and copy them into the working words
+     -
+     - every symbol on the LS words, ``REVERT_COUNT`` unchanged between two
+       reads in BIST and rising after it
+   * - 2
+     - ``force_ls``, ``PIVOT_LEVEL`` 0, restarted after the third pilot, so
+       that its fourth pilot is the seventh
+     - BIST begins between that snapshot and its solution
+     - ``SOLVE_COUNT`` and ``DISCARD_COUNT`` 0 and ``SWEEP_COUNT`` 7 in
+       BIST, ``SOLVE_COUNT`` 0 after it, every symbol on the start taps
+   * - 3
+     - ``force_ls``, ``PIVOT_LEVEL`` 0, the solution of the fourth pilot
+       loaded and its working taps read back while the stream pauses
+     -
+     - ``SOLVE_COUNT`` 1 before and in BIST, every symbol on the read taps
+
+The start is raised 78 cycles after partition 2's seventh pilot goes in, so
+that BIST begins about 100 cycles after it. At ``TAPS`` = 2 the sweep of that
+pilot ends 75 cycles after it goes in and the solution would follow 78 cycles
+later, and the next pilot's sweep would end at 139 cycles. ``SWEEP_COUNT``
+and ``SOLVE_COUNT`` of partition 2 tell whether BIST came in that window.
+
+In the second part partition 0 takes new random working taps, and two BIST
+runs follow each other. The register port takes the second start
+round((1,301 x ``period_ns``) / 8 ns) register cycles after the first (153 at
+0.941 ns), so that the second BIST begins about 12 cycles after the first one
+ends, while the start taps of that end are written, one working word every two
+cycles. The bench computes each symbol of partition 0 for the candidates P_m,
+the start taps in working words below m and the old taps above, for m = 0 to 8.
+The symbols must follow the candidates in order and never go back, and in the
+second BIST they must rest on one with part of the start taps (m from 1 to 7).
+The run reaches m = 6 alone and m = 5 after ``bist``.
+
+``bist_status`` plants a fault in every partition (``BIST_INJECT`` of
+partition n = 1 + 2 x (n mod 3)) and polls ``BIST_STATUS`` until busy falls:
+0x46231106. With the faults removed the word keeps that value through eight
+writes and 300 cycles. The next start must clear it at once: the first read
+after the start and every read while busy give 0x00000001, and the last
+0x00000002. A second start 600 cycles into that run must change nothing, so
+the run must end within 150 cycles of the length of the first.
+
+The unit tests follow the same rules (tap control, LS solver) and the memory
+BIST unit test ``sram_bist`` checks in every cycle of a run that ``done`` and
+the fail bits are low, and that a second start in mid-run leaves the run's
+length at 1,288 cycles.
+
+Each check was seen to fail. On a copy of the RTL in which tap control sees
+BIST only as ``run`` held low, the solver is not held in abort and a start
+leaves the fail bits, the run fails on the symbols of partitions 0, 1 and 2
+in the first BIST (partition 2's X output zero), on partition 2's
+``SOLVE_COUNT`` in and after BIST, on partition 1's symbols in the second
+part, on the second BIST, in which partition 0's copies reach all 8
+start-tap words, and in ``bist_status`` on every read while busy
+(0x46231105). The tap control unit test fails on that tap control, and
+``sram_bist`` on that controller. The checks that this copy passes were each
+seen to fail on a copy of the present RTL with one fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - broken copy
+   * - ``REVERT_COUNT`` unchanged in BIST
+     - reverts wanted and started in BIST
+   * - ``REVERT_COUNT`` rising after BIST
+     - tap control blocks reverts from the first BIST until ``rst_n``
+   * - no revert with ``REVERT_LEVEL`` 0 (set-up)
+     - no revert ever wanted
+   * - ``DISCARD_COUNT`` 0 in BIST
+     - an abort of a busy solver counts as a discard
+   * - ``SOLVE_COUNT`` 1 of partition 3
+     - ``SOLVE_COUNT`` never counts
+   * - symbols of partitions 3 to 7, candidates of the second BIST
+     - FIR copies read as zero while ``bist_run`` is high
+   * - tap access acknowledged within 8 register cycles
+     - tap accesses wait for the end of BIST (about 125 register cycles)
+   * - ``BIST_STATUS`` 0x00000001 while busy in ``bist_traffic``
+     - a start that leaves the done bit set
+   * - ``BIST_STATUS`` held until the next start, fault map
+     - fail bits cleared while the controller is idle
+   * - ``BIST_STATUS`` showed busy
+     - busy bit read as 0
+   * - second start ignored
+     - a second start restarts the march
+   * - ``BIST_STATUS`` 0 after reset
+     - done set by reset
+   * - ``SWEEP_COUNT`` 7 in BIST
+     - start raised at the pilot (offset 0); at 200 cycles the symbols fail
+   * - part of the start taps held
+     - second BIST 30 cycles after the first ends
+
+The scratch copies were made outside the repository and are not kept.
+
+The cycle counts above are those of the present design. If the latency from
+a pilot to its sweep, the solve time or the length of a BIST run moves by more
+than a few cycles, these checks fail rather than pass, and the offsets must
+be set again.
+
+The run ``bist+bist_traffic+bist_status`` takes 29,600 cycles, 0.6 s in
+Verilator against 0.2 s for ``bist`` alone, and 0.7 s in the simulator. The 12
+runs passed in both, 10.2 s together in Verilator.
+
 Not covered here
 ^^^^^^^^^^^^^^^^
 
@@ -619,6 +770,12 @@ Not covered here
   because the interface leaves them meaningless then.
 - Scan shift and ``test_mode`` are held low. The scan chains are tested by the
   scan shift simulation.
+- A BIST start held through ``rst_n`` reaches the partitions 27 cycles after
+  they leave reset, after the start taps (16 cycles), so at the ports only a
+  second BIST cuts the start taps. A register write or a blind update in
+  flight in the cycle in which the macros pass to BIST, and a tap access
+  pending when BIST ends, cannot be timed from the ports. The tap control
+  unit test covers these.
 
 Release 1.1
 ^^^^^^^^^^^
