@@ -553,7 +553,7 @@ The survivors that remain, and why no test reaches them:
        which starts from unknown values, catches it in ``pilot_faults``.
 
 Release 1.3
-"""""""""""
+'''''''''''
 
 The 1.2 release draws left 12 survivors, five at the partition and seven at
 the group. Each was applied by hand to the instance that the draw named and
