@@ -461,3 +461,65 @@ against the requirements, the whole plan and the routed release 1.2 project
      - bench ``lock_lost`` (a read meeting a cycle with ``locked`` low, two
        losses between reads, the replayed read after ``rst_n`` alone) and
        ``resets``; unit test ``regs_lock``
+
+Release 1.4 BIST review
+-----------------------
+
+The repair that lets memory BIST run against sample traffic was reviewed
+against the requirements, the interface description and the RTL after it
+was written, by working cases cycle by cycle and in simulation. DR-24 and
+DR-25 are the faults that started the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 37 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-24
+     - Samples on every cycle and BIST started by ``BIST_CTRL``. Tap control
+       learnt of BIST only through ``run``, so a register tap write, the
+       start taps, a revert or the LS load after a solve reached the FIR
+       copies during BIST, some with BIST's background read from the macro,
+       and a solve running at the start of BIST completed and was counted.
+     - high
+     - Tap control takes the partition's registered ``bist_run``: no
+       sequence starts and a running one stops, no blind read is issued, and
+       no write in a BIST cycle reaches a copy. The solver is held in abort
+       throughout BIST.
+     - bench ``bist_traffic``; unit tests ``tap_control`` and ``ls_solver``
+   * - DR-25
+     - ``BIST_STATUS`` read during a second run still showed the first
+       run's fail bits (0x46231105 where 0x00000001 is due).
+     - low
+     - A start clears the fail bits with the done bit.
+     - bench ``bist_status``; unit test ``sram_bist``
+   * - DR-26
+     - A tap access taken in the last BIST cycle is pending in the cycle of
+       the ``init_req`` that ends BIST, with the engine idle, so it was
+       served first and then overwritten by the start taps.
+     - medium
+     - A tap access waits in the cycle of ``init_req``, so that it runs
+       after the start taps as at any other ``init_req``.
+     - unit test ``tap_control`` (access pending at the end of BIST)
+   * - DR-27
+     - An LS load whose last step falls in the first BIST cycle loses that
+       write in the macro, yet set ``ls_loaded``.
+     - low
+     - A step in a BIST cycle finishes no sequence, so the abandoned load
+       sets neither ``ls_loaded`` nor the hold-off.
+     - unit test ``tap_control`` (each sequence cut at its last step)
+   * - DR-28
+     - With ``CTRL.hold_fir`` high at the end of BIST the start taps reach
+       no copy; a revert started just before BIST is counted although BIST
+       stops it; a swap or orthogonal request during BIST sets ``STATUS``
+       [5] although no swap runs. The interface description said none of
+       this.
+     - low
+     - Stated in the interface description's rows for BIST. The RTL is
+       unchanged.
+     - bench ``bist_traffic`` for the revert count; the other two are listed
+       as not covered in the verification notes

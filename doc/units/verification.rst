@@ -776,6 +776,8 @@ Not covered here
   flight in the cycle in which the macros pass to BIST, and a tap access
   pending when BIST ends, cannot be timed from the ports. The tap control
   unit test covers these.
+- No run ends BIST with ``CTRL.hold_fir`` high, and none checks ``STATUS``
+  [5] after a swap or orthogonal request during BIST.
 
 Release 1.1
 ^^^^^^^^^^^
