@@ -149,7 +149,11 @@ partition's supply pins over its whole area, and the top's M7 straps join them.
 The M5 straps cross the SRAMs' M4 supply rows and connect them. A strap that
 ends half over the side of an SRAM gets no via there, so the power grid stage
 shifts the M5 straps, in steps of one track, to the first offset that keeps
-them clear of every macro's sides.
+them clear of every macro's sides. The rails stop at each macro's halo, so a
+rail end there can lie almost a pitch beyond the last regular strap, fed from
+one side only. One more M5 pair just outside each halo edge that faces rows,
+moved away from the macro by whole tracks where it would touch a regular pair,
+feeds those ends.
 
 The partition's share of static drop is 0.6% of 0.63 V, 3.8 mV at the
 power-virus power. With an estimate of 30 mW a partition (21 mW of cells at an
