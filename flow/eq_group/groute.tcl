@@ -91,7 +91,10 @@ source $::env(FLOW_REPAIR_HOOK)
 # PORT BUFFERS
 # Every port that meets logic gets a buffer at its pin, as sign-off asks of every port that switches. The tree stage
 # buffers the inputs, but its repair can put gates back on their nets, and the symbol outputs leave their registers
-# through inverters. The port nets then stay as they are, so that no repair below takes these buffers out again.
+# through inverters. Those port nets then stay as they are, so that no repair below takes these buffers out again. A
+# port that meets only registers stays open to repair: reg_wdata[26] went straight into its register, whose clock
+# leaf came 9 ps after the leaf of the budget's reference register, and with its net held the hold repair could not
+# add the delay that it needed.
 set port_buffer BUFx4_ASAP7_75t_R
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -112,8 +115,8 @@ foreach bterm [$block getBTerms] {
             -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
             -buffer_name port_buffer -net_name port_buffer
         incr port_buffers
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
     }
-    set_dont_touch [get_nets [[$bterm getNet] getName]]
 }
 puts "port buffers: $port_buffers"
 
