@@ -1,25 +1,25 @@
 name,figure,value
 eq_group,bench_converge_bpsk_errors,0
 eq_group,bench_converge_qpsk_errors,0
-eq_group,bench_cycles,32233
+eq_group,bench_cycles,34401
 eq_group,bench_latency_cycles,11
 eq_group,bench_symbols_per_cycle,8
-eq_group,bench_workload_end_ns,18342.4
-eq_group,bench_workload_start_ns,14522.9
-eq_group,cell_area_um2,1342.64
+eq_group,bench_workload_end_ns,19366.3
+eq_group,bench_workload_start_ns,15546.7
+eq_group,cell_area_um2,1414.62
 eq_group,core_area_um2,111858
 eq_group,die_area_um2,111858
 eq_group,excepted_endpoints,1396
 eq_group,exceptions,11
 eq_group,group_gbaud,8.50159
-eq_group,hold_slack_ns,0.012257
+eq_group,hold_slack_ns,0.014085
 eq_group,max_delays_ns,10.941
 eq_group,period_ns,0.941
-eq_group,power_mw,142.86
-eq_group,setup_slack_ns,0.0825
+eq_group,power_mw,142.969
+eq_group,setup_slack_ns,0.084928
 eq_group,synth_cells,4635
 eq_group,timed_endpoints,10248
-eq_group,wire_length_um,287537
+eq_group,wire_length_um,286369
 eq_group_eco,bench_converge_bpsk_errors,0
 eq_group_eco,bench_converge_qpsk_errors,0
 eq_group_eco,bench_cycles,34401
@@ -85,23 +85,23 @@ eq_group_spare,timed_endpoints,10248
 eq_group_spare,wire_length_um,287754
 subcarrier_eq,bench_converge_bpsk_errors,0
 subcarrier_eq,bench_converge_qpsk_errors,0
-subcarrier_eq,bench_cycles,32233
+subcarrier_eq,bench_cycles,34401
 subcarrier_eq,bench_latency_cycles,11
 subcarrier_eq,bench_symbols_per_cycle,8
-subcarrier_eq,bench_workload_end_ns,18342.4
-subcarrier_eq,bench_workload_start_ns,14522.9
-subcarrier_eq,cell_area_um2,5087.66
+subcarrier_eq,bench_workload_end_ns,19366.3
+subcarrier_eq,bench_workload_start_ns,15546.7
+subcarrier_eq,cell_area_um2,5074.47
 subcarrier_eq,core_area_um2,10197
 subcarrier_eq,die_area_um2,10637.9
 subcarrier_eq,excepted_endpoints,0
 subcarrier_eq,exceptions,4
-subcarrier_eq,hold_slack_ns,0.006869
+subcarrier_eq,hold_slack_ns,0.006979
 subcarrier_eq,period_ns,0.941
-subcarrier_eq,power_mw,16.757
-subcarrier_eq,setup_slack_ns,0.023059
-subcarrier_eq,synth_cells,34424
-subcarrier_eq,timed_endpoints,24084
-subcarrier_eq,wire_length_um,163539
+subcarrier_eq,power_mw,16.7607
+subcarrier_eq,setup_slack_ns,0.020566
+subcarrier_eq,synth_cells,33611
+subcarrier_eq,timed_endpoints,24144
+subcarrier_eq,wire_length_um,163021
 subcarrier_eq_eco,bench_converge_bpsk_errors,0
 subcarrier_eq_eco,bench_converge_qpsk_errors,0
 subcarrier_eq_eco,bench_cycles,34401

@@ -65,7 +65,10 @@ $(SPARE_EQ)/route.odb $(SPARE_EQ)/final/eq_group.def &: $(SPARE_EQ)/spare.hash
 	ln -sfn $(abspath $(SPARE_FROM_EQ)/synth) $(SPARE_EQ)/synth
 	cp $(SPARE_FROM_EQ)/bumps.tsv $(SPARE_FROM_EQ)/scan_chains.txt $(SPARE_EQ)/
 	$(call spare_stage,eq_group,$(SPARE_FROM_EQ)/route.odb,$(SPARE_EQ),$(SPARE_SC)/views/subcarrier_eq.lef)
+	rm -f $(SPARE_EQ)/final/eq_group.gds
 
+# The make calls below take the stage's DEF as given and never stream again because of it, so the stage removes the
+# group's GDS whenever it writes a new DEF.
 SPARE_EQ_MAKE = $(SPARE_SC_MAKE) EQ_BUILD=$(SPARE_EQ) -o $(SPARE_EQ)/route.odb -o $(SPARE_EQ)/final/eq_group.def \
     -o $(SPARE_EQ)/bumps.tsv -o $(SPARE_EQ)/synth/eq_group.v -o $(SPARE_EQ)/scan_chains.txt
 
