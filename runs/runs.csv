@@ -70,3 +70,12 @@ dft-8,both,final,,,,,,,release 1.3 make: scan shift of both levels with the grow
 release-9,subcarrier_eq_metal,signoff,23.1,0,6.9,0,0,5140,second release 1.3 run at fb65d09 (fresh clone; empty build): SIGNOFF PASS with --release (30 pass; frozen 2 excepted; goals 25 nets; record 21/21); power 16.82 mW
 release-10,eq_group_metal,signoff,82.2,0,12.3,0,0,1395,second release 1.3 run at fb65d09: SIGNOFF PASS with --release (31 pass; levels; record 23/23); power 143.33 mW; whole make 52 min exit 0
 own-8,both,signoff,,,,,,,second release 1.3 make at fb65d09: spare check and GDS layer comparison with their tests; flat timing as release-8's run; per-placement IR; hand-off 24 views and 12 stand-alone sessions PASS
+layout-14,both,route,84.9,0,14.1,0,0,,release 1.4 layout from the RTL at 6c27acf (partition then group; spare stage on both routed databases): router's estimate partition +10.8/+7.1 ps at final; group +83.9/+14.2 ps at route; 272 and 374 spare cells; 32 and 44 tie nets
+first-14,subcarrier_eq,signoff,19.5,0,7.1,0,0,5074,release 1.4 first whole partition run (at ab19073): 28 pass; ir FAIL 0.758% (4.77 mV at the blind update's registers beside the tap SRAM; rails fed from one side past the last M5 pair); fixed by M5 pairs beside each macro halo (c06865e)
+slack-14,eq_group,signoff,15.4,0,-10.9,,,,release 1.4 group --only slack after the partition's new grid: hold FAIL -10.9 ps reg_wdata[26] into its register (port net held against repair); fixed in 6c27acf
+record-7,subcarrier_eq,signoff,20.6,0,7.0,0,0,5074,release 1.4 partition --record at c06865e on the working build: SIGNOFF PASS (29 pass; frozen; goals 272 added and 32 tie nets; IR 0.383%; power 16.76 mW; mutants 28/30 and 18/20)
+record-8,eq_group,signoff,84.9,0,14.1,0,0,1415,release 1.4 group --record at 6c27acf on the working build: 28 pass; drc and lvs FAIL on a stale group GDS (not streamed again after the spare DEF changed; fixed in 740354e; drc and lvs then pass on the fresh GDS); IR 0.961%; power 142.97 mW; mutants 26/30 and 18/20
+own-9,both,signoff,,,,,,,release 1.4 checks on the working build after the record runs: spare check and its 8 broken copies; flat timing (func SS 20.4/15.0; func FF 287.0/7.0; shift SS 448.8/15.0; shift FF 717.7/7.0); insertion 437.1 ps; skew 81.2 ps; per-placement IR worst 7.83 VDD (u_sc0) / 10.59 VSS (u_sc7) mV; SLVT 12.8/3.0/12.5%; DFT pass; hand-off 24 views and 12 sessions pass twice
+release-11,subcarrier_eq,signoff,20.6,0,7.0,0,0,5074,release 1.4 run at 740354e (fresh clone; empty build): SIGNOFF PASS with --release (30 pass; frozen 32 excepted; goals 272 added and 32 tie nets; record 21/21); power 16.76 mW; IR 0.383%
+release-12,eq_group,signoff,84.9,0,14.1,0,0,1415,release 1.4 run at 740354e: SIGNOFF PASS with --release (31 pass; frozen 44 excepted; levels; goals 374 added and 44 tie nets; record 23/23); power 142.97 mW; IR 0.961%; whole make 45 min exit 0
+own-10,both,signoff,,,,,,,release 1.4 make at 740354e: spare check and its 8 broken copies; flat timing, insertion, skew, per-placement IR and layout figures as own-9; scan shift, BIST, four-state pass; hand-off 24 views; 12 stand-alone sessions pass on both extractions
