@@ -779,17 +779,12 @@ Not covered here
 - No run ends BIST with ``CTRL.hold_fir`` high, and none checks ``STATUS``
   [5] after a swap or orthogonal request during BIST.
 
-Release 1.1
-^^^^^^^^^^^
+``ERROR_PEAK``
+^^^^^^^^^^^^^^
 
-Release 1.1 adds ``ERROR_PEAK`` (partition word 0x011) by a functional ECO.
-Its unit test and bench checks are part of the release 1.1 patch
-(``eco/error_peak.patch``), with the RTL and the reference model, so they exist
-only in the patched copy of the tree that make builds (``build/eco/tree``) and
-run there. ``make eco-unit`` runs the unit tests of the copy, the new one among
-them. The ECO sign-off configurations run the bench from the copy, with its
-``tests/cases`` and with ``error_peak`` added to the design file's runs. The
-bench then has 12 runs, the most that sign-off runs for one bench, so a further
+``ERROR_PEAK`` (partition word 0x011) has a unit test and bench checks of its
+own, which ``make unit`` and the bench run ``error_peak+lock_lost`` run. The
+bench has 12 runs, the most that sign-off runs for one bench, so a further
 check must go into one of them.
 
 Unit test ``regs_peak``
@@ -822,7 +817,7 @@ output are checked at the next one. In order, it covers:
   ``ERROR_PEAK``) and an ``rst_n`` about every 500 cycles. The test fails
   unless at least one write and one read met a rising level.
 
-On the patched copy it passed in 6,311 cycles, with 1,064 ``ERROR_PEAK`` reads,
+In the release 1.1 run it passed in 6,311 cycles, with 1,064 ``ERROR_PEAK`` reads,
 399 clears, 82 writes and 264 reads that met a rising level, and 16 resets.
 With the order reversed in a scratch copy of ``sc_regs`` (the level wins over a
 write) it failed at the first write against a rising level.
@@ -909,7 +904,7 @@ Checks added to other runs
 Results
 '''''''
 
-All 12 runs passed on the patched copy under Verilator, one after the other.
+In release 1.1 all 12 runs passed under Verilator, one after the other.
 ``error_peak`` took 0.8 s and all of them 18.7 s. The ``workload`` run now
 takes 34,401 cycles against 32,233, because of the reads in the warm-up, and
 its sustained window moves to 15,546.7 ns to 19,366.3 ns, with the same
