@@ -123,7 +123,9 @@ Release run
 without a stop, ended at 02:33 with **exit 0** (45 minutes). Excerpts:
 ``runs/excerpts/subcarrier_eq_release_1_4.txt``,
 ``runs/excerpts/eq_group_release_1_4.txt`` and
-``runs/excerpts/release_1_4_own_checks.txt``.
+``runs/excerpts/release_1_4_own_checks.txt``. The commits after ``740354e``
+change only documents, pictures and run records, no input of a stage or a
+check.
 
 .. list-table::
    :header-rows: 1
