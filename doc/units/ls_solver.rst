@@ -183,10 +183,10 @@ the newest result is needed last.
      - nearest, ties up
 
 M and L are the mantissa and leading zeros of the reciprocal of D (see
-Reciprocal). For s <= 0 the scale op does not round, so any product but zero
-saturates. Every result is saturated to 18 bits. Products are exact, and the
-40-bit accumulator never overflows, so the order of the terms does not change
-any bit. In step 0 the operands B, B' and z are the stored values shifted by
+Reciprocal). For s < 0 the scale op saturates any product but zero, and for
+s = 0 it gives B x M, saturated. Every result is saturated to 18 bits.
+Products are exact, and the 40-bit accumulator never overflows, so the order
+of the terms does not change any bit. In step 0 the operands B, B' and z are the stored values shifted by
 a or b, and the pivot D_0 is taken raw at the port: its leading zeros L count
 the raw value and a is added to s for the R columns (and drops out of s for
 the P columns).

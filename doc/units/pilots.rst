@@ -67,9 +67,11 @@ reaches 20. After every pilot the matches decide:
      - Y
      - ``orth_req[1]`` (X row from Y), acquisition starts again
    * - either
-     - none, for 64 pilots in a row in which the other output matches
+     - none, at the 64th pilot in a row at which exactly one output matches, not
+       always the same one
      - ``orth_req[0]``, acquisition starts again
-   * - none, for 64 pilots in a row in which the other output matches
+   * - none, at the 64th pilot in a row at which exactly one output matches, not
+       always the same one
      - either
      - ``orth_req[1]``, acquisition starts again
 
